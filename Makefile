@@ -15,8 +15,8 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all ci ci-flow flow bench unit model-test cases-check function early \
         check-floorplan check-floorplan-bad check-chains check-chains-bad \
-        scan-shift scan-shift-bad utilization utilization-bad ir ir-bad final-clock-check views lanes signoff clean FORCE \
-        synth floorplan pdn place_global place_detail cts groute route eco final gds check-tm2 check-tm2-bad views images
+        scan-shift scan-shift-bad utilization utilization-bad ir ir-bad final-clock-check views lanes units signoff clean FORCE \
+        synth floorplan pdn place_global place_detail cts groute route eco final gds check-tm2 check-tm2-bad top-layer top-layer-bad views images
 
 all: flow
 
@@ -60,14 +60,14 @@ place_global_inputs := $(FLOW)/pdn/bsf_chip.odb flow/place_global.tcl flow/scan.
                        flow/corners.tcl flow/fences.tcl constraints/func.sdc
 place_detail_inputs := $(FLOW)/place_global/bsf_chip.odb flow/place_detail.tcl \
                        flow/settings.tcl flow/corners.tcl flow/fences.tcl constraints/func.sdc
-cts_inputs          := $(FLOW)/place_detail/bsf_chip.odb flow/cts.tcl flow/settings.tcl \
+cts_inputs          := $(FLOW)/place_detail/bsf_chip.odb flow/cts.tcl flow/clock_balance.tcl flow/settings.tcl \
                        flow/corners.tcl flow/fences.tcl constraints/func.sdc
 groute_inputs       := $(FLOW)/cts/bsf_chip.odb flow/groute.tcl \
                        flow/settings.tcl flow/corners.tcl constraints/func.sdc
 route_inputs        := $(FLOW)/groute/bsf_chip.odb flow/route.tcl \
                        flow/settings.tcl flow/corners.tcl constraints/func.sdc
 eco_inputs          := $(FLOW)/route/bsf_chip.odb flow/eco_prep.tcl flow/eco.tcl flow/eco_route.tcl \
-                       flow/clock_slew.tcl \
+                       flow/clock_slew.tcl flow/clock_balance.tcl \
                        flow/settings.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc
 final_inputs        := $(FLOW)/eco/bsf_chip.odb flow/final.tcl \
                        flow/settings.tcl flow/corners.tcl constraints/func.sdc
@@ -189,6 +189,7 @@ images: groute final
 	IN_DB=$(FLOW)/final/bsf_chip.odb PICTURE=$(abspath doc/images/routed.png) ROUTED=1 \
 	  openroad -exit -no_init flow/images.tcl > $(FLOW)/images_routed.log 2>&1
 	cp $(FLOW)/groute/congestion.png doc/images/congestion.png
+	python3 scripts/clock_picture.py build/clock_check/slow_sinks.csv doc/images/clock_tree.png
 
 # Cell counts at both lane counts, from copies of the package
 lanes:
@@ -198,6 +199,16 @@ lanes:
 	  STAGE_DIR=$$dir RTL_FILES="$(subst rtl/bsf_pkg.sv,$$dir/bsf_pkg.sv,$(RTL))" \
 	    yosys -c flow/synth.tcl > $$dir/synth.log 2>&1 || exit 1; \
 	  python3 scripts/cell_count.py $$dir/stat.json --label "LANES=$$lanes"; \
+	done
+
+# Cells by unit at both lane counts, from a synthesis that keeps the units
+units:
+	for lanes in 1 2; do \
+	  dir=$(FLOW)/units$$lanes; mkdir -p $$dir; \
+	  sed -E "s/(localparam int LANES *= *)[0-9]+;/\1$$lanes;/" rtl/bsf_pkg.sv > $$dir/bsf_pkg.sv; \
+	  STAGE_DIR=$$dir RTL_FILES="$(subst rtl/bsf_pkg.sv,$$dir/bsf_pkg.sv,$(RTL))" \
+	    yosys -c flow/synth_units.tcl > $$dir/synth.log 2>&1 || exit 1; \
+	  python3 scripts/count_units.py $$dir/stat.json --label "LANES=$$lanes" || exit 1; \
 	done
 
 # ------------------------------------------------------------------------------
@@ -345,9 +356,26 @@ ir-bad:
 
 # The flow to GDS with its views, the whole sign-off run, and the project's
 # own checks. Every check runs, and the target fails if any of them failed.
+# Signal and clock wiring above Metal5, bond pad terminals aside
+top-layer: $(FLOW)/final/bsf_chip.odb
+	mkdir -p $(CHECKS)
+	openroad -python -exit scripts/check_top_layer.py $(FLOW)/final/bsf_chip.odb > $(CHECKS)/top_layer.log 2>&1 \
+	  || (grep -E '^(MISS|ERROR)' $(CHECKS)/top_layer.log; exit 1)
+	grep '^TOP_LAYER' $(CHECKS)/top_layer.log
+
+# The same check on a planted TopMetal1 segment and on a missing database
+top-layer-bad: $(FLOW)/final/bsf_chip.odb
+	mkdir -p $(CHECKS)
+	openroad -python -exit scripts/check_top_layer.py --fault $(FLOW)/final/bsf_chip.odb \
+	  > $(CHECKS)/top_layer_fault.log 2>&1; test $$? -eq 1
+	grep -q '^MISS net .*: wire segment on TopMetal1 from' $(CHECKS)/top_layer_fault.log
+	openroad -python -exit scripts/check_top_layer.py $(CHECKS)/missing.odb \
+	  > $(CHECKS)/top_layer_missing.log 2>&1; test $$? -eq 2
+	@echo "top-layer-bad: the planted segment and the missing database failed the check"
+
 OWN_CHECKS := reset-x reset-x-bad scan-shift scan-shift-bad check-floorplan check-floorplan-bad \
               check-chains check-chains-bad utilization utilization-bad ir ir-bad \
-              check-tm2 check-tm2-bad final-clock-check clock-check-bad
+              check-tm2 check-tm2-bad top-layer top-layer-bad final-clock-check clock-check-bad
 
 final-clock-check: $(FLOW)/final/bsf_chip.odb
 	$(MAKE) clock-check CLOCK_DB=$(FLOW)/final/bsf_chip.odb \
@@ -355,7 +383,7 @@ final-clock-check: $(FLOW)/final/bsf_chip.odb
 
 signoff: flow views
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF)/bsf_chip || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --record --out $(SIGNOFF)/bsf_chip || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \

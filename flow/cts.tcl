@@ -13,6 +13,9 @@ read_db $::env(IN_DB)
 set ::core_period_ns [lindex $slow_periods_ns 0]
 read_sdc $root/constraints/func.sdc
 source $platform/setRC.tcl
+# Clock nets are routed on Metal4 and Metal5 only, so the tree is estimated
+# with those layers and not with the platform's clock figure
+set_wire_rc -clock -layers $clock_layers
 # Pads, corners and fillers have no Liberty view in every corner
 foreach pattern $dont_use_cells {
     set cells [get_lib_cells -quiet */$pattern]
@@ -172,8 +175,10 @@ foreach pin $sram_clock_pins {
         [expr {$best_distance / double($dbu)}]]
 }
 
-# Trunk nets from the pad to the tree roots get double width and spacing
-create_ndr -name $cts_trunk_rule -spacing {*2} -width {*2}
+# Trunk nets from the pad to the tree roots get double spacing. At double
+# width the router left the trunk open at a buffer pin (route_2), so the
+# width stays at the layer's own.
+create_ndr -name $cts_trunk_rule -spacing {*2}
 set pad_net [[$pad findITerm p2c] getNet]
 set trunk_nets [list $pad_net]
 set root_buffer ""
@@ -217,88 +222,41 @@ detailed_placement -max_displacement $max_displacement
 # tree. Delay buffers are added as high in the tree as the latest sink
 # allows, until every sink at the slow corner lies within the balance window
 # below the latest one.
-proc clock_arrival {pin_name} {
-    set arrival ""
-    foreach vertex [[get_pins $pin_name] vertices] {
-        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-        if {$path ne "NULL"} { set arrival [expr {[$path arrival] * 1e9}] }
-    }
-    return $arrival
-}
-
-proc clock_output {inst} {
-    if {![regexp {^sg13g2_(buf|inv|s?lgcp)_} [[$inst getMaster] getName]]} { return "NULL" }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-    }
-    return "NULL"
-}
-
-# Earliest and latest sink arrival below a net
-proc clock_span {net} {
-    global span_of
-    if {[info exists span_of($net)]} { return $span_of($net) }
-    set early ""
-    set late ""
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        set inst [$iterm getInst]
-        set below [clock_output $inst]
-        if {$below ne "NULL"} {
-            lassign [clock_span $below] low high
-        } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-            set low [clock_arrival [$inst getName]/[[$iterm getMTerm] getName]]
-            set high $low
-        } else {
-            continue
-        }
-        if {$low eq ""} { continue }
-        if {$early eq "" || $low < $early} { set early $low }
-        if {$late eq "" || $high > $late} { set late $high }
-    }
-    set span_of($net) [list $early $late]
-    return $span_of($net)
-}
-
-# Delay goes in front of the highest branch whose latest sink leaves room
-# for it; where there is no room, the branches below are tried
-proc add_delay {net latest} {
-    global cts_balance_window cts_balance_step cts_balance_buffer dbu
-    set added 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        set inst [$iterm getInst]
-        set below [clock_output $inst]
-        if {$below eq "NULL"} { continue }
-        lassign [clock_span $below] early late
-        if {$early eq ""} { continue }
-        set short [expr {$latest - $cts_balance_window - $early}]
-        if {$short <= 0} { continue }
-        set count [expr {min(int(ceil($short / $cts_balance_step)), int(($latest - $late) / $cts_balance_step))}]
-        if {$count < 1} {
-            incr added [add_delay $below $latest]
-            continue
-        }
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        lassign [$iterm getAvgXY] found x y
-        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $cts_balance_buffer -load_pins $pin -location $location \
-                -buffer_name clk_balance -net_name clk_balance
-        }
-        incr added $count
-    }
-    return $added
-}
+source $root/flow/clock_balance.tcl
 
 set clock_root_net [[$pad findITerm p2c] getNet]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    sta::find_requireds
+    array unset span_of
+    set limit [free_latest $clock_root_net]
+    set moved [promote_clock_gates $limit]
+    puts [format "gate pass %d: free registers up to %.3f ns, %d clock gates moved up" $pass $limit $moved]
+    if {$moved == 0} { break }
+}
+
+# Buffers left without a load by the moves are taken out
+set removed 1
+while {$removed > 0} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { continue }
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL" || [load_count $out] > 0 || [$out isSpecial]} { continue }
+        if {[llength [$out getBTerms]] > 0} { continue }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr removed
+    }
+    if {$removed > 0} { puts "clock buffers without a load removed: $removed" }
+}
 set balance_buffers 0
 for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
     estimate_parasitics -placement
     sta::find_requireds
     array unset span_of
     lassign [clock_span $clock_root_net] early latest
-    set added [add_delay $clock_root_net $latest]
+    set added [add_delay $clock_root_net $latest $cts_balance_window]
     incr balance_buffers $added
     puts [format "balance pass %d: sinks from %.3f to %.3f ns, %d buffers added" $pass $early $latest $added]
     if {$added == 0} { break }

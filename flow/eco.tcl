@@ -14,6 +14,9 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+# Clock nets are routed on Metal4 and Metal5 only, so the tree is estimated
+# with those layers and not with the platform's clock figure
+set_wire_rc -clock -layers $clock_layers
 foreach pattern $dont_use_cells {
     set cells [get_lib_cells -quiet */$pattern]
     if {[llength $cells] > 0} { set_dont_use $cells }
@@ -63,7 +66,7 @@ foreach inst [$block getInsts] {
 close $handle
 
 # ------------------------------------------------------------------------------
-# Repair
+# Fill
 # ------------------------------------------------------------------------------
 
 # Fill counts as used area, so it comes out before anything is added
@@ -71,6 +74,30 @@ remove_fillers
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} { error "eco: fill left after remove_fillers" }
 }
+
+# ------------------------------------------------------------------------------
+# Clock skew trim
+# ------------------------------------------------------------------------------
+
+# The tree was balanced on placement estimates, and the extracted wires
+# spread the sinks again. Early branches get delay buffers ahead of them,
+# each branch only as many as leave its latest sink below the tree's latest,
+# so the insertion delay does not grow. One pass on the extracted arrivals.
+source $root/flow/clock_balance.tcl
+set eco_skew_window 0.30
+set dbu [$block getDbUnitsPerMicron]
+set clock_root_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+sta::find_requireds
+lassign [clock_span $clock_root_net] early latest
+set trim_buffers [add_delay $clock_root_net $latest $eco_skew_window]
+puts [format "skew trim: sinks from %.3f to %.3f ns, %d buffers added" $early $latest $trim_buffers]
+array unset span_of
+lassign [clock_span $clock_root_net] early latest
+puts [format "skew trim: sinks from %.3f to %.3f ns after the trim" $early $latest]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
@@ -84,7 +111,9 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 # Hold in both modes. Shift paths from each flop to the next one's SCD are
 # repaired with scan_en freed, as at the clock-tree stage, and the scan
 # inputs, whose tester hold budget is zero, with the shift constraints.
-set eco_hold_margin 0.05
+# The margin of 0.05 ns left 6 ps at the sign-off's fast corner with minimum
+# RC (route_3), so it is 0.10 ns.
+set eco_hold_margin 0.10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 set_case_analysis 0 [get_ports scan_en]

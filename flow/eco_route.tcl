@@ -11,6 +11,9 @@ read_db $stage_dir/func.odb
 read_sdc $root/constraints/shift.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+# Clock nets are routed on Metal4 and Metal5 only, so the tree is estimated
+# with those layers and not with the platform's clock figure
+set_wire_rc -clock -layers $clock_layers
 foreach pattern $dont_use_cells {
     set cells [get_lib_cells -quiet */$pattern]
     if {[llength $cells] > 0} { set_dont_use $cells }
@@ -30,14 +33,16 @@ foreach {layer adjustment} $layer_adjustments {
 # shift constraints. The functional session's changes have no extracted
 # parasitics, so this session estimates every net from placement.
 estimate_parasitics -placement
-set eco_hold_margin 0.05
+set eco_hold_margin 0.10
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
 # Antenna diodes come after this repair and load the nets that they guard,
-# so capacitance keeps a wider margin here (eco_2 left three pins up to 5%
-# over at the slow corner). Clock pins are sharpened again on the final
-# netlist, since hold buffers and reroutes moved their slews.
-repair_design -slew_margin $slew_margin -cap_margin 30
+# and the sign-off's slow corner takes 1.12 times the extracted capacitance,
+# which runs above these placement estimates. At a margin of 30% three pins
+# stayed 2 to 4.5% over (route_3), so the margin is 40%. Clock pins are
+# sharpened again on the final netlist, since hold buffers and reroutes
+# moved their slews.
+repair_design -slew_margin $slew_margin -cap_margin 40
 source $root/flow/clock_slew.tcl
 sharpen_clock_pins 0.22
 set handle [open $stage_dir/slack.rpt a]
@@ -64,16 +69,6 @@ global_connect
 source $stage_dir/before.tcl
 set block [ord::get_db_block]
 
-# The router left both trunk nets open at a pin under their double-width
-# rule (routing check of eco_2), so the trunk keeps its layers and loses the
-# rule, and both nets are routed again.
-set trunk_nets {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} { continue }
-    $net setNonDefaultRule NULL
-    lappend trunk_nets [$net getName]
-}
-puts "eco: non-default rule taken off [llength $trunk_nets] nets: $trunk_nets"
 proc net_pins {net} {
     return [lsort [lmap iterm [$net getITerms] {
         expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
@@ -83,8 +78,7 @@ set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} { continue }
     set name [$net getName]
-    set touched [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]
-                       || $name in $trunk_nets}]
+    set touched [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
     if {!$touched} {
         foreach iterm [$net getITerms] {
             set key [[$iterm getInst] getName]

@@ -94,7 +94,7 @@ pdngen
 # outer ring on TopMetal2. VSS runs under the VDD ring into the inner one, on
 # TopMetal1 north and south and on TopMetal2 east and west, where the pad's
 # VSS bus is TopMetal1 only. A TopVia2 array joins the strap wherever it
-# meets TopMetal1 of its own net.
+# meets TopMetal1 of its own net, except over the grid's own arrays.
 set pad_strap_width [expr {round($pad_strap_width * $dbu)}]
 set pad_clearance   [expr {round(5.0 * $dbu)}]
 set top_via2        [$tech findVia TopVia2EWNS]
@@ -162,12 +162,15 @@ proc ring_side {net pad} {
 }
 
 # Slide the strap across the pin until it clears every other net's shapes on
-# its layer by the wide-line spacing. Straps run vertical on the north and
-# south sides and horizontal on the east and west.
+# its layer by the wide-line spacing. Shapes of its own net may overlap the
+# strap but otherwise keep the same distance, because a narrow gap between
+# them is a notch. Straps run vertical on the north and south sides and
+# horizontal on the east and west.
 proc strap_position {net layer vertical low high start end} {
     set blockers {}
     foreach other [$::block getNets] {
-        if {![$other isSpecial] || [$other getName] eq $net} continue
+        if {![$other isSpecial]} continue
+        set own [expr {[$other getName] eq $net}]
         foreach swire [$other getSWires] {
             foreach shape [$swire getWires] {
                 if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} continue
@@ -177,7 +180,7 @@ proc strap_position {net layer vertical low high start end} {
                     lassign [list [$shape yMin] [$shape yMax] [$shape xMin] [$shape xMax]] across0 across1 along0 along1
                 }
                 if {$along1 <= $start - $::pad_clearance || $along0 >= $end + $::pad_clearance} continue
-                lappend blockers [list $across0 $across1]
+                lappend blockers [list $across0 $across1 $own]
             }
         }
     }
@@ -189,7 +192,8 @@ proc strap_position {net layer vertical low high start end} {
             if {$left < $low || $right > $high} continue
             set clear 1
             foreach blocker $blockers {
-                lassign $blocker b0 b1
+                lassign $blocker b0 b1 own
+                if {$own && $left <= $b1 && $right >= $b0} continue
                 if {$left < $b1 + $::pad_clearance && $right > $b0 - $::pad_clearance} { set clear 0; break }
             }
             if {$clear} { return $left }
@@ -198,6 +202,28 @@ proc strap_position {net layer vertical low high start end} {
     error "no clear place for a $net strap on $layer"
 }
 
+# TopVia2 arrays already in the block, as the boxes of their metal
+proc top_via2_boxes {} {
+    set boxes {}
+    foreach net [$::block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} continue
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getBlockVia] }
+                if {[[$via getBottomLayer] getName] ne "TopMetal1"} continue
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# The grid has its own arrays where its straps cross the ring, and a pad
+# strap can lie over one. No cut is placed within the cut spacing of such an
+# array's metal, so the two arrays never merge or crowd, and the grid's own
+# cuts make the connection there.
 proc via_array {swire strap other} {
     lassign $strap sx0 sy0 sx1 sy1
     lassign $other ox0 oy0 ox1 oy1
@@ -207,9 +233,21 @@ proc via_array {swire strap other} {
     set y1 [expr {min($sy1, $oy1)}]
     set pitch  [expr {round(2.0 * $::dbu)}]
     set margin [expr {round(1.0 * $::dbu)}]
+    set cut_layer [$::tech findLayer TopVia2]
+    set reach [expr {[$cut_layer getWidth] / 2 + [$cut_layer getSpacing]}]
+    set existing [top_via2_boxes]
     set cuts 0
     for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
         for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
+            set crowded 0
+            foreach box $existing {
+                lassign $box bx0 by0 bx1 by1
+                if {$x + $reach > $bx0 && $x - $reach < $bx1 && $y + $reach > $by0 && $y - $reach < $by1} {
+                    set crowded 1
+                    break
+                }
+            }
+            if {$crowded} continue
             odb::dbSBox_create $swire $::top_via2 $x $y STRIPE
             incr cuts
         }

@@ -14,6 +14,9 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+# Clock nets are routed on Metal4 and Metal5 only, so the tree is estimated
+# with those layers and not with the platform's clock figure
+set_wire_rc -clock -layers $clock_layers
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
@@ -43,6 +46,7 @@ foreach group [$block getGroups] {
 }
 repair_antennas -ratio_margin $antenna_margin -iterations 5
 filler_placement $fill_cells
+global_connect
 check_placement
 
 # ------------------------------------------------------------------------------
@@ -69,6 +73,7 @@ for {set round 2} {$round <= $antenna_rounds && $violations > 0} {incr round} {
     remove_fillers
     repair_antennas -ratio_margin $antenna_margin -iterations 1
     filler_placement $fill_cells
+    global_connect
     route_all $round
     set violations [check_antennas -report_file $stage_dir/antenna_$round.rpt]
 }

@@ -33,7 +33,7 @@ synth -top $design -noabc -run fine:check \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
-opt -purge
+opt
 
 # ------------------------------------------------------------------------------
 # Mapping

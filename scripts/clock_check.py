@@ -82,6 +82,7 @@ def run_corner(corner, args, spef):
     env = dict(os.environ, CLOCK_CORNER=corner, CLOCK_DB=str(args.database),
                CLOCK_NOMINAL="0" if args.derated else "1")
     env.pop("CLOCK_SPEF", None)
+    env["CLOCK_SINKS"] = str(Path(args.out) / f"{corner}_sinks.csv")
     if spef:
         env["CLOCK_SPEF"] = str(spef)
     command = ["openroad", "-exit", "-no_init", "-threads", str(args.threads),

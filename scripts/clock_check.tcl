@@ -28,6 +28,7 @@ set_propagated_clock [all_clocks]
 if {$nominal} { unset_timing_derate }
 
 source $platform/setRC.tcl
+set_wire_rc -clock -layers $clock_layers
 if {$spef eq ""} {
     estimate_parasitics -placement
     set parasitics placement
@@ -60,7 +61,7 @@ proc is_clock_pin {iterm} {
 }
 
 proc walk {net} {
-    global sinks tree_cells other_loads seen_nets
+    global sinks tree_cells other_loads seen_nets sink_xy
     if {[info exists seen_nets([$net getName])]} { return }
     set seen_nets([$net getName]) 1
     foreach iterm [$net getITerms] {
@@ -68,6 +69,7 @@ proc walk {net} {
         set inst   [$iterm getInst]
         set master [$inst getMaster]
         set name   "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+        set sink_xy($name) [lrange [$iterm getAvgXY] 1 2]
         if {[$master isBlock]} {
             if {[[$iterm getMTerm] getName] eq "A_CLK"} {
                 lappend sinks(sram) $name
@@ -174,4 +176,20 @@ foreach edge {rise fall} {
     }
     puts "clock_check edge $edge [span [concat $sinks(register) $sinks(gate) $sinks(sram)] $edge]"
 }
+# Every sink with its place and rising-edge insertion, for the tree picture
+if {[info exists ::env(CLOCK_SINKS)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set handle [open $::env(CLOCK_SINKS) w]
+    set die_um [expr {[[$block getDieArea] dx] / double($dbu)}]
+    puts $handle "kind,pin,x_um,y_um,rise_ns,die_um"
+    foreach kind {register gate sram} {
+        foreach name $sinks($kind) {
+            lassign $sink_xy($name) x y
+            puts $handle [format "%s,%s,%.2f,%.2f,%.4f,%.2f" $kind $name [expr {$x / double($dbu)}] \
+                [expr {$y / double($dbu)}] [insertion $name rise max] $die_um]
+        }
+    }
+    close $handle
+}
+
 puts "clock_check end"

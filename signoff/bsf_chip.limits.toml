@@ -113,3 +113,12 @@ load_ff = 5000
 figure = "cycles_per_position_two_lanes"
 value  = "bench_cycles_per_position * bench_lanes / 2"
 max    = 4608
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# die of the square core at 54% utilization inside the pad ring, 2,635 um a side
+[[goal]]
+figure = "die_area_um2"
+max    = 6950000

@@ -92,8 +92,8 @@ reason = "the 5 pF board load is above the output pad's Liberty max_capacitance 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_loader.u_fifo.g_wsync[*].u_sync.d", "u_core.u_loader.u_fifo.g_rsync[*].u_sync.d",
-          "u_core.u_result.u_fifo.g_wsync[*].u_sync.d", "u_core.u_result.u_fifo.g_rsync[*].u_sync.d"]
+from   = ["u_core.u_loader.u_fifo.wgray[*]", "u_core.u_loader.u_fifo.rgray[*]",
+          "u_core.u_result.u_fifo.wgray[*]", "u_core.u_result.u_fifo.rgray[*]"]
 reason = "Gray-coded FIFO pointers, each bit through its own two-stage synchronizer"
 
 [[crossing]]
