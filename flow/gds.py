@@ -311,12 +311,16 @@ def gap_fill(room, tile):
     room -= cuts
     pieces = room.sized(-GAP_WIDTH // 2).sized(GAP_WIDTH // 2) & room
 
-    # The opening keeps every piece 1 um wide, and the gaps between pieces
-    # come from keep-outs and cuts. Pieces that still end up closer than the
-    # fill space are dropped.
-    close = pieces.space_check(GAP_SPACE).polygons()
-    if not close.is_empty():
-        pieces -= pieces.interacting(close)
+    # The opening keeps every piece 1 um wide along x and y, and the gaps
+    # between pieces come from keep-outs and cuts. Where two openings meet
+    # corner to corner they leave a diagonal neck under 1 um, which the kit's
+    # Euclidean width rule flags. Pieces with such a neck, or closer than the
+    # fill space to another, are dropped.
+    narrow = pieces.width_check(GAP_WIDTH).polygons(1)
+    close = pieces.space_check(GAP_SPACE).polygons(1)
+    rejected = narrow + close
+    if not rejected.is_empty():
+        pieces -= pieces.interacting(rejected)
     return pieces
 
 
