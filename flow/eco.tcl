@@ -22,9 +22,8 @@ foreach pattern $dont_use_cells {
     if {[llength $cells] > 0} { set_dont_use $cells }
 }
 
-# Nets that the repair adds or changes are estimated from placement, and
-# every other net keeps the parasitics extracted in the previous session
-estimate_parasitics -placement
+# The extracted parasitics alone at first. With placement estimates made
+# before them, insert_buffer stops on EST-0104.
 foreach corner $corner_names {
     read_spef -corner $corner $::env(IN_SPEF)
 }
@@ -86,11 +85,51 @@ foreach inst [$block getInsts] {
 source $root/flow/clock_balance.tcl
 set eco_skew_window 0.30
 set dbu [$block getDbUnitsPerMicron]
+
+# Unlike the tree stage's passes, a branch that has too little room for all
+# the delay its early sinks need passes the rest down to its own branches
+proc trim_delay {net latest} {
+    global eco_skew_window cts_balance_step cts_balance_buffer dbu
+    set added 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set below [clock_output $inst]
+        if {$below eq "NULL"} { continue }
+        lassign [clock_span $below] early late
+        if {$early eq ""} { continue }
+        set short [expr {$latest - $eco_skew_window - $early}]
+        if {$short <= 0} { continue }
+        set count [expr {max(0, min(int(ceil($short / $cts_balance_step)),
+                                     int(($latest - $late) / $cts_balance_step)))}]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lassign [$iterm getAvgXY] found x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $cts_balance_buffer -load_pins $pin -location $location \
+                -buffer_name clk_trim -net_name clk_trim_net
+        }
+        incr added $count
+        if {$short > $count * $cts_balance_step} {
+            incr added [trim_delay $below [expr {$latest - $count * $cts_balance_step}]]
+        }
+    }
+    return $added
+}
+
 set clock_root_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
 sta::find_requireds
 lassign [clock_span $clock_root_net] early latest
-set trim_buffers [add_delay $clock_root_net $latest $eco_skew_window]
+set trim_buffers [trim_delay $clock_root_net $latest]
 puts [format "skew trim: sinks from %.3f to %.3f ns, %d buffers added" $early $latest $trim_buffers]
+
+# From here the nets that the repair adds or changes are estimated from
+# placement, and every other net keeps its extracted parasitics
+estimate_parasitics -placement
+foreach corner $corner_names {
+    read_spef -corner $corner $::env(IN_SPEF)
+}
+sta::find_requireds
 array unset span_of
 lassign [clock_span $clock_root_net] early latest
 puts [format "skew trim: sinks from %.3f to %.3f ns after the trim" $early $latest]

@@ -31,8 +31,9 @@ proc serpentine {flops strip} {
     return $order
 }
 
-# A synchronizer's first stage must never be the last flop of a chain, so
-# the nearest other flop takes that place.
+# A synchronizer's first stage must never be the last flop of a chain, nor
+# the last clk_if flop ahead of the lockup latch, so the nearest other flop
+# takes that place.
 proc end_clear {order} {
     set last [expr {[llength $order] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
@@ -84,7 +85,7 @@ for {set chain 0} {$chain < 3} {incr chain} {
     }]
     lappend chains [end_clear [serpentine $members $scan_strip]]
 }
-set interface_order [serpentine [dict get $domain_flops clk_if] $scan_strip]
+set interface_order [end_clear [serpentine [dict get $domain_flops clk_if] $scan_strip]]
 set ring_order      [end_clear [serpentine [dict get $domain_flops clk_ring] $scan_strip]]
 lappend chains [concat $interface_order $ring_order]
 

@@ -62,6 +62,9 @@ def parse(log):
         elif key == "edge":
             edge, span = rest.split(" ", 1)
             figures["edges"][edge] = parse_span(span, line)
+        elif key == "slew":
+            value, pin = rest.split(" ", 1)
+            figures["slew"] = (float(value), pin)
         elif key == "end":
             ended = True
         else:
@@ -69,8 +72,8 @@ def parse(log):
 
     if not ended:
         raise CannotRun("the run stopped before its end line")
-    if "sinks" not in figures or set(figures["edges"]) != {"rise", "fall"}:
-        raise CannotRun("sink counts or edge figures are missing")
+    if "sinks" not in figures or set(figures["edges"]) != {"rise", "fall"} or "slew" not in figures:
+        raise CannotRun("sink counts, edge figures or the clock pin slew are missing")
     for kind, count in figures["sinks"].items():
         if count == 0:
             raise CannotRun(f"no {kind} sinks found")
@@ -163,6 +166,11 @@ def print_tables(results, args):
                     continue
                 print(f"{corner:<7} {edge:<5} {kind:<9} {span['min']:>7.3f} {span['max']:>7.3f} "
                       f"{span['max'] - span['min']:>8.3f}")
+
+    print("\nWorst clock pin slew")
+    for corner, figures in results.items():
+        value, pin = figures["slew"]
+        print(f"  {corner:<5} {value:.3f} ns at {pin}")
 
     print("")
     for corner, figures in results.items():

@@ -176,6 +176,18 @@ foreach edge {rise fall} {
     }
     puts "clock_check edge $edge [span [concat $sinks(register) $sinks(gate) $sinks(sram)] $edge]"
 }
+# Worst slew at a clock pin of any sink, both edges
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach name [concat $sinks(register) $sinks(gate) $sinks(sram)] {
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin $name
+    }
+}
+puts [format "clock_check slew %.4f %s" $worst_slew $worst_slew_pin]
+
 # Every sink with its place and rising-edge insertion, for the tree picture
 if {[info exists ::env(CLOCK_SINKS)]} {
     set dbu [$block getDbUnitsPerMicron]
