@@ -243,7 +243,10 @@ check-chains-bad: place_global
 	openroad -python -exit scripts/check_floorplan.py --chains --fault break_chain \
 	  $(FLOW)/place_global/bsf_chip.odb > $(FLOW)/check_chains_broken.log 2>&1; test $$? -eq 1
 	grep -q '^MISS every scan flop is on a chain' $(FLOW)/check_chains_broken.log
-	@echo "check-chains-bad: the broken chain failed the check"
+	openroad -python -exit scripts/check_floorplan.py --chains --fault sync_before_lockup \
+	  $(FLOW)/place_global/bsf_chip.odb > $(FLOW)/check_chains_lockup.log 2>&1; test $$? -eq 1
+	grep -q "^MISS chain 3 has no synchronizer's first stage ahead of its lockup latch" $(FLOW)/check_chains_lockup.log
+	@echo "check-chains-bad: the broken chain and the synchronizer ahead of the lockup latch failed the check"
 
 # ------------------------------------------------------------------------------
 # Clock tree check

@@ -52,9 +52,73 @@ for a warm start in the next profile, and sends the results to the east pads.
 
 The sizing constant ``LANES`` (1 or 2) is set in ``bsf_pkg``. With two lanes
 lane 0 evaluates bins 0 to 127 and lane 1 bins 128 to 255. With one lane the
-single lane evaluates all 256 bins. The chip is built with one lane. The
-first synthesis gave 49,039 standard cells at one lane and 70,858 at two
-(run synth_lanes), and one lane is the count nearer the planned 32,000.
+single lane evaluates all 256 bins. The chip is built with one lane.
+
+The planned size is 49,667 standard cells, the count of the one-lane chip
+after synthesis, with pads and SRAMs not counted. It replaces the estimate
+of the statement of work, about 32,000 cells, which allowed 10,000 for a lane,
+6,000 for the solver and 6,000 for the rest of the core. The specification's
+cells limit of 64,000, twice that estimate, bounds the size check of the
+synthesized netlist, and the netlist passes it.
+
+The standard cells of each unit are given in the table below. The flat counts
+come from ``make lanes``, and the unit counts from ``make units``, a synthesis
+with the same steps, Liberty, ABC script and excluded cells that reads the
+hierarchy with ``read_slang --keep-hierarchy`` and keeps it at the modules
+named in the table. Other modules are flattened into their parents, and every
+kept module gets its own tie cells.
+
+=======================  ===============================================  ========  =======  =======================
+Unit                     Modules                                          Estimate  LANES 1  LANES 2
+=======================  ===============================================  ========  =======  =======================
+Evaluation lanes         ``eval_lane``                                    10,000    23,647   46,990 (23,471, 23,519)
+Solver                   ``lm_solver``, ``solver_*``                      6,000     17,420   17,965
+Rest of the core         the six rows below                               6,000     12,985   12,914
+Iteration control        ``fit_control``                                            6,658    6,713
+Spectrum loader          ``spectrum_loader``                                        1,757    1,756
+Result port              ``result_port``                                            75       75
+Configuration ring       ``config_ring``                                            512      512
+FIFOs and synchronizers  ``async_fifo``, ``sync_cell``, ``reset_sync``              3,104    3,098
+Core and bank registers  ``bsf_core``, ``spectrum_bank``, ``state_bank``            879      760
+Tie cells                one of each kind where needed                              18       20
+Sum of the units                                                          32,000    54,052   77,869
+Flat synthesis                                                                      49,667   73,370
+Scan flops               all flops, swapped at the floorplan                        7,815    10,516
+=======================  ===============================================  ========  =======  =======================
+
+The sum of the units is 8.8% above the flat count at one lane and 6.1% at
+two, because constants and unused outputs do not cross a kept boundary. The
+flop counts nearly agree (7,827 against 7,815 at one lane), so the difference
+is combinational. The two copies of ``eval_lane`` map 48 cells apart, which is
+the spread of the mapping itself. The scan swap adds no cell. It
+replaces sg13g2_dfrbpq_1 (48.99 um2) by sg13g2_sdfrbpq_1 (63.50 um2), which
+adds 113,436 um2 at one lane and 152,642 um2 at two.
+
+The lane, the solver and the rest of the core are each at least twice their
+estimates. The cells go mainly to the structures below.
+
+* A lane holds six pipelined radix-4 Booth multipliers of 17 x 17 to 24 x 24
+  bits and 14 accumulators of 40 bits, whose sums and hold registers take
+  1,120 of its 2,705 flops.
+* The solver's multiply-add unit, with its 24 x 24 bit product, 48-bit
+  alignment and normalization, takes 9,230 cells, and the 12-entry register
+  file with three read ports and the stored sums of both slots (910 flops)
+  take 5,446 more.
+* Iteration control keeps candidate and best parameters (64 bits each) and a
+  41-bit best sum of squares for both slots, and adds the 41-bit decision
+  sums, the start-value selection, the result word multiplexers and the
+  16-bit width divider.
+* The loader registers every FIFO word and keeps the peak bin, maximum and
+  minimum of each of the four spectra held in the banks.
+* The result port is only its handshake, because its FIFO is counted with the
+  FIFOs.
+* The ring holds its shift register, a configuration image on each side of
+  its crossing and the status snapshot (186 flops).
+* Each of the two FIFOs stores 16 words of 17 bits in flops behind a 16 to 1
+  read multiplexer (290 flops a FIFO), and 28 synchronizers add 56 flops.
+* The core's own cells are mainly the four 64-bit state-bank capture
+  registers with their 2 to 1 multiplexers and the 16-bit read register of
+  each spectrum bank.
 
 2.2 Units
 ---------
@@ -739,11 +803,35 @@ current is about 4% higher, and the limit there is 3%.
 11.1 Clock tree
 ---------------
 
-The clk_core pad drives one root buffer at the pad, then a trunk of strong
-buffers with double width and spacing to the core center, then a balanced
-tree with at most eight loads per driver. SRAM clock pins are sinks of the
-same tree as their capture registers. Insertion delay is at most 3.5 ns from
-the pad and skew at most 0.6 ns over every clk_core sink at every corner.
+The clk_core pad drives one root buffer (sg13g2_buf_16) at the pad, then a
+trunk of buf_16 repeaters on Metal4 and Metal5 to the core center, with
+double spacing at single width, then a tree of buf_8 and buf_4 with at most
+eight loads per driver. Every clock net is routed on Metal4 and Metal5 and
+is estimated with those layers' resistance and capacitance. SRAM clock pins
+are sinks of the same tree as their capture registers. Insertion delay is at
+most 3.5 ns from the pad and skew at most 0.6 ns over every clk_core sink at
+every corner.
+
+The tree is built in four steps.
+
+1. The tree builder makes the register tree and one tree behind each of the
+   49 clock gates, each gate's clock pin on a leaf net like a register.
+2. A gate whose registers end later than the latest free register is moved
+   to the net that feeds its driver, past full nets, until it is early
+   enough. It never leaves the builder's own buffers for the trunk, whose
+   arrival every sink shares.
+3. Delay buffers (buf_2, about 0.1 ns each) go in front of every branch
+   whose earliest sink lies more than 0.25 ns below the latest one, as high
+   in the tree as the branch's own latest sink allows, over several passes
+   on placement estimates.
+4. On the routed design the same trim runs once more on the extracted
+   arrivals, with a window of 0.30 ns, and a branch without room for all of
+   its early sinks' delay passes the rest to its own branches.
+
+The kit's input pad takes at least 0.68 ns to fall and 0.13 ns to rise, so
+every falling-edge insertion is about 0.65 ns above the rising one, and the
+falling limit binds. The rising tree must therefore stay near 2.65 ns from
+the pad to keep 3.3 ns on the falling edge.
 
 Both figures are measured on both clock edges from the input pin of the
 clk_core pad, so the board driver that the constraints place on the port is

@@ -110,6 +110,11 @@ def plant(block, fault):
         scan_data = flop.findITerm("SCD")
         scan_data.disconnect()
         scan_data.connect(flop.findITerm("Q").getNet())
+    elif fault == "sync_before_lockup":
+        # The flop that feeds the lockup latch takes a synchronizer's name
+        latch = block.findInst("scan_lockup_3")
+        driver = [t for t in latch.findITerm("D").getNet().getITerms() if t.isOutputSignal()][0]
+        driver.getInst().rename("planted.u_sync.sync_q1")
     print("fault planted: %s" % fault)
 
 
@@ -358,6 +363,9 @@ def check_chains(block):
                 break
             if name == "scan_lockup_3":
                 lockups += 1
+                result.expect(last is not None and "sync_q1" not in last,
+                              "chain %d has no synchronizer's first stage ahead of its lockup latch (%s)"
+                              % (chain, plain(str(last))))
             elif name in visited:
                 end = "a loop at %s" % plain(name)
                 break
@@ -381,7 +389,7 @@ def check_chains(block):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
-    parser.add_argument("--fault", choices=["flip_macro", "swap_pads", "break_chain"])
+    parser.add_argument("--fault", choices=["flip_macro", "swap_pads", "break_chain", "sync_before_lockup"])
     parser.add_argument("--chains", action="store_true",
                         help="check only the stitched scan chains of a placed database")
     args = parser.parse_args()
