@@ -106,10 +106,36 @@ P10   high      Balanced on placement estimates, the tree's SRAM capture    A ro
                 extracted, and scan_in missed hold by 2.19 ns in shift
 P11   medium    Nets named like the tree's inserted buffers lose their      The ECO renames such nets before it extracts                    Run route_1; STA-1652 warnings stop the ECO
                 parasitics when SPEF is read back
-P12   high      Under the double-width rule the router left both clock      The ECO takes the rule off and routes both nets again; the      Runs route_2 and route_3; sign-off routing
-                trunk nets short of a pin, with no marker                   trunk keeps Metal4 and Metal5
-P13   medium    Balanced on placement estimates, the tree keeps 0.79 ns     Open. The tree must be balanced on global-route or extracted    make final-clock-check (signoff/pending:
-                of skew at the slow corner once extracted. The platform's   parasitics                                                      clock_skew)
-                clock wire figure (2.49 ohm/um) explains part of it: with
+P12   high      Under the double-width rule the router left both clock      The trunk keeps a rule of double spacing at single width, so    Runs route_2, route_3 and closure_1; sign-off
+                trunk nets short of a pin, with no marker                   pin access is that of any net (route_3 had taken the rule off   routing
+                                                                            and lost 0.08 ns)
+P13   medium    Balanced on placement estimates, the tree keeps 0.79 ns     The tree is estimated with the Metal4 and Metal5 figures, and   Runs cts_5 and closure_1; make
+                of skew at the slow corner once extracted. The platform's   the routed ECO trims early branches on the extracted arrivals   final-clock-check
+                clock wire figure (2.49 ohm/um) explains part of it: with   (plan 11.1)
                 the Metal4 and Metal5 figures the estimate reads 0.51 ns
+P14   high      Each clock gate hangs on a leaf net, so its registers see   Gates of late branches move up the tree, never onto the         Runs cts_5 and closure_1; make
+                the gate and up to four buffer levels more (0.84 ns on      trunk, before the delay balancing (plan 11.1)                   final-clock-check
+                route_3's latest path), and balancing delays every free
+                branch to match: falling insertion 3.512 ns against 3.5
+P15   medium    The kit's input pad falls in 0.68 ns at best and rises in   None in the pad. The rising tree is held near 2.65 ns so that   make final-clock-check on both edges
+                0.13 ns, so every falling insertion is 0.65 ns above the    the falling edge keeps 3.3 ns
+                rising one
+P16   high      Gap fill of the GDS script left 1,526 Metal2 and Metal3     Pieces with a neck under 1 um are dropped with those that       Run closure_1, sign-off drc
+                pieces with a diagonal neck under the 1 um fill width       break the fill spacing
+P17   high      A west pad strap's TopVia2 array lay over the ring's own    No pad-strap cut within the cut spacing of an existing array,   Run closure_1, sign-off drc
+                array (79 TV2 markers), and a south strap stood 0.68 um     and a strap may overlap its own net's shapes or keep the wide
+                from a grid strap of its net (TM1.b)                        spacing from them
+P18   medium    Three pins over their capacitance limit at the slow         The routed repair ahead of the antenna diodes keeps a 40%       Run closure_1, sign-off electrical
+                corner's 1.12 times the extracted capacitance               capacitance margin
+P19   medium    Synthesis named 549 flops after a submodule port alias,     The clean-up before the flops are renamed keeps the register    Run closure_1, sign-off rtl
+                so the RTL comparison could not match them                  wires (no purge), so every flop takes its register's name
+P20   medium    The sign-off's routing check counts the 55 port nets on     The port pins stay on the bond pads; a tool row, with a check   make top-layer and top-layer-bad
+                the bond pads' TopMetal2, which the package needs           of signal and clock wiring above Metal5 in its place
+P21   medium    Scan order put a synchronizer's first stage ahead of the    The clk_if part of chain 3 is cleared like a chain end, and     Crossings check on the placed design;
+                lockup latch, which the crossings check fails               the chain check holds the flop ahead of the latch               make check-chains-bad
+P22   medium    Sign-off hold was +0.006 ns at the fast corner with         Hold is repaired with a 0.10 ns margin in both ECO sessions     Run closure_1, sign-off slack
+                minimum RC, and the final stage read -0.027 ns at one       (0.05 ns before)
+                endpoint
+P23   low       The plan's estimate of about 32,000 cells is below the      The plan states the measured size by unit as the planned size   make units and make lanes (plan 2.1)
+                one-lane chip's 49,667                                      and why each unit is above its estimate (2.1)
 ====  ========  ==========================================================  ==============================================================  ==================================================

@@ -117,8 +117,44 @@ proc trim_delay {net latest} {
     return $added
 }
 
+# The builder's buf_8 and buf_4 were chosen on placement estimates, and the
+# extracted tree came out 0.5 ns later than estimated (closure_1). Every
+# branch buffer of the builder goes to buf_16 and every leaf buffer to
+# buf_8, which took the latest extracted arrival from 3.454 to 3.097 ns on
+# the same database, and the trim then balances the faster tree.
+proc size_clock_tree {} {
+    set db [ord::get_db]
+    set branch 0
+    set leaf 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(clkbuf_|clk_split)} [$inst getName]]} { continue }
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL"} { continue }
+        set drives_tree 0
+        foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|s?lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+                set drives_tree 1
+            }
+        }
+        set master [[$inst getMaster] getName]
+        if {$drives_tree && $master eq "sg13g2_buf_8"} {
+            $inst swapMaster [$db findMaster sg13g2_buf_16]
+            incr branch
+        } elseif {!$drives_tree && $master eq "sg13g2_buf_4"} {
+            $inst swapMaster [$db findMaster sg13g2_buf_8]
+            incr leaf
+        }
+    }
+    puts "clock tree sized: $branch branch buffers to buf_16, $leaf leaf buffers to buf_8"
+}
+
 set clock_root_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
 sta::find_requireds
+lassign [clock_span $clock_root_net] early latest
+puts [format "clock tree before sizing: sinks from %.3f to %.3f ns" $early $latest]
+size_clock_tree
+sta::find_requireds
+array unset span_of
 lassign [clock_span $clock_root_net] early latest
 set trim_buffers [trim_delay $clock_root_net $latest]
 puts [format "skew trim: sinks from %.3f to %.3f ns, %d buffers added" $early $latest $trim_buffers]
