@@ -1,0 +1,373 @@
+=============================================
+Brillouin Spectrum Fitter: Integration Notes
+=============================================
+
+1. Chip
+=======
+
+``bsf_chip`` is a Lorentzian fitter in IHP SG13G2 on a square die of
+2,635 um, with 69 pads, four corner cells and a seal ring. It is built in
+two revisions from one netlist. The base revision runs its core clock at
+7.8125 ns (128 MHz). Revision r133 runs it at 7.5188 ns (133 MHz) and is
+made from the routed base by timing ECO rounds that may only resize cells
+and add or move at most 2% of them. Function, SRAMs, pads, power grid and
+clock tree are the same in both, so every pin, pad position and protocol
+below holds for both revisions. Only the timing and power figures differ.
+
+2. Pads
+=======
+
+2.1 Pad table
+-------------
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The
+pads are given below counter-clockwise from the southwest corner. Positions
+are the centres of the pad cells in die coordinates, read from the base
+database by ``eco/pad_table.py``. Each pad has a 70 um bond pad outside it,
+between the pad cell and the seal ring.
+
+=====  =====  ======  ======  ==================  ===================
+Side   Order  x (um)  y (um)  Signal or supply    Pad cell
+=====  =====  ======  ======  ==================  ===================
+South  1      375.0   230.0   clk_core            sg13g2_IOPadIn
+South  2      469.0   230.0   clk_if              sg13g2_IOPadIn
+South  3      563.0   230.0   clk_ring            sg13g2_IOPadIn
+South  4      657.0   230.0   IOVDD (I/O, 3.3 V)  sg13g2_IOPadIOVdd
+South  5      751.0   230.0   IOVSS (I/O ground)  sg13g2_IOPadIOVss
+South  6      845.0   230.0   rst_n               sg13g2_IOPadIn
+South  7      939.0   230.0   test_mode           sg13g2_IOPadIn
+South  8      1033.0  230.0   scan_en             sg13g2_IOPadIn
+South  9      1127.0  230.0   scan_in[0]          sg13g2_IOPadIn
+South  10     1221.0  230.0   scan_in[1]          sg13g2_IOPadIn
+South  11     1315.0  230.0   scan_in[2]          sg13g2_IOPadIn
+South  12     1409.0  230.0   scan_in[3]          sg13g2_IOPadIn
+South  13     1503.0  230.0   VDD (core, 1.2 V)   sg13g2_IOPadVdd
+South  14     1597.0  230.0   VSS (core ground)   sg13g2_IOPadVss
+South  15     1691.0  230.0   scan_out[0]         sg13g2_IOPadOut16mA
+South  16     1785.0  230.0   scan_out[1]         sg13g2_IOPadOut16mA
+South  17     1879.0  230.0   scan_out[2]         sg13g2_IOPadOut16mA
+South  18     1973.0  230.0   scan_out[3]         sg13g2_IOPadOut16mA
+South  19     2067.0  230.0   ring_din            sg13g2_IOPadIn
+South  20     2161.0  230.0   ring_load           sg13g2_IOPadIn
+South  21     2255.0  230.0   ring_dout           sg13g2_IOPadOut16mA
+East   1      2405.0  380.0   res_data[0]         sg13g2_IOPadOut16mA
+East   2      2405.0  465.0   res_data[1]         sg13g2_IOPadOut16mA
+East   3      2405.0  550.0   res_data[2]         sg13g2_IOPadOut16mA
+East   4      2405.0  635.0   res_data[3]         sg13g2_IOPadOut16mA
+East   5      2405.0  720.0   res_data[4]         sg13g2_IOPadOut16mA
+East   6      2405.0  805.0   res_data[5]         sg13g2_IOPadOut16mA
+East   7      2405.0  890.0   res_data[6]         sg13g2_IOPadOut16mA
+East   8      2405.0  975.0   res_data[7]         sg13g2_IOPadOut16mA
+East   9      2405.0  1060.0  IOVDD (I/O, 3.3 V)  sg13g2_IOPadIOVdd
+East   10     2405.0  1145.0  IOVSS (I/O ground)  sg13g2_IOPadIOVss
+East   11     2405.0  1230.0  VDD (core, 1.2 V)   sg13g2_IOPadVdd
+East   12     2405.0  1315.0  VSS (core ground)   sg13g2_IOPadVss
+East   13     2405.0  1400.0  res_data[8]         sg13g2_IOPadOut16mA
+East   14     2405.0  1485.0  res_data[9]         sg13g2_IOPadOut16mA
+East   15     2405.0  1570.0  res_data[10]        sg13g2_IOPadOut16mA
+East   16     2405.0  1655.0  res_data[11]        sg13g2_IOPadOut16mA
+East   17     2405.0  1740.0  res_data[12]        sg13g2_IOPadOut16mA
+East   18     2405.0  1825.0  res_data[13]        sg13g2_IOPadOut16mA
+East   19     2405.0  1910.0  res_data[14]        sg13g2_IOPadOut16mA
+East   20     2405.0  1995.0  res_data[15]        sg13g2_IOPadOut16mA
+East   21     2405.0  2080.0  res_valid           sg13g2_IOPadOut16mA
+East   22     2405.0  2165.0  res_last            sg13g2_IOPadOut16mA
+East   23     2405.0  2250.0  res_ready           sg13g2_IOPadIn
+North  1      1940.0  2405.0  VDD (core, 1.2 V)   sg13g2_IOPadVdd
+North  2      1525.0  2405.0  VSS (core ground)   sg13g2_IOPadVss
+North  3      1110.0  2405.0  IOVDD (I/O, 3.3 V)  sg13g2_IOPadIOVdd
+North  4      695.0   2405.0  IOVSS (I/O ground)  sg13g2_IOPadIOVss
+West   1      230.0   2255.0  spec_ready          sg13g2_IOPadOut16mA
+West   2      230.0   2161.0  spec_last           sg13g2_IOPadIn
+West   3      230.0   2067.0  spec_valid          sg13g2_IOPadIn
+West   4      230.0   1973.0  spec_data[15]       sg13g2_IOPadIn
+West   5      230.0   1879.0  spec_data[14]       sg13g2_IOPadIn
+West   6      230.0   1785.0  spec_data[13]       sg13g2_IOPadIn
+West   7      230.0   1691.0  spec_data[12]       sg13g2_IOPadIn
+West   8      230.0   1597.0  spec_data[11]       sg13g2_IOPadIn
+West   9      230.0   1503.0  spec_data[10]       sg13g2_IOPadIn
+West   10     230.0   1409.0  spec_data[9]        sg13g2_IOPadIn
+West   11     230.0   1315.0  spec_data[8]        sg13g2_IOPadIn
+West   12     230.0   1221.0  VDD (core, 1.2 V)   sg13g2_IOPadVdd
+West   13     230.0   1127.0  VSS (core ground)   sg13g2_IOPadVss
+West   14     230.0   1033.0  spec_data[7]        sg13g2_IOPadIn
+West   15     230.0   939.0   spec_data[6]        sg13g2_IOPadIn
+West   16     230.0   845.0   spec_data[5]        sg13g2_IOPadIn
+West   17     230.0   751.0   spec_data[4]        sg13g2_IOPadIn
+West   18     230.0   657.0   spec_data[3]        sg13g2_IOPadIn
+West   19     230.0   563.0   spec_data[2]        sg13g2_IOPadIn
+West   20     230.0   469.0   spec_data[1]        sg13g2_IOPadIn
+West   21     230.0   375.0   spec_data[0]        sg13g2_IOPadIn
+=====  =====  ======  ======  ==================  ===================
+
+2.2 Supplies
+------------
+
+The core supply has four VDD and VSS pad pairs, one on each side, and the
+I/O supply has three IOVDD and IOVSS pairs, on the south, east and north
+sides. The pad ring's supply buses join by abutment of the pads and I/O
+fillers, so the pads of one supply are connected inside the ring. The
+static drop figures of section 10 are taken with every core supply pad
+fed. The supplies are given in the table below.
+
+==========  =======  =====  ===================================================
+Supply      Voltage  Pads   Sides
+==========  =======  =====  ===================================================
+VDD, VSS    1.2 V    4 + 4  South, east, north, west
+IOVDD,      3.3 V    3 + 3  South (beside the clock pads), east (among the
+IOVSS                       result outputs), north
+==========  =======  =====  ===================================================
+
+3. Board
+========
+
+The timing figures of this document assume the board below. A board that
+drives more slowly or loads the outputs more heavily uses up the margins of
+section 9.
+
+======================  ==================================================================
+Item                    Assumption
+======================  ==================================================================
+Input driver            Equal to an ``sg13g2_buf_4`` at the pin, on every input
+Output load             5 pF on every output
+Output pad              16 mA driver. The 5 pF load lies above the pad's Liberty
+                        capacitance limit (2.1 pF at the slow corner) and within its delay
+                        tables, which reach 15 pF, so output timing is taken from the tables
+Clock inputs            Mutually asynchronous, edges as sharp as the input driver above
+Corners                 slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C
+======================  ==================================================================
+
+4. Clocks
+=========
+
+The three clocks are mutually asynchronous and enter on the first three
+pads of the south side, next to the south I/O supply pair. Their periods
+are given below.
+
+========  ==========  =============  =============  ============  ==================================
+Clock     Pad         Base (ns)      r133 (ns)      Shift (ns)    Domain
+========  ==========  =============  =============  ============  ==================================
+clk_core  South 1     7.8125         7.5188         40            Banks, lanes, solver, control
+clk_if    South 2     20             20             40            Spectrum input, result output
+clk_ring  South 3     100            100            40            Ring shift register and images
+========  ==========  =============  =============  ============  ==================================
+
+The clk_core tree reaches its sinks 2.85 ns after the pad input at the slow
+corner, 1.79 ns at typical and 1.19 ns at the fast corner (mean arrival in
+the base sign-off run). Setup uncertainty is 0.25 ns and hold uncertainty
+0.05 ns on every clock.
+
+5. Reset
+========
+
+``rst_n`` is the only reset and is asynchronous. It must be held low for
+at least 400 ns, which resets all three domains. Each domain asserts its
+reset at once and releases it on the second rising edge of its own clock
+after ``rst_n`` rises, so a domain leaves reset only once its clock runs. The ports during and after reset are given
+below.
+
+==============  ==================================================================
+Port            Value during and after reset
+==============  ==================================================================
+spec_ready      Low until both the interface and the core domain have left reset
+res_valid       Low while the interface domain is in reset, then low until a
+                result is ready
+res_data        Zero while the interface domain is in reset
+res_last        Low while the interface domain is in reset
+ring_dout       Low while the ring domain is in reset, then bit 47 of the ring
+scan_out        Low in mode ``func``
+==============  ==================================================================
+
+After reset the configuration holds its reset values and the state banks
+are cleared, which takes 256 core cycles. Spectra are accepted during the
+clear. The chip must also be reset after every use of mode ``shift``
+before it is used in mode ``func``.
+
+6. Modes and test pins
+======================
+
+The two modes are set by ``test_mode`` and ``scan_en``, which the board
+holds static in each mode, as given below.
+
+======  =========  =======  ===============================================================
+Mode    test_mode  scan_en  Operation
+======  =========  =======  ===============================================================
+func    0          0        Normal operation at the clock periods of section 4
+shift   1          1        Scan shift, all three clocks at 40 ns. Clock gates are forced
+                            open, the SRAMs are deselected and the reset synchronizers
+                            pass ``rst_n`` straight to every register
+======  =========  =======  ===============================================================
+
+``scan_in[3:0]`` is static in mode ``func`` and may be tied low on the
+board. ``scan_out[3:0]`` is low in mode ``func``.
+
+7. Scan
+=======
+
+Full scan uses four chains, whose lengths in the current layout are given
+below. The ECO of revision r133 adds or removes no register, so both
+revisions have the same chains.
+
+=====  =============  ===========  ======================  =======
+Chain  Input          Output       Clock                   Length
+=====  =============  ===========  ======================  =======
+0      scan_in[0]     scan_out[0]  clk_core                2,453
+1      scan_in[1]     scan_out[1]  clk_core                2,453
+2      scan_in[2]     scan_out[2]  clk_core                2,453
+3      scan_in[3]     scan_out[3]  clk_if, then clk_ring   456
+=====  =============  ===========  ======================  =======
+
+The tester shifts as follows:
+
+1. Set ``test_mode`` and ``scan_en`` high with the clocks stopped low, and
+   hold ``rst_n`` high.
+2. Drive all three clock pins from one 40 ns tester clock. Change
+   ``scan_in`` within 10 ns after a rising edge, and strobe ``scan_out`` in
+   the last 10 ns before the next rising edge.
+3. Shift 2,453 cycles, the length of chains 0 to 2, for a full load or
+   unload. Chain 3 needs 456 of them.
+4. Set ``scan_en`` and ``test_mode`` low and reset the chip before it is
+   used in mode ``func``.
+
+Chain 3 runs from its clk_if registers into its clk_ring registers through
+a lockup latch (``scan_lockup_3``) that is open while the clock is low, so
+the first clk_ring register takes the last clk_if bit half a period after
+it was launched. Mode ``shift`` times shifting only, so capture cycles
+have no timing constraints.
+
+8. Configuration ring
+=====================
+
+The ring is a 48-bit shift register on ``clk_ring``. On each rising edge
+with ``ring_load`` low it shifts one bit toward bit 47, taking ``ring_din``
+into bit 0, and ``ring_dout`` shows bit 47, so chips can be chained. To
+write a word into one chip, the host shifts the word in over 48 edges, bit
+47 first, and then gives one edge with ``ring_load`` high. That edge copies
+the shift register into the configuration image and the status image into
+the shift register, so the next 48 shifts return the status image, bit 47
+first, while the next word goes in. In a chain of N chips the host shifts
+48 N bits, the last chip's word first, and loads all chips with one edge.
+
+The configuration reaches the core about three ring cycles after the load,
+so loads must be at least four ring cycles apart. An earlier load still
+returns the status image, with bit 24 (busy) set, but its configuration is
+discarded. The fields of both images are listed in section 7 of the
+specification.
+
+9. Timing at the pins
+=====================
+
+9.1 Budgets
+-----------
+
+The board budgets below count from the clock pin of each group's clock
+(pin timing), so the pads and the clock tree lie inside them. They hold in
+both revisions, since neither clk_if nor clk_ring changes.
+
+======================================  ==========  ================  ================
+Pins                                    Clock       Input delay       Output delay
+======================================  ==========  ================  ================
+spec_data, spec_valid, spec_last        clk_if      0 to 9.0 ns
+spec_ready                              clk_if                        0 to 8.0 ns
+res_ready                               clk_if      0 to 9.0 ns
+res_data, res_valid, res_last           clk_if                        0 to 8.0 ns
+ring_din, ring_load                     clk_ring    0 to 40 ns
+ring_dout                               clk_ring                      0 to 40 ns
+scan_in, scan_out in mode ``shift``     per chain   0 to 10 ns        0 to 10 ns
+======================================  ==========  ================  ================
+
+In mode ``func``, ``rst_n`` and ``scan_in`` are asynchronous. Their delay
+to the registers is bounded to one core period and has no hold check.
+
+9.2 Margins
+-----------
+
+The worst setup and hold slack of each group against the budgets above is
+given below in ns. The figures come from ``make pin-timing``
+(``eco/pin_timing.tcl``), which times each revision with the sign-off's
+extraction of its own database at every corner. The base figures are from
+the route_3 database (``build/base_route3``) and the r133 figures from the
+revision that ``make r133`` made from it. Both ECO rounds found nothing to
+fix there at 7.5188 ns, so the two revisions give the same figures to the
+picosecond and one table serves both. The table must be made again once
+the rounds have run on the base in ``build/flow/final``.
+
+================================  ====  ==========  =========  =========  ========  ==========  =========
+Pins                              Dir   Slow setup  Slow hold  Typ setup  Typ hold  Fast setup  Fast hold
+================================  ====  ==========  =========  =========  ========  ==========  =========
+spec_data, spec_valid, spec_last  in    4.904       1.323      7.205      0.776     8.484       0.501
+spec_ready                        out   5.260       5.571      7.810      3.179     9.076       2.047
+res_data, res_valid, res_last     out   3.999       5.253      6.976      3.021     8.506       1.970
+res_ready                         in    5.625       2.213      7.632      1.349     8.744       0.890
+ring_din, ring_load               in    53.793      1.429      56.085     0.881     57.377      0.580
+ring_dout                         out   53.713      4.931      56.089     2.792     57.270      1.800
+================================  ====  ==========  =========  =========  ========  ==========  =========
+
+10. Power and static drop
+=========================
+
+Power is that of the sign-off's workload (eight pairs of spectra back to
+back, every fit at nine passes) at the typical corner, on the final
+netlist with extracted parasitics. The static drop is taken at that power
+with the supplies fed at the pads, and the specification's limit is 3% on
+each rail. The figures of both revisions are given below. The r133 column
+comes from ``signoff run signoff/bsf_chip_133.toml --only power,ir`` on the
+revision made from the route_3 database, whose workload ran clk_core at
+7.5188 ns.
+
+==========================  ================================  ================================
+Figure                      Base, clk_core 7.8125 ns          r133, clk_core 7.5188 ns
+==========================  ================================  ================================
+Total power                 42.58 mW                          44.20 mW
+Clock tree power            10.99 mW                          11.41 mW
+Leakage                     0.015 mW                          0.015 mW
+Static drop, VDD            0.315% (3.78 mV)                  0.327% (3.92 mV)
+Static drop, VSS            0.388% (4.65 mV)                  0.403% (4.83 mV)
+Made by                     whole sign-off run of route_3     power and ir checks on r133
+==========================  ================================  ================================
+
+11. Views
+=========
+
+The views for integration are built by make targets of ``eco/eco.mk``.
+``make r133`` runs the ECO rounds on the base (``BASE``, by default
+``build/flow/final``) and leaves revision r133 in ``build/r133``. ``make
+handoff`` then writes the files below for each revision into
+``build/handoff/base`` and ``build/handoff/r133``, with a ``manifest.txt``
+that names each file and the run that made it.
+
+========================================  ======================================================
+File                                      Content
+========================================  ======================================================
+bsf_chip.gds                              Layout with seal ring and fill
+bsf_chip.lef                              Abstract of the chip
+bsf_chip_slow.lib, _typ.lib, _fast.lib    Liberty timing view at each corner, each written in
+                                          its own session at the revision's core period
+bsf_chip.v                                Final netlist without fill cells
+bsf_chip_CORNER.spef                      Parasitics of each corner, from the sign-off's
+                                          extraction (1.12, 1.0 and 0.88 times the extracted
+                                          capacitance at slow, typical and fast)
+bsf_chip_func.sdc, bsf_chip_shift.sdc     Constraints of each mode as read by the timer, with
+                                          the core period resolved
+========================================  ======================================================
+
+The Liberty views of the base alone are also made by ``make views`` in the
+base flow's own folder. ``make pin-timing`` gives the margins of section
+9.2 for both revisions, and ``make check-metal5`` holds the revision's
+Metal5 supply straps to the base's.
+
+12. Open items
+==============
+
+* The pad order is the project's own. The predecessor part's package pin
+  list is not available, so the order must be checked against it before
+  tape-out.
+* Simultaneous switching of the 18 east outputs into 5 pF is not analysed,
+  because no package inductance model is available.
+* The output pads run above their Liberty capacitance and slew limits at
+  the 5 pF load (section 3). Their delays come from the tables within
+  their range.
+* Three inner pins exceed their capacitance limit at the slow corner by 1.9%
+  to 4.4% in both revisions (``place17763/X``, the Q output of one state-pair
+  capture register and one data output of a spectrum-bank SRAM). Their
+  paths meet timing.
