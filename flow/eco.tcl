@@ -13,10 +13,10 @@ set ::core_period_ns [lindex $slow_periods_ns 0]
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
+# Changed clock nets are estimated with the platform's clock figure, which
+# came within 0.1 ns of the extracted tree in route_3; the Metal4 and Metal5
+# figures came 0.5 ns short in closure_1
 source $platform/setRC.tcl
-# Clock nets are routed on Metal4 and Metal5 only, so the tree is estimated
-# with those layers and not with the platform's clock figure
-set_wire_rc -clock -layers $clock_layers
 foreach pattern $dont_use_cells {
     set cells [get_lib_cells -quiet */$pattern]
     if {[llength $cells] > 0} { set_dont_use $cells }
@@ -103,11 +103,18 @@ proc trim_delay {net latest} {
         set count [expr {max(0, min(int(ceil($short / $cts_balance_step)),
                                      int(($latest - $late) / $cts_balance_step)))}]
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set split_net [[$iterm getNet] getName]
         lassign [$iterm getAvgXY] found x y
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $cts_balance_buffer -load_pins $pin -location $location \
                 -buffer_name clk_trim -net_name clk_trim_net
+            if {$index == 0} {
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isOutputSignal]} { set first [[$other getInst] getName] }
+                }
+                lappend ::split_moves [list $split_net [$inst getName] [[$iterm getMTerm] getName] $first]
+            }
         }
         incr added $count
         if {$short > $count * $cts_balance_step} {
@@ -148,6 +155,64 @@ proc size_clock_tree {} {
     puts "clock tree sized: $branch branch buffers to buf_16, $leaf leaf buffers to buf_8"
 }
 
+# The trim's buffers stand at the pins that they now drive, so a split net
+# keeps its extracted wire, which ends at the first buffer's input instead of
+# the old load. The SPEF is rewritten to say so, since an estimate of such a
+# net came up to 0.6 ns off its extraction.
+proc write_spef_moved {source target moves} {
+    set plain {s {string map {\\ {}} $s}}
+    set by_net [dict create]
+    foreach move $moves {
+        lassign $move net inst pin buffer
+        dict lappend by_net [apply $plain $net] [list [apply $plain $inst] $pin $buffer]
+    }
+    set names [dict create]
+    set applied 0
+    set current {}
+    set in  [open $source r]
+    set out [open $target w]
+    while {[gets $in line] >= 0} {
+        if {[string index $line 0] eq "*"} {
+            if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+                dict set names $id [apply $plain $name]
+            } elseif {[regexp {^\*D_NET (\S+) } $line -> ref]} {
+                set name [expr {[dict exists $names $ref] ? [dict get $names $ref] : [apply $plain $ref]}]
+                set current [expr {[dict exists $by_net $name] ? [dict get $by_net $name] : {}}]
+            } elseif {[string match {\*END*} $line]} {
+                set current {}
+            }
+        }
+        if {[llength $current] > 0 && [string first : $line] >= 0} {
+            set words {}
+            foreach word [split $line " "] {
+                set colon [string last : $word]
+                if {$colon > 0} {
+                    set ref [string range $word 0 [expr {$colon - 1}]]
+                    set term [string range $word [expr {$colon + 1}] end]
+                    set owner [expr {[dict exists $names $ref] ? [dict get $names $ref] : [apply $plain $ref]}]
+                    foreach move $current {
+                        lassign $move inst pin buffer
+                        if {$owner eq $inst && $term eq $pin} {
+                            set word $buffer:A
+                            incr applied
+                        }
+                    }
+                }
+                lappend words $word
+            }
+            set line [join $words " "]
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {[llength $moves] > 0 && $applied < [llength $moves]} {
+        error "eco: [llength $moves] trimmed pins, but only $applied references moved in the SPEF"
+    }
+    return [llength $moves]
+}
+
+set split_moves {}
 set clock_root_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
 sta::find_requireds
 lassign [clock_span $clock_root_net] early latest
@@ -159,11 +224,14 @@ lassign [clock_span $clock_root_net] early latest
 set trim_buffers [trim_delay $clock_root_net $latest]
 puts [format "skew trim: sinks from %.3f to %.3f ns, %d buffers added" $early $latest $trim_buffers]
 
-# From here the nets that the repair adds or changes are estimated from
-# placement, and every other net keeps its extracted parasitics
+# From here the nets that the trim or the repair adds or changes are
+# estimated from placement, and every other net keeps its extracted
+# parasitics
+set trimmed_spef $stage_dir/trimmed.spef
+puts "skew trim: [write_spef_moved $::env(IN_SPEF) $trimmed_spef $split_moves] trimmed pins moved in the SPEF"
 estimate_parasitics -placement
 foreach corner $corner_names {
-    read_spef -corner $corner $::env(IN_SPEF)
+    read_spef -corner $corner $trimmed_spef
 }
 sta::find_requireds
 array unset span_of

@@ -11,9 +11,6 @@ read_db $stage_dir/func.odb
 read_sdc $root/constraints/shift.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-# Clock nets are routed on Metal4 and Metal5 only, so the tree is estimated
-# with those layers and not with the platform's clock figure
-set_wire_rc -clock -layers $clock_layers
 foreach pattern $dont_use_cells {
     set cells [get_lib_cells -quiet */$pattern]
     if {[llength $cells] > 0} { set_dont_use $cells }
