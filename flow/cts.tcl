@@ -13,9 +13,6 @@ read_db $::env(IN_DB)
 set ::core_period_ns [lindex $slow_periods_ns 0]
 read_sdc $root/constraints/func.sdc
 source $platform/setRC.tcl
-# Clock nets are routed on Metal4 and Metal5 only, so the tree is estimated
-# with those layers and not with the platform's clock figure
-set_wire_rc -clock -layers $clock_layers
 # Pads, corners and fillers have no Liberty view in every corner
 foreach pattern $dont_use_cells {
     set cells [get_lib_cells -quiet */$pattern]
@@ -225,31 +222,6 @@ detailed_placement -max_displacement $max_displacement
 source $root/flow/clock_balance.tcl
 
 set clock_root_net [[$pad findITerm p2c] getNet]
-for {set pass 1} {$pass <= 3} {incr pass} {
-    estimate_parasitics -placement
-    sta::find_requireds
-    array unset span_of
-    set limit [free_latest $clock_root_net]
-    set moved [promote_clock_gates $limit]
-    puts [format "gate pass %d: free registers up to %.3f ns, %d clock gates moved up" $pass $limit $moved]
-    if {$moved == 0} { break }
-}
-
-# Buffers left without a load by the moves are taken out
-set removed 1
-while {$removed > 0} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { continue }
-        set out [[$inst findITerm X] getNet]
-        if {$out eq "NULL" || [load_count $out] > 0 || [$out isSpecial]} { continue }
-        if {[llength [$out getBTerms]] > 0} { continue }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $out
-        incr removed
-    }
-    if {$removed > 0} { puts "clock buffers without a load removed: $removed" }
-}
 set balance_buffers 0
 for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
     estimate_parasitics -placement

@@ -14,9 +14,6 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-# Clock nets are routed on Metal4 and Metal5 only, so the tree is estimated
-# with those layers and not with the platform's clock figure
-set_wire_rc -clock -layers $clock_layers
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {

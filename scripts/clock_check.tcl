@@ -28,7 +28,6 @@ set_propagated_clock [all_clocks]
 if {$nominal} { unset_timing_derate }
 
 source $platform/setRC.tcl
-set_wire_rc -clock -layers $clock_layers
 if {$spef eq ""} {
     estimate_parasitics -placement
     set parasitics placement
