@@ -109,14 +109,15 @@ P11   medium    Nets named like the tree's inserted buffers lose their      The 
 P12   high      Under the double-width rule the router left both clock      The trunk keeps a rule of double spacing at single width, so    Runs route_2, route_3 and closure_1; sign-off
                 trunk nets short of a pin, with no marker                   pin access is that of any net (route_3 had taken the rule off   routing
                                                                             and lost 0.08 ns)
-P13   medium    Balanced on placement estimates, the tree keeps 0.79 ns     The tree is estimated with the Metal4 and Metal5 figures, and   Runs cts_5 and closure_1; make
-                of skew at the slow corner once extracted. The platform's   the routed ECO trims early branches on the extracted arrivals   final-clock-check
-                clock wire figure (2.49 ohm/um) explains part of it: with   (plan 11.1)
-                the Metal4 and Metal5 figures the estimate reads 0.51 ns
-P14   high      Each clock gate hangs on a leaf net, so its registers see   Gates of late branches move up the tree, never onto the         Runs cts_5 and closure_1; make
-                the gate and up to four buffer levels more (0.84 ns on      trunk, before the delay balancing (plan 11.1)                   final-clock-check
-                route_3's latest path), and balancing delays every free
-                branch to match: falling insertion 3.512 ns against 3.5
+P13   medium    Balanced on placement estimates, the tree keeps 0.79 ns     The routed ECO trims early branches on the extracted arrivals,  Runs cts_5, closure_1 and closure_3; make
+                of skew at the slow corner once extracted                   and the SPEF of each split net is moved to its first trim       final-clock-check
+                                                                            buffer (plan 11.1). Estimating the tree with the Metal4 and
+                                                                            Metal5 figures was tried and dropped: 0.5 ns short of the
+                                                                            extraction, and long leaves over the slew limit
+P14   high      Each clock gate hangs on a leaf net, so its registers see   The routed ECO sizes the built tree up (branch buffers to       Runs cts_5, closure_1 and closure_3; make
+                the gate and up to four buffer levels more (0.84 ns on      buf_16, leaves to buf_8), which took the latest extracted       final-clock-check
+                route_3's latest path), and balancing delays every free     arrival from 3.454 to 3.097 ns on closure_1's ECO input.
+                branch to match: falling insertion 3.512 ns against 3.5     Moving gates up the tree was tried and dropped (cts_5)
 P15   medium    The kit's input pad falls in 0.68 ns at best and rises in   None in the pad. The rising tree is held near 2.65 ns so that   make final-clock-check on both edges
                 0.13 ns, so every falling insertion is 0.65 ns above the    the falling edge keeps 3.3 ns
                 rising one

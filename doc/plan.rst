@@ -805,33 +805,32 @@ current is about 4% higher, and the limit there is 3%.
 
 The clk_core pad drives one root buffer (sg13g2_buf_16) at the pad, then a
 trunk of buf_16 repeaters on Metal4 and Metal5 to the core center, with
-double spacing at single width, then a tree of buf_8 and buf_4 with at most
-eight loads per driver. Every clock net is routed on Metal4 and Metal5 and
-is estimated with those layers' resistance and capacitance. SRAM clock pins
-are sinks of the same tree as their capture registers. Insertion delay is at
+double spacing at single width, then a tree with at most eight loads per
+driver. Every clock net is routed on Metal4 and Metal5. SRAM clock pins are
+sinks of the same tree as their capture registers. Insertion delay is at
 most 3.5 ns from the pad and skew at most 0.6 ns over every clk_core sink at
 every corner.
 
 The tree is built in four steps.
 
-1. The tree builder makes the register tree and one tree behind each of the
-   49 clock gates, each gate's clock pin on a leaf net like a register.
-2. A gate whose registers end later than the latest free register is moved
-   to the net that feeds its driver, past full nets, until it is early
-   enough. It never leaves the builder's own buffers for the trunk, whose
-   arrival every sink shares.
-3. Delay buffers (buf_2, about 0.1 ns each) go in front of every branch
+1. The tree builder makes the register tree of buf_8 and buf_4 and one tree
+   behind each of the 49 clock gates, on placement estimates with the
+   platform's clock wire figure (2.49 ohm/um). That figure came within
+   0.1 ns of the extracted tree, where the Metal4 and Metal5 figures came
+   0.5 ns short (runs cts_5 and closure_1).
+2. Delay buffers (buf_2, about 0.1 ns each) go in front of every branch
    whose earliest sink lies more than 0.25 ns below the latest one, as high
-   in the tree as the branch's own latest sink allows, over several passes
-   on placement estimates.
-4. On the routed design the same trim runs once more on the extracted
-   arrivals, with a window of 0.30 ns, and a branch without room for all of
-   its early sinks' delay passes the rest to its own branches.
+   in the tree as the branch's own latest sink allows, over several passes.
+3. On the routed design, with extracted parasitics, every branch buffer of
+   the builder is taken to buf_16 and every leaf buffer to buf_8, which
+   shortens the whole tree.
+4. The delay trim of step 2 then runs once more on the extracted arrivals,
+   with a window of 0.30 ns, and a branch without room for all of its early
+   sinks' delay passes the rest to its own branches.
 
 The kit's input pad takes at least 0.68 ns to fall and 0.13 ns to rise, so
 every falling-edge insertion is about 0.65 ns above the rising one, and the
-falling limit binds. The rising tree must therefore stay near 2.65 ns from
-the pad to keep 3.3 ns on the falling edge.
+falling limit binds.
 
 Both figures are measured on both clock edges from the input pin of the
 clk_core pad, so the board driver that the constraints place on the port is

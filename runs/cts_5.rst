@@ -1,6 +1,11 @@
 Run cts_5: clock gates moved up the tree
 =========================================
 
+Summary: variant c below was built into closure_1 and then dropped. Once
+extracted, its tree came out 0.5 ns later than estimated and broke the
+clock slew limit, and on the platform's wire figure the gate move made the
+tree later, not earlier (see "After extraction").
+
 The runs are the clock-tree stage (flow/cts.tcl) on one placed database
 of commit 741283d, with eight threads for the stage and placement
 parasitics for the clock check (``scripts/clock_check.py``, nominal
@@ -68,8 +73,20 @@ The builder's ``-balance_levels`` option is obsolete in this OpenROAD
 gave the same 639 buffers in the register tree as two, so the tree's
 depth is not set by that option.
 
-Not checked
------------
+After extraction
+----------------
 
-These figures rest on placement parasitics. The extracted figures are
-those of the closure run.
+Closure_1 built variant c to the end. At the routed ECO's input the
+extracted tree ended at 3.454 ns (latest derated arrival from the port),
+against 2.959 ns estimated, and the sign-off found 45 clock pins over
+150 ps of slew at the typical corner (409 ps worst, a leaf of a gated
+tree), where route_3, built on the platform's clock figure, had none. The
+Metal4 and Metal5 figures leave out the vias and the coupling that the
+extraction counts, and the builder, seeing cheap wire, drew long leaves.
+
+The same placement was then built with the platform's clock figure and
+the gate move (run in build/clk_study/plat). The move raised the latest
+estimated sink from the 3.28 ns of route_3's tree to 3.70 ns, because each
+moved gate hangs a long stub on an upper net, which every sink below that
+net pays for. The move was taken out of the flow (commit a27e72a), and the
+insertion is now cut in the routed ECO by sizing the built tree up.
