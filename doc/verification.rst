@@ -400,8 +400,7 @@ rtl/solver_recip.sv:103 (if)     A pivot whose mantissa is exactly ``2**23``
 The project's own checks on the routed design are listed below. Each one
 stops with an error when it cannot run, and each has a target that plants a
 fault and must see the check fail. ``make signoff`` runs all of them after
-the sign-off run. The figures are those of the final database of run
-route_2 (runs/route_2.rst).
+the sign-off run. Their figures are given in the record of each run.
 
 ==========================  ====================================================  ===========================
 Check                       What it does                                          Bad input that must fail
@@ -420,9 +419,15 @@ Check                       What it does                                        
                             fed at the supply pads, limit 2.85% (review R10)      only, a missing database
 ``make check-tm2``          TopMetal2 lines wider than 5 um at least 5 um apart   two wide lines 3 um apart
                             over parallel runs of 50 um, on the GDS               over 100 um
-``make check-chains``       four chains from scan_in to scan_out, one lockup      one SCD tied to its own Q
-                            latch in chain 3, no chain ending on a synchronizer's
-                            first stage, every scan flop on a chain
+``make check-chains``       four chains from scan_in to scan_out, one lockup      one SCD tied to its own Q,
+                            latch in chain 3, no synchronizer's first stage at a  the flop ahead of the latch
+                            chain's end or ahead of the latch, every scan flop    named as a first stage
+                            on a chain
+``make top-layer``          no signal or clock wire, via or special wire above    one TopMetal1 segment added
+                            Metal5 on the final database, the bond pads'          to a signal net, a missing
+                            terminals (bondpad_70x70 and the ports' pins on       database
+                            them) aside; it stands in for the sign-off's
+                            top_layer item, which counts those terminals
 ==========================  ====================================================  ===========================
 
 The chip is one flat level, so sign-off's timing is already flat and no
