@@ -29,3 +29,6 @@ route_2,2026-12-25,5ea9a78+,eco,1,7.8125,1.066,0.000,-0.012,,0,49667,1052125,eco
 route_2,2026-12-25,5ea9a78+,eco,1,7.5188,0.772,0.000,-0.012,,0,49667,1052125,ECO headroom at the raised period; fast hold -0.012 ns at one endpoint with nominal RC
 route_3,2026-12-25,6e45575,eco,1,7.8125,1.070,0.000,-0.027,,1606,49722,1054000,DRC column is the kit deck; trunk without its wide rule; 0 open nets and 0 antenna nets in sign-off; sign-off slack met in func and shift at all corners
 route_3,2026-12-25,6e45575,eco,1,7.5188,0.776,0.000,-0.027,,1606,49722,1054000,ECO headroom at the raised period; fast hold -0.027 ns at one endpoint with nominal RC
+cts_5,2026-12-25,741283d,cts,1,7.8125,0.168,0.000,0.045,,,49667,,gates moved up on Metal4/Metal5 estimates; falling insertion 3.209 ns at placement (3.469 with the move onto the trunk)
+closure_1,2026-12-25,f2ba64a,signoff,1,7.8125,-0.452,-1.871,-0.117,,0,49722,1067400,clean clone; setup and hold misses from the trim's stale SPEF; clock slew 409 ps at typical; falling insertion 3.665 ns and skew 0.600 ns at slow
+closure_1,2026-12-25,f2ba64a,signoff,1,7.5188,-0.745,-7.344,,,0,49722,1067400,sign-off extraction and OCV timed at the raised period by scripts/report_groups.tcl
