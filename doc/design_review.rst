@@ -121,21 +121,24 @@ P14   high      Each clock gate hangs on a leaf net, so its registers see   The 
 P15   medium    The kit's input pad falls in 0.68 ns at best and rises in   None in the pad. The rising tree is held near 2.65 ns so that   make final-clock-check on both edges
                 0.13 ns, so every falling insertion is 0.65 ns above the    the falling edge keeps 3.3 ns
                 rising one
-P16   high      Gap fill of the GDS script left 1,526 Metal2 and Metal3     Pieces with a neck under 1 um are dropped with those that       Run closure_1, sign-off drc
+P16   high      Gap fill of the GDS script left 1,526 Metal2 and Metal3     Pieces with a neck under 1 um are dropped with those that       Runs closure_1 and closure_3, sign-off drc
                 pieces with a diagonal neck under the 1 um fill width       break the fill spacing
-P17   high      A west pad strap's TopVia2 array lay over the ring's own    No pad-strap cut within the cut spacing of an existing array,   Run closure_1, sign-off drc
+P17   high      A west pad strap's TopVia2 array lay over the ring's own    No pad-strap cut within the cut spacing of an existing array,   Runs closure_1 and closure_3, sign-off drc
                 array (79 TV2 markers), and a south strap stood 0.68 um     and a strap may overlap its own net's shapes or keep the wide
                 from a grid strap of its net (TM1.b)                        spacing from them
-P18   medium    Three pins over their capacitance limit at the slow         The routed repair ahead of the antenna diodes keeps a 40%       Run closure_1, sign-off electrical
-                corner's 1.12 times the extracted capacitance               capacitance margin
-P19   medium    Synthesis named 549 flops after a submodule port alias,     The clean-up before the flops are renamed keeps the register    Run closure_1, sign-off rtl
-                so the RTL comparison could not match them                  wires (no purge), so every flop takes its register's name
+P18   medium    Three pins over their capacitance limit at the slow         Open. The routed repair ahead of the antenna diodes keeps a     Runs closure_1 and closure_3, sign-off
+                corner's 1.12 times the extracted capacitance               40% capacitance margin, but the ECO's routing left 11 pins      electrical
+                                                                            over in closure_3
+P19   medium    Synthesis named 549 flops after a submodule port alias,     The clean-up before the flops are renamed keeps the register    Runs closure_1 and closure_3, sign-off rtl
+                so the RTL comparison could not match them                  wires (no purge). Open: 520 remain, from two-dimensional
+                                                                            arrays named with one flat index and registers that exist
+                                                                            only in the netlist
 P20   medium    The sign-off's routing check counts the 55 port nets on     The port pins stay on the bond pads; a tool row, with a check   make top-layer and top-layer-bad
                 the bond pads' TopMetal2, which the package needs           of signal and clock wiring above Metal5 in its place
 P21   medium    Scan order put a synchronizer's first stage ahead of the    The clk_if part of chain 3 is cleared like a chain end, and     Crossings check on the placed design;
                 lockup latch, which the crossings check fails               the chain check holds the flop ahead of the latch               make check-chains-bad
-P22   medium    Sign-off hold was +0.006 ns at the fast corner with         Hold is repaired with a 0.10 ns margin in both ECO sessions     Run closure_1, sign-off slack
-                minimum RC, and the final stage read -0.027 ns at one       (0.05 ns before)
+P22   medium    Sign-off hold was +0.006 ns at the fast corner with         Hold is repaired with a 0.10 ns margin in both ECO sessions,    Run closure_3, sign-off slack (+0.015 ns)
+                minimum RC, and the final stage read -0.027 ns at one       and the trim's split nets keep their extracted wire
                 endpoint
 P23   low       The plan's estimate of about 32,000 cells is below the      The plan states the measured size by unit as the planned size   make units and make lanes (plan 2.1)
                 one-lane chip's 49,667                                      and why each unit is above its estimate (2.1)
