@@ -8,6 +8,11 @@ FLOW     := build/flow
 SIGNOFF  := build/signoff
 CONFIG   := signoff/bsf_chip.toml
 HASH     := python3 scripts/content_hash.py
+
+# The revision that the own checks read, and where they write: the base by
+# default, the 133 MHz revision with REV=build/r133
+REV      ?= $(FLOW)/final
+CHECKS   ?= build/checks
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 export TMPDIR := /tmp
@@ -15,8 +20,9 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all ci ci-flow flow bench unit model-test cases-check function early \
         check-floorplan check-floorplan-bad check-chains check-chains-bad \
-        scan-shift scan-shift-bad utilization utilization-bad ir ir-bad final-clock-check views lanes units signoff clean FORCE \
-        synth floorplan pdn place_global place_detail cts groute route eco final gds check-tm2 check-tm2-bad top-layer top-layer-bad views images
+        scan-shift scan-shift-bad utilization utilization-bad ir ir-bad final-clock-check views lanes units signoff \
+        signoff-base signoff-r133 clean FORCE \
+        synth floorplan pdn place_global place_detail cts groute route eco routed close_1 final gds check-tm2 check-tm2-bad top-layer top-layer-bad views images
 
 all: flow
 
@@ -69,8 +75,10 @@ route_inputs        := $(FLOW)/groute/bsf_chip.odb flow/route.tcl \
 eco_inputs          := $(FLOW)/route/bsf_chip.odb flow/eco_prep.tcl flow/eco.tcl flow/eco_route.tcl \
                        flow/clock_slew.tcl flow/clock_balance.tcl \
                        flow/settings.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc
-final_inputs        := $(FLOW)/eco/bsf_chip.odb flow/final.tcl \
+routed_inputs       := $(FLOW)/eco/bsf_chip.odb flow/routed.tcl \
                        flow/settings.tcl flow/corners.tcl constraints/func.sdc
+close_inputs        := flow/close.tcl eco/eco_lib.tcl eco/finish.tcl eco/base_cells.py \
+                       flow/settings.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc
 
 $(FLOW)/synth/inputs.sha:        FORCE ; @$(HASH) $@ $(synth_inputs)
 $(FLOW)/floorplan/inputs.sha:    $(FLOW)/synth/bsf_chip.v FORCE ; @$(HASH) $@ $(floorplan_inputs)
@@ -81,7 +89,9 @@ $(FLOW)/cts/inputs.sha:          $(FLOW)/place_detail/bsf_chip.odb FORCE ; @$(HA
 $(FLOW)/groute/inputs.sha:       $(FLOW)/cts/bsf_chip.odb FORCE ; @$(HASH) $@ $(groute_inputs)
 $(FLOW)/route/inputs.sha:        $(FLOW)/groute/bsf_chip.odb FORCE ; @$(HASH) $@ $(route_inputs)
 $(FLOW)/eco/inputs.sha:          $(FLOW)/route/bsf_chip.odb FORCE ; @$(HASH) $@ $(eco_inputs)
-$(FLOW)/final/inputs.sha:        $(FLOW)/eco/bsf_chip.odb FORCE ; @$(HASH) $@ $(final_inputs)
+$(FLOW)/routed/inputs.sha:       $(FLOW)/eco/bsf_chip.odb FORCE ; @$(HASH) $@ $(routed_inputs)
+$(FLOW)/close_1/inputs.sha:      $(FLOW)/routed/bsf_chip.odb FORCE ; @$(HASH) $@ $< $(close_inputs)
+$(FLOW)/final/inputs.sha:        $(FLOW)/close_1/bsf_chip.odb FORCE ; @$(HASH) $@ $< $(close_inputs)
 
 $(FLOW)/synth/bsf_chip.v: $(FLOW)/synth/inputs.sha
 	STAGE_DIR=$(FLOW)/synth RTL_FILES="$(RTL)" yosys -c flow/synth.tcl > $(FLOW)/synth/synth.log 2>&1 \
@@ -125,7 +135,40 @@ $(FLOW)/eco/bsf_chip.odb: $(FLOW)/eco/inputs.sha
 	! grep -E 'WARNING STA-[0-9]+\] .* not found' $(FLOW)/eco/eco.log $(FLOW)/eco/eco_route.log \
 	  || (echo "eco: a constraint or parasitic matches nothing"; rm -f $@; exit 1)
 
-$(eval $(call stage,final,$(FLOW)/eco/bsf_chip.odb))
+$(eval $(call stage,routed,$(FLOW)/eco/bsf_chip.odb))
+
+# Last repair of the routed base on the sign-off's own extraction, in two
+# rounds, since a resized driver's rerouted net can move its hold by tens of
+# picoseconds: slew and capacitance, setup and hold in both modes, then
+# legalization and routing of the touched nets only (eco/finish.tcl)
+CLOSE_OR := openroad -exit -no_init -threads $(THREADS)
+
+# $(1) round, $(2) folder of the round, $(3) folder of the database it
+# repairs, $(4) earlier rounds' touched lists
+define close_round
+$(2)/bsf_chip.odb: $(2)/inputs.sha
+	rm -f $$@
+	signoff run $(CONFIG) --only parasitics -D base=$(3) -j $(THREADS) --out $(2)/so_parasitics \
+	  > $(2)/so_parasitics.log 2>&1 || (tail -5 $(2)/so_parasitics.log; exit 1)
+	grep -q '^PASS  parasitics' $(2)/so_parasitics.log
+	for mode in func shift; do \
+	  ECO_MODE=$$$$mode ECO_PERIOD=7.8125 IN_DB=$(3)/bsf_chip.odb OUT_DIR=$(2) \
+	    SPEF_DIR=$(2)/so_parasitics/parasitics \
+	    $(CLOSE_OR) flow/close.tcl > $(2)/close_$$$$mode.log 2>&1 \
+	    || { tail -20 $(2)/close_$$$$mode.log; exit 1; }; \
+	done
+	! grep -E 'WARNING STA-[0-9]+\] .* not found' $(2)/close_*.log
+	openroad -python -exit eco/base_cells.py $(FLOW)/routed/bsf_chip.odb > $(2)/base_cells.log 2>&1 \
+	  || (tail -5 $(2)/base_cells.log; exit 1)
+	ECO_ROUND=close_$(1) IN_DB=$(2)/repaired_shift.odb OUT_DIR=$(2) \
+	  BASE_CELLS=$$$$(tail -1 $(2)/base_cells.log) PRIOR_LISTS="$(4)" \
+	  $(CLOSE_OR) eco/finish.tcl > $(2)/finish.log 2>&1 || (tail -20 $(2)/finish.log; exit 1)
+	test -f $$@
+	cat $(2)/repair_func.rpt $(2)/repair_shift.rpt $(2)/count.rpt
+endef
+
+$(eval $(call close_round,1,$(FLOW)/close_1,$(FLOW)/routed,))
+$(eval $(call close_round,2,$(FLOW)/final,$(FLOW)/close_1,$(FLOW)/close_1/touched.txt))
 
 synth:        $(FLOW)/synth/bsf_chip.v
 floorplan:    $(FLOW)/floorplan/bsf_chip.odb
@@ -136,6 +179,8 @@ cts:          $(FLOW)/cts/bsf_chip.odb
 groute:       $(FLOW)/groute/bsf_chip.odb
 route:        $(FLOW)/route/bsf_chip.odb
 eco:          $(FLOW)/eco/bsf_chip.odb
+routed:       $(FLOW)/routed/bsf_chip.odb
+close_1:      $(FLOW)/close_1/bsf_chip.odb
 final:        $(FLOW)/final/bsf_chip.odb
 
 # Liberty views for integration, one corner a session
@@ -165,18 +210,20 @@ gds: $(FLOW)/final/bsf_chip.gds
 
 # TopMetal2 spacing of wide lines on the GDS, and the same check on planted
 # lines and on a missing file
-check-tm2: gds
-	python3 scripts/check_tm2_spacing.py $(FLOW)/final/bsf_chip.gds > $(FLOW)/final/check_tm2.log 2>&1 \
-	  || (grep -E '^(MISS|ERROR)' $(FLOW)/final/check_tm2.log; exit 1)
-	tail -1 $(FLOW)/final/check_tm2.log
+check-tm2: $(REV)/bsf_chip.gds
+	mkdir -p $(CHECKS)
+	python3 scripts/check_tm2_spacing.py $(REV)/bsf_chip.gds > $(CHECKS)/check_tm2.log 2>&1 \
+	  || (grep -E '^(MISS|ERROR)' $(CHECKS)/check_tm2.log; exit 1)
+	tail -1 $(CHECKS)/check_tm2.log
 
-check-tm2-bad: gds
-	python3 scripts/check_tm2_spacing.py --fault $(FLOW)/final/tm2_fault.gds $(FLOW)/final/bsf_chip.gds \
-	  > $(FLOW)/final/check_tm2_fault.log 2>&1; test $$? -eq 1
-	grep -q '^MISS TM2.bR space 3.000 um over 100.000 um' $(FLOW)/final/check_tm2_fault.log
-	python3 scripts/check_tm2_spacing.py $(FLOW)/final/missing.gds > $(FLOW)/final/check_tm2_missing.log 2>&1; \
+check-tm2-bad: $(REV)/bsf_chip.gds
+	mkdir -p $(CHECKS)
+	python3 scripts/check_tm2_spacing.py --fault $(CHECKS)/tm2_fault.gds $(REV)/bsf_chip.gds \
+	  > $(CHECKS)/check_tm2_fault.log 2>&1; test $$? -eq 1
+	grep -q '^MISS TM2.bR space 3.000 um over 100.000 um' $(CHECKS)/check_tm2_fault.log
+	python3 scripts/check_tm2_spacing.py $(CHECKS)/missing.gds > $(CHECKS)/check_tm2_missing.log 2>&1; \
 	  test $$? -eq 2
-	rm -f $(FLOW)/final/tm2_fault.gds
+	rm -f $(CHECKS)/tm2_fault.gds
 	@echo "check-tm2-bad: the planted lines and the missing file failed the check"
 
 ci-flow: place_global
@@ -189,7 +236,7 @@ images: groute final
 	IN_DB=$(FLOW)/final/bsf_chip.odb PICTURE=$(abspath doc/images/routed.png) ROUTED=1 \
 	  openroad -exit -no_init flow/images.tcl > $(FLOW)/images_routed.log 2>&1
 	cp $(FLOW)/groute/congestion.png doc/images/congestion.png
-	python3 scripts/clock_picture.py build/clock_check/slow_sinks.csv doc/images/clock_tree.png
+	python3 scripts/clock_picture.py $(CHECKS)/clock_check/slow_sinks.csv doc/images/clock_tree.png
 
 # Cell counts at both lane counts, from copies of the package
 lanes:
@@ -281,44 +328,51 @@ clock-check-bad:
 # ------------------------------------------------------------------------------
 
 # Outputs known after reset in four-state simulation, on the RTL and the netlist
+# (the synthesized one for the base, the revision's own with REV_NETLIST)
+REV_NETLIST ?= $(FLOW)/synth/bsf_chip.v
+
 reset-x: synth
-	python3 tests/reset_x/run_reset_x.py --target rtl
-	python3 tests/reset_x/run_reset_x.py --target netlist
+	python3 tests/reset_x/run_reset_x.py --target rtl --build $(CHECKS)/reset_x
+	python3 tests/reset_x/run_reset_x.py --target netlist --netlist $(REV_NETLIST) --build $(CHECKS)/reset_x
 
 # The same check on a netlist copy in which one output flop never resets
 reset-x-bad: synth
-	mkdir -p build/reset_x
-	python3 tests/reset_x/run_reset_x.py --target netlist --fault > build/reset_x/fault.log 2>&1; \
-	  test $$? -eq 1 || (cat build/reset_x/fault.log; exit 1)
-	grep '^RESET_X FAIL res_data\[0\] = x' build/reset_x/fault.log
+	mkdir -p $(CHECKS)/reset_x
+	python3 tests/reset_x/run_reset_x.py --target netlist --netlist $(REV_NETLIST) --build $(CHECKS)/reset_x \
+	  --fault > $(CHECKS)/reset_x/fault.log 2>&1; \
+	  test $$? -eq 1 || (cat $(CHECKS)/reset_x/fault.log; exit 1)
+	grep '^RESET_X FAIL res_data\[0\] = x' $(CHECKS)/reset_x/fault.log
 	@echo "reset-x-bad: the planted fault failed the check"
 
 # ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
 
-# Shift through all four chains of the final netlist. SCAN_ARGS (for example
-# --netlist FILE --chains FILE) points the check at another stage.
-scan-shift: $(FLOW)/final/bsf_chip.odb
-	python3 tests/scan_shift/run_scan_shift.py $(SCAN_ARGS)
+# Shift through all four chains of the revision's netlist. SCAN_ARGS (for
+# example --netlist FILE --chains FILE) points the check at another stage.
+scan-shift: $(REV)/bsf_chip.odb
+	python3 tests/scan_shift/run_scan_shift.py --netlist $(REV)/bsf_chip.v --build $(CHECKS)/scan_shift $(SCAN_ARGS)
 
 # The same on a netlist copy in which two flops of chain 1 swap SCD nets
-scan-shift-bad: $(FLOW)/final/bsf_chip.odb
-	mkdir -p build/scan_shift
-	python3 tests/scan_shift/run_scan_shift.py $(SCAN_ARGS) --fault swap > build/scan_shift/fault.log 2>&1; \
-	  test $$? -eq 1 || (cat build/scan_shift/fault.log; exit 1)
-	grep '^SCAN_SHIFT FAIL chain 1 length ' build/scan_shift/fault.log
+scan-shift-bad: $(REV)/bsf_chip.odb
+	mkdir -p $(CHECKS)/scan_shift
+	python3 tests/scan_shift/run_scan_shift.py --netlist $(REV)/bsf_chip.v --build $(CHECKS)/scan_shift $(SCAN_ARGS) \
+	  --fault swap > $(CHECKS)/scan_shift/fault.log 2>&1; \
+	  test $$? -eq 1 || (cat $(CHECKS)/scan_shift/fault.log; exit 1)
+	grep '^SCAN_SHIFT FAIL chain 1 length ' $(CHECKS)/scan_shift/fault.log
 	@echo "scan-shift-bad: the planted fault failed the check"
 
 # ------------------------------------------------------------------------------
 # Utilization and static IR drop
 # ------------------------------------------------------------------------------
 
-# Both checks read the final database unless CHECK_DB names another, and
+# Both checks read the revision's database unless CHECK_DB names another, and
 # each bad-input target must see its check fail.
-CHECK_DB ?= $(FLOW)/final/bsf_chip.odb
-CHECKS   ?= build/checks
-IR_RUN   := openroad -exit -no_init -threads 3 scripts/check_ir.tcl
+CHECK_DB ?= $(REV)/bsf_chip.odb
+# The revision runs at 7.5188 ns and its limit is the specification's 3 %,
+# since the base's 2.85 % kept the room for the faster clock
+IR_ENV   ?= IR_PERIOD=7.8125 IR_LIMIT=2.85
+IR_RUN   := $(IR_ENV) openroad -exit -no_init -threads 3 scripts/check_ir.tcl
 
 utilization:
 	mkdir -p $(CHECKS)
@@ -360,35 +414,58 @@ ir-bad:
 # The flow to GDS with its views, the whole sign-off run, and the project's
 # own checks. Every check runs, and the target fails if any of them failed.
 # Signal and clock wiring above Metal5, bond pad terminals aside
-top-layer: $(FLOW)/final/bsf_chip.odb
+top-layer: $(REV)/bsf_chip.odb
 	mkdir -p $(CHECKS)
-	openroad -python -exit scripts/check_top_layer.py $(FLOW)/final/bsf_chip.odb > $(CHECKS)/top_layer.log 2>&1 \
+	openroad -python -exit scripts/check_top_layer.py $(REV)/bsf_chip.odb > $(CHECKS)/top_layer.log 2>&1 \
 	  || (grep -E '^(MISS|ERROR)' $(CHECKS)/top_layer.log; exit 1)
 	grep '^TOP_LAYER' $(CHECKS)/top_layer.log
 
 # The same check on a planted TopMetal1 segment and on a missing database
-top-layer-bad: $(FLOW)/final/bsf_chip.odb
+top-layer-bad: $(REV)/bsf_chip.odb
 	mkdir -p $(CHECKS)
-	openroad -python -exit scripts/check_top_layer.py --fault $(FLOW)/final/bsf_chip.odb \
+	openroad -python -exit scripts/check_top_layer.py --fault $(REV)/bsf_chip.odb \
 	  > $(CHECKS)/top_layer_fault.log 2>&1; test $$? -eq 1
 	grep -q '^MISS net .*: wire segment on TopMetal1 from' $(CHECKS)/top_layer_fault.log
 	openroad -python -exit scripts/check_top_layer.py $(CHECKS)/missing.odb \
 	  > $(CHECKS)/top_layer_missing.log 2>&1; test $$? -eq 2
 	@echo "top-layer-bad: the planted segment and the missing database failed the check"
 
-OWN_CHECKS := reset-x reset-x-bad scan-shift scan-shift-bad check-floorplan check-floorplan-bad \
-              check-chains check-chains-bad utilization utilization-bad ir ir-bad \
-              check-tm2 check-tm2-bad top-layer top-layer-bad final-clock-check clock-check-bad
+# Own checks that read one revision, and those of the base's earlier stages
+REV_CHECKS  := reset-x reset-x-bad scan-shift scan-shift-bad utilization utilization-bad ir ir-bad \
+               check-tm2 check-tm2-bad top-layer top-layer-bad final-clock-check
+BASE_CHECKS := check-floorplan check-floorplan-bad check-chains check-chains-bad clock-check-bad
 
-final-clock-check: $(FLOW)/final/bsf_chip.odb
-	$(MAKE) clock-check CLOCK_DB=$(FLOW)/final/bsf_chip.odb \
-	  CLOCK_ARGS="--spef slow=$(FLOW)/final/bsf_chip.spef --spef fast=$(FLOW)/final/bsf_chip.spef"
+# Every corner on the revision's extraction
+final-clock-check: $(REV)/bsf_chip.odb
+	python3 scripts/clock_check.py $(REV)/bsf_chip.odb --corners slow,typ,fast \
+	  --spef slow=$(REV)/bsf_chip.spef --spef typ=$(REV)/bsf_chip.spef --spef fast=$(REV)/bsf_chip.spef \
+	  --out $(CHECKS)/clock_check
+
+# Both sign-off runs side by side, each on its own threads, since the ECO
+# rounds need only the base's database. The own checks follow one at a
+# time, the base's and then the revision's.
+SO_THREADS := 7
+R133_CHECK_VARS  = REV=$(R133) REV_NETLIST=$(R133)/bsf_chip.v CHECKS=build/checks_r133 \
+                   IR_ENV="IR_PERIOD=7.5188 IR_LIMIT=3"
+
+signoff-base: flow
+	mkdir -p $(SIGNOFF)
+	signoff run $(CONFIG) -j $(SO_THREADS) --record --out $(SIGNOFF)/bsf_chip > $(SIGNOFF)/bsf_chip.log 2>&1; \
+	  status=$$?; tail -4 $(SIGNOFF)/bsf_chip.log; exit $$status
+
+signoff-r133: r133
+	mkdir -p $(SIGNOFF)
+	signoff run $(ECO_CONFIG) -j $(SO_THREADS) --record --out $(SIGNOFF)/bsf_chip_133 \
+	  > $(SIGNOFF)/bsf_chip_133.log 2>&1; status=$$?; tail -4 $(SIGNOFF)/bsf_chip_133.log; exit $$status
 
 signoff: flow views
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --record --out $(SIGNOFF)/bsf_chip || status=1; \
-	for check in $(OWN_CHECKS); do \
+	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-r133 || status=1; \
+	for check in $(REV_CHECKS) $(BASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	for check in $(REV_CHECKS) check-metal5 check-metal5-bad; do \
+	  $(MAKE) --no-print-directory $$check $(R133_CHECK_VARS) || { echo "own check failed: r133 $$check"; status=1; }; \
 	done; \
 	exit $$status
 

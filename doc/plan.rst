@@ -866,3 +866,29 @@ cells and add or move 2% of instances. RTL freeze therefore needs placed
 setup slack of zero or better at 7.5188 ns at the slow corner, with scan
 flip-flops, clock gates, OCV and uncertainty in. The base is constrained and
 signed off at 7.8125 ns.
+
+11.3 Closing repair
+-------------------
+
+The routed ECO stage repairs on parasitics extracted by the flow and then
+reroutes every net that it changed, which moves some wires again. The base
+therefore ends with two more repair rounds, each on the sign-off's own
+extraction of the database before it, per corner, with the slow corner's
+1.12 times the extracted capacitance already in it. A round fixes slew and
+capacitance, then setup, then hold in both modes, with the margins below.
+Only the new and resized cells are legalized, and only their nets are
+rerouted. The second round catches what the first one's rerouting moved,
+for example the hold of a resized driver whose new wire is shorter.
+
+=====================  =======  ================================================
+Margin                 Value    Reason
+=====================  =======  ================================================
+Setup                  0.05 ns  Rerouting of resized cells
+Hold                   0.03 ns  Rerouting of the new delay cells
+=====================  =======  ================================================
+
+Every driver that is over a slew or capacitance limit on its extracted wire
+is sized up where the kit has a stronger cell of its kind, and otherwise
+gets a buf_8 at its output pin. The resizer's own design repair is not used
+in these rounds, since it plans on placement estimates, which held a
+nand4_1 over 400 um at 2.95 ns within the limit (run closure_3).

@@ -101,6 +101,8 @@ $(eval $(call eco_round,2,$(R133)/round_1,$(R133)/round_1/bsf_chip.gds,$(R133)/r
 $(R133)/bsf_chip.gds: $(ECO_LAST)/bsf_chip.gds
 	for file in $(ECO_FILES); do cp $(ECO_LAST)/$$file $(R133)/$$file || exit 1; done
 
+$(R133)/bsf_chip.odb: $(R133)/bsf_chip.gds
+
 $(R133)/so_parasitics/report.json: $(R133)/bsf_chip.gds
 	$(ECO_SO) --only parasitics -D revision=$(R133) --out $(R133)/so_parasitics > $(R133)/so_parasitics.log 2>&1 \
 	  || (tail -5 $(R133)/so_parasitics.log; exit 1)

@@ -72,6 +72,17 @@ if {[llength $changed] > 0} {
     foreach name [dict get [compare_cells] moved] { set is_changed($name) 1 }
 }
 
+# The closing repair of the base takes the fill out in its sessions, so the
+# fill goes back here when no cell had to be legalized
+set fill_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fill_count }
+}
+if {$fill_count == 0} {
+    filler_placement $fill_cells
+    global_connect
+}
+
 # ------------------------------------------------------------------------------
 # ECO routing
 # ------------------------------------------------------------------------------
@@ -167,7 +178,7 @@ foreach list $::env(PRIOR_LISTS) {
 set total [array size counted]
 set share [expr {100.0 * $total / $base_cells}]
 set handle [open $out_dir/count.rpt w]
-puts $handle [format "round %d: added %d, resized %d, moved %d, removed %d, nets rerouted %d" $round \
+puts $handle [format "round %s: added %d, resized %d, moved %d, removed %d, nets rerouted %d" $round \
     {*}[lmap key {added resized moved removed} { llength [dict get $changes $key] }] [llength $rerouted]]
 puts $handle [format "all rounds: %d added or moved of %d base cells, %.3f %% (limit 2 %%)" \
     $total $base_cells $share]

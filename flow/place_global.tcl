@@ -64,6 +64,65 @@ global_placement \
     -routability_driven
 
 # ------------------------------------------------------------------------------
+# Shared ties
+# ------------------------------------------------------------------------------
+
+# The floorplan gave every tied pin a tie of its own, 6,575 of them on the
+# RESET_B pins of flops without a reset (47,700 um2, 1.4% of the core in run
+# closure_3). Such flops within one 40 um square now share one tie among up
+# to eight of them, the tie of the flop nearest their centre. Ties on macro
+# pins stay one a pin.
+set tie_share_bin   40.0
+set tie_share_loads 8
+
+proc share_reset_ties {} {
+    set block [ord::get_db_block]
+    set bin [expr {$::tie_share_bin * [$block getDbUnitsPerMicron]}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne [lindex $::tie_high 0]} { continue }
+        set net [[$inst findITerm [lindex $::tie_high 1]] getNet]
+        if {$net eq "NULL"} { continue }
+        set loads [lsearch -all -inline -not [$net getITerms] [$inst findITerm [lindex $::tie_high 1]]]
+        if {[llength $loads] != 1} { continue }
+        set load [lindex $loads 0]
+        if {[[$load getMTerm] getName] ne "RESET_B" || [[[$load getInst] getMaster] isBlock]} { continue }
+        lassign [[$load getInst] getLocation] x y
+        dict lappend bins [list [expr {int($x / $bin)}] [expr {int($y / $bin)}]] [list $inst $load $x $y]
+    }
+
+    set removed 0
+    dict for {key members} $bins {
+        set members [lsort -integer -index 2 [lsort -integer -index 3 $members]]
+        for {set first 0} {$first < [llength $members]} {incr first $::tie_share_loads} {
+            set group [lrange $members $first [expr {$first + $::tie_share_loads - 1}]]
+            set center_x 0
+            set center_y 0
+            foreach member $group {
+                set center_x [expr {$center_x + [lindex $member 2] / double([llength $group])}]
+                set center_y [expr {$center_y + [lindex $member 3] / double([llength $group])}]
+            }
+            set kept [lindex [lsort -real -index end [lmap member $group {
+                list {*}$member [expr {abs([lindex $member 2] - $center_x) + abs([lindex $member 3] - $center_y)}]
+            }]] 0]
+            set kept_net [[[lindex $kept 0] findITerm [lindex $::tie_high 1]] getNet]
+            foreach member $group {
+                lassign $member tie load
+                if {$tie eq [lindex $kept 0]} { continue }
+                set old_net [$load getNet]
+                $load disconnect
+                $load connect $kept_net
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $old_net
+                incr removed
+            }
+        }
+    }
+    return $removed
+}
+puts "shared ties: [share_reset_ties] reset ties removed"
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 

@@ -83,6 +83,9 @@ set scan_out_gate  sg13g2_and2_1
 #   hold            about 1,000 delay cells, mostly on scan paths   2.0 %
 #   setup repair    sizing and buffering                            3.0 %
 #   total                                                          19.1 %
+# Global placement now shares the reset ties of flops without a reset, about
+# 5,200 fewer cells (1.1% of the core), and the allowance stays as it was, so
+# that the core and the die keep the outline fixed at RTL freeze.
 set core_utilization  0.54
 set buffer_allowance  0.20
 

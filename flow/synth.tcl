@@ -23,6 +23,36 @@ read_slang -D SYNTHESIS --top $design {*}$rtl_files
 hierarchy -check -top $design
 
 # ------------------------------------------------------------------------------
+# Registers
+# ------------------------------------------------------------------------------
+
+# The sum arrays become flops before the memory passes, which would otherwise
+# merge their words into wide rows and number the bits across words
+yosys proc
+flatten
+memory_collect
+memory_map */*entry
+opt_clean
+
+# The reader models asynchronous resets as loads of a constant, which
+# opt_dff turns back into resets. It also drops flops that never leave their
+# reset value.
+opt_dff -nodffe -nosdff
+
+set dont_use {}
+foreach cell $dont_use_cells { lappend dont_use -dont_use $cell }
+
+# Every register becomes a kit flop here, before the passes that merge equal
+# flops, trim constant bits and recode state machines, so the netlist holds
+# the RTL's registers under their own names for reports, crossings and
+# proofs. The flops are named from their output bits without splitnets,
+# because splitting every net this early leaves the ABC result different
+# from run to run.
+techmap t:\$dff t:\$adff t:\$aldff
+yosys rename -wire t:$*DFF*
+dfflibmap -liberty $cell_lib {*}$dont_use
+
+# ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
 
@@ -39,11 +69,8 @@ opt
 # Mapping
 # ------------------------------------------------------------------------------
 
-set dont_use {}
-foreach cell $dont_use_cells { lappend dont_use -dont_use $cell }
-
-# Flops take the names of the registers they hold, so reports, crossings and
-# proofs can name them
+# The FIFO words come out of memory mapping in synth, and are named and
+# mapped the same way
 splitnets
 yosys rename -wire t:$*DFF* t:$*dff*
 dfflibmap -liberty $cell_lib {*}$dont_use

@@ -27,6 +27,20 @@ foreach unit $units {
 tee -o $out_dir/kept.txt select -list A:keep_hierarchy
 
 # The steps of synth.tcl from here on
+yosys proc
+flatten
+memory_collect
+memory_map */*entry
+opt_clean
+opt_dff -nodffe -nosdff
+
+set dont_use {}
+foreach cell $dont_use_cells { lappend dont_use -dont_use $cell }
+
+techmap t:\$dff t:\$adff t:\$aldff
+yosys rename -wire t:$*DFF*
+dfflibmap -liberty $cell_lib {*}$dont_use
+
 synth -top $design -flatten -run :fine \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -noabc -run fine:check \
@@ -35,8 +49,6 @@ chformal -remove
 delete t:\$print
 opt
 
-set dont_use {}
-foreach cell $dont_use_cells { lappend dont_use -dont_use $cell }
 splitnets
 yosys rename -wire t:$*DFF* t:$*dff*
 dfflibmap -liberty $cell_lib {*}$dont_use

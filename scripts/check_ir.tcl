@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set supply_voltage 1.2
 set limit_pct      [expr {[info exists ::env(IR_LIMIT)] ? double($::env(IR_LIMIT)) : 2.85}]
+set period_ns      [expr {[info exists ::env(IR_PERIOD)] ? double($::env(IR_PERIOD)) : 7.8125}]
 set fault          [expr {[info exists ::env(IR_FAULT)] ? $::env(IR_FAULT) : ""}]
 set typical_itf    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf
 set rcx_rules      $platform/IHP_rcx_patterns.rules
@@ -53,7 +54,7 @@ if {[catch {
     read_liberty -corner typ $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
     read_liberty -corner typ $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
     foreach sram $srams { read_liberty -corner typ $sram_views/lib/${sram}_typ_1p20V_25C.lib }
-    set ::core_period_ns 7.8125
+    set ::core_period_ns $period_ns
     set ::clock_tree_built 1
     read_sdc $root/constraints/func.sdc
     set_propagated_clock [all_clocks]

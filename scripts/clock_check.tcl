@@ -19,7 +19,13 @@ proc fail {message} {
 # ------------------------------------------------------------------------------
 
 # Only this corner's views are read. With two corners loaded the reported
-# latencies mixed figures of both.
+# latencies mixed figures of both. The flow times slow and fast alone, so the
+# typical views are named here.
+dict set corner_libs typ [list \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $sram_views/lib/${spectrum_sram}_typ_1p20V_25C.lib \
+    $sram_views/lib/${state_sram}_typ_1p20V_25C.lib]
 if {![dict exists $corner_libs $corner]} { fail "unknown corner $corner" }
 foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
 read_db $database

@@ -6,10 +6,15 @@ include = "signoff/bsf_chip.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The base's database folder. The flow's closing repair points it at the
+# routed database (-D base=FOLDER) to get that database's parasitics.
+[vars]
+base = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/bsf_chip.v"
-odb   = "build/flow/final/bsf_chip.odb"
-gds   = "build/flow/final/bsf_chip.gds"
+odb   = "$base/bsf_chip.odb"
+gds   = "$base/bsf_chip.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -14,6 +14,7 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
 BENCH = os.path.join(HERE, "reset_x_tb.v")
+PAD_CELLS = os.path.join(HERE, "pad_cells.v")
 FLOP_DELAY_NS = 0.1
 FAULT_PORT = "res_data[0]"
 
@@ -91,8 +92,17 @@ def plant_fault(netlist, build):
     if not pad:
         raise SetupError("no output pad drives %s" % FAULT_PORT)
     net = pad.group(1).strip()
-    flop = re.search(r"(sg13g2_df\w+\s+\S+\s*\((?:(?!\);).)*?\.Q\(%s\s*\)(?:(?!\);).)*?)"
-                     r"\.RESET_B\([^)]*\)" % re.escape(net), text, re.S)
+
+    # A routed netlist may have buffers between the flop and the pad
+    for _ in range(8):
+        flop = re.search(r"(sg13g2_s?df\w+\s+\S+\s*\((?:(?!\);).)*?\.Q\(%s\s*\)(?:(?!\);).)*?)"
+                         r"\.RESET_B\([^)]*\)" % re.escape(net), text, re.S)
+        if flop:
+            break
+        buffer = re.search(r"sg13g2_buf_\w+\s+\S+\s*\(\.A\(([^)]*)\),\s*\.X\(%s\s*\)\)" % re.escape(net), text)
+        if not buffer:
+            break
+        net = buffer.group(1).strip()
     if not flop:
         raise SetupError("no flop with a reset drives %s" % net)
     text = text[:flop.start()] + flop.group(1) + ".RESET_B(1'b1)" + text[flop.end():]
@@ -111,16 +121,22 @@ def flop_delays(netlist, flops, build):
     sdf = os.path.join(build, "flop_delay_%s.sdf")
     used = {}
     lines = []
+    latches = []
     for match in INSTANCE.finditer(open(netlist).read()):
         cell, instance = match.group(1), match.group(2).strip()
         if cell not in flops:
             continue
+        # The scan lockup latch sits on the shift path alone, which scan_en
+        # holds off here, so it keeps the model's zero delay
         if flops[cell] is None:
-            raise SetupError("no delay rule for latch cell %s" % cell)
+            latches.append(instance)
+            continue
         used[cell] = used.get(cell, 0) + 1
         lines.append('    $sdf_annotate("%s", reset_x_tb.dut.%s );' % (sdf % cell, instance))
     if not lines:
         raise SetupError("no flops found in %s" % netlist)
+    if latches:
+        print("latches at zero delay: %s" % " ".join(latches))
 
     for cell in used:
         paths = "".join("      (IOPATH (posedge CLK) %s (%g) (%g))\n" % (port, FLOP_DELAY_NS, FLOP_DELAY_NS)
@@ -216,7 +232,7 @@ def main():
         kit = kit_paths(design["macros"])
         cells, removed = icarus_cells(kit["stdcell"], build)
         print("cells: %d edge-sensitive ifnone paths left out in %s" % (removed, cells))
-        models = [cells, kit["udp"], kit["io"]] + kit["sram"]
+        models = [cells, kit["udp"], kit["io"], need(PAD_CELLS)] + kit["sram"]
 
         # Sources
         defines = []

@@ -1,5 +1,5 @@
 # ==============================================================================
-# final.tcl    Final database, netlist, parasitics and hand-off views
+# routed.tcl   Routed database, netlist, parasitics and reports
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
