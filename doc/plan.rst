@@ -54,7 +54,7 @@ The sizing constant ``LANES`` (1 or 2) is set in ``bsf_pkg``. With two lanes
 lane 0 evaluates bins 0 to 127 and lane 1 bins 128 to 255. With one lane the
 single lane evaluates all 256 bins. The chip is built with one lane.
 
-The planned size is 49,667 standard cells, the count of the one-lane chip
+The planned size is 50,691 standard cells, the count of the one-lane chip
 after synthesis, with pads and SRAMs not counted. It replaces the estimate
 of the statement of work, about 32,000 cells, which allowed 10,000 for a lane,
 6,000 for the solver and 6,000 for the rest of the core. The specification's
@@ -71,35 +71,38 @@ kept module gets its own tie cells.
 =======================  ===============================================  ========  =======  =======================
 Unit                     Modules                                          Estimate  LANES 1  LANES 2
 =======================  ===============================================  ========  =======  =======================
-Evaluation lanes         ``eval_lane``                                    10,000    23,647   46,990 (23,471, 23,519)
-Solver                   ``lm_solver``, ``solver_*``                      6,000     17,420   17,965
-Rest of the core         the six rows below                               6,000     12,985   12,914
-Iteration control        ``fit_control``                                            6,658    6,713
-Spectrum loader          ``spectrum_loader``                                        1,757    1,756
+Evaluation lanes         ``eval_lane``                                    10,000    24,245   48,677 (24,399, 24,278)
+Solver                   ``lm_solver``, ``solver_*``                      6,000     17,405   17,886
+Rest of the core         the six rows below                               6,000     13,083   13,003
+Iteration control        ``fit_control``                                            6,754    6,785
+Spectrum loader          ``spectrum_loader``                                        1,751    1,768
 Result port              ``result_port``                                            75       75
 Configuration ring       ``config_ring``                                            512      512
-FIFOs and synchronizers  ``async_fifo``, ``sync_cell``, ``reset_sync``              3,104    3,098
+FIFOs and synchronizers  ``async_fifo``, ``sync_cell``, ``reset_sync``              3,112    3,103
 Core and bank registers  ``bsf_core``, ``spectrum_bank``, ``state_bank``            879      760
-Tie cells                one of each kind where needed                              18       20
-Sum of the units                                                          32,000    54,052   77,869
-Flat synthesis                                                                      49,667   73,370
-Scan flops               all flops, swapped at the floorplan                        7,815    10,516
+Tie cells                one of each kind where needed                              19       22
+Sum of the units                                                          32,000    54,733   79,566
+Flat synthesis                                                                      50,691   75,198
+Scan flops               all flops, swapped at the floorplan                        7,908    10,660
 =======================  ===============================================  ========  =======  =======================
 
-The sum of the units is 8.8% above the flat count at one lane and 6.1% at
+The sum of the units is 8.0% above the flat count at one lane and 5.8% at
 two, because constants and unused outputs do not cross a kept boundary. The
-flop counts nearly agree (7,827 against 7,815 at one lane), so the difference
-is combinational. The two copies of ``eval_lane`` map 48 cells apart, which is
+flop counts nearly agree (7,909 against 7,908 at one lane), so the difference
+is combinational. The two copies of ``eval_lane`` map 121 cells apart, which is
 the spread of the mapping itself. The scan swap adds no cell. It
 replaces sg13g2_dfrbpq_1 (48.99 um2) by sg13g2_sdfrbpq_1 (63.50 um2), which
-adds 113,436 um2 at one lane and 152,642 um2 at two.
+adds 114,777 um2 at one lane and 154,719 um2 at two. Synthesis maps every
+register to a kit flop before its generic passes, so equal flops are not
+merged and state machines keep their RTL codes, and each flop carries the
+name of its RTL register.
 
 The lane, the solver and the rest of the core are each at least twice their
 estimates. The cells go mainly to the structures below.
 
 * A lane holds six pipelined radix-4 Booth multipliers of 17 x 17 to 24 x 24
   bits and 14 accumulators of 40 bits, whose sums and hold registers take
-  1,120 of its 2,705 flops.
+  1,120 of its 2,761 flops.
 * The solver's multiply-add unit, with its 24 x 24 bit product, 48-bit
   alignment and normalization, takes 9,230 cells, and the 12-entry register
   file with three read ports and the stored sums of both slots (910 flops)

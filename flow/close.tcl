@@ -77,9 +77,12 @@ proc repair_extracted_limits {} {
             continue
         }
         lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
+        # Buffer and net names need prefixes of their own: with one prefix a
+        # buffer and a net came out with the same name, which no Verilog
+        # reader accepts (closure_4)
         insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name close_limit -net_name close_limit
+            -buffer_name close_limit_buf -net_name close_limit_net
         incr buffered
     }
     return [list $sized $buffered]

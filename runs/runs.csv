@@ -36,3 +36,4 @@ r133_1,2026-12-25,5b59744,eco round 2,1,7.5188,0.025,0.000,0.017,,,49722,,ECO on
 closure_3,2026-12-25,a27e72a,signoff,1,7.8125,-0.197,-0.501,0.015,,0,49722,1085400,clean clone; tree sized up in the ECO; skew 0.413/0.576 ns met; falling insertion 4.098 ns; clock slew 482 ps at typical; utilization 55.22%
 closing_1,2026-12-25,a27e72a,close round 2,1,7.8125,0.122,0.000,0.043,,,49722,,two closing rounds on closure_3 final: slack and electrical pass; clock slew 480 ps at typical remains
 placed_4,2026-12-25,(working tree),place_detail,1,7.5188,0.078,0.000,,,,50772,766495,registers mapped before generic synthesis; 5211 reset ties shared; rtl 0 unproved on the synthesized netlist
+clock_split_1,2026-12-25,84b06ff,close round (experiment),1,7.8125,0.112,0.000,0.043,,,,,far clock leaves split on closing_1: typical clock pin slew 482 -> 199 ps; 12 new clock nets left unrouted; not adopted
