@@ -126,13 +126,13 @@ P16   high      Gap fill of the GDS script left 1,526 Metal2 and Metal3     Piec
 P17   high      A west pad strap's TopVia2 array lay over the ring's own    No pad-strap cut within the cut spacing of an existing array,   Runs closure_1 and closure_3, sign-off drc
                 array (79 TV2 markers), and a south strap stood 0.68 um     and a strap may overlap its own net's shapes or keep the wide
                 from a grid strap of its net (TM1.b)                        spacing from them
-P18   medium    Three pins over their capacitance limit at the slow         Open. The routed repair ahead of the antenna diodes keeps a     Runs closure_1 and closure_3, sign-off
-                corner's 1.12 times the extracted capacitance               40% capacitance margin, but the ECO's routing left 11 pins      electrical
-                                                                            over in closure_3
-P19   medium    Synthesis named 549 flops after a submodule port alias,     The clean-up before the flops are renamed keeps the register    Runs closure_1 and closure_3, sign-off rtl
-                so the RTL comparison could not match them                  wires (no purge). Open: 520 remain, from two-dimensional
-                                                                            arrays named with one flat index and registers that exist
-                                                                            only in the netlist
+P18   medium    Three pins over their capacitance limit at the slow         Two closing rounds on the sign-off's extraction size up or      Runs closing_1 and closure_4, sign-off
+                corner's 1.12 times the extracted capacitance, and 11       buffer every driver still over a limit on its extracted wire    electrical
+                after the routed ECO's rerouting (closure_3)                (plan 11.3); repair_design, planning on estimates, had left
+                                                                            them
+P19   medium    Synthesis named 549 flops after a submodule port alias,     Every register is mapped to a kit flop before the generic       Runs placed_4 and closure_4, sign-off rtl
+                and later 520 stayed unproved (flat-indexed sum arrays,     passes, and the sum arrays before the memory passes, so that
+                recoded state machines, merged flops)                       each flop keeps its register's name (plan 2.1)
 P20   medium    The sign-off's routing check counts the 55 port nets on     The port pins stay on the bond pads; a tool row, with a check   make top-layer and top-layer-bad
                 the bond pads' TopMetal2, which the package needs           of signal and clock wiring above Metal5 in its place
 P21   medium    Scan order put a synchronizer's first stage ahead of the    The clk_if part of chain 3 is cleared like a chain end, and     Crossings check on the placed design;
@@ -141,5 +141,15 @@ P22   medium    Sign-off hold was +0.006 ns at the fast corner with         Hold
                 minimum RC, and the final stage read -0.027 ns at one       and the trim's split nets keep their extracted wire
                 endpoint
 P23   low       The plan's estimate of about 32,000 cells is below the      The plan states the measured size by unit as the planned size   make units and make lanes (plan 2.1)
-                one-lane chip's 49,667                                      and why each unit is above its estimate (2.1)
+                one-lane chip's 49,667 (50,691 since P19)                   and why each unit is above its estimate (2.1)
+P24   high      The routed ECO reroutes every net that it changes, and      Two closing rounds after the routed stage, each on the          Runs closing_1 and closure_4, sign-off slack
+                closure_3 missed setup by 0.197 ns at four endpoints        sign-off's extraction of the database before it, touching
+                afterwards                                                  only what misses (plan 11.3)
+P25   medium    A tie cell for every tied pin: 8,476 ties, 1.75% of the     Flops without a reset share one RESET_B tie among up to eight   Runs placed_4 and closure_4; make utilization
+                core, and utilization 55.22% against 54% +/- 1              within 40 um, which removes about 5,200 ties
+P26   medium    A clock gate whose registers sit in two places drives a     Setup repair at placement cloned both such gates in closure_4,  Runs closure_3, clock_split_1 and closure_4;
+                tree across the core: leaves 900 to 1,166 um from their     and each copy got a tree of its own: 130 ps at typical. The     sign-off clocks, make final-clock-check
+                registers and 482 ps of clock pin slew at typical           flow does not force the split, so a later netlist may need
+                                                                            it. Splitting far leaves (clock_split_1) cut closure_3's slew
+                                                                            to 199 ps but left new nets unrouted, and was not taken
 ====  ========  ==========================================================  ==============================================================  ==================================================

@@ -211,10 +211,10 @@ revisions have the same chains.
 =====  =============  ===========  ======================  =======
 Chain  Input          Output       Clock                   Length
 =====  =============  ===========  ======================  =======
-0      scan_in[0]     scan_out[0]  clk_core                2,453
-1      scan_in[1]     scan_out[1]  clk_core                2,453
-2      scan_in[2]     scan_out[2]  clk_core                2,453
-3      scan_in[3]     scan_out[3]  clk_if, then clk_ring   456
+0      scan_in[0]     scan_out[0]  clk_core                2,484
+1      scan_in[1]     scan_out[1]  clk_core                2,484
+2      scan_in[2]     scan_out[2]  clk_core                2,482
+3      scan_in[3]     scan_out[3]  clk_if, then clk_ring   458
 =====  =============  ===========  ======================  =======
 
 The tester shifts as follows:
@@ -224,8 +224,8 @@ The tester shifts as follows:
 2. Drive all three clock pins from one 40 ns tester clock. Change
    ``scan_in`` within 10 ns after a rising edge, and strobe ``scan_out`` in
    the last 10 ns before the next rising edge.
-3. Shift 2,453 cycles, the length of chains 0 to 2, for a full load or
-   unload. Chain 3 needs 456 of them.
+3. Shift 2,484 cycles, the length of the longest chain, for a full load or
+   unload. Chain 2 needs 2,482 of them and chain 3 needs 458.
 4. Set ``scan_en`` and ``test_mode`` low and reset the chip before it is
    used in mode ``func``.
 

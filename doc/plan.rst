@@ -602,10 +602,10 @@ scan-shift simulation reads from the flow's chain report.
 =====  ======================  =======
 Chain  Clock                   Length
 =====  ======================  =======
-0      clk_core                2,453
-1      clk_core                2,453
-2      clk_core                2,453
-3      clk_if, then clk_ring   456
+0      clk_core                2,484
+1      clk_core                2,484
+2      clk_core                2,482
+3      clk_if, then clk_ring   458
 =====  ======================  =======
 
 Scan shifting replaces the contents of every register, so a fit, a transfer
@@ -817,10 +817,14 @@ every corner.
 The tree is built in four steps.
 
 1. The tree builder makes the register tree of buf_8 and buf_4 and one tree
-   behind each of the 49 clock gates, on placement estimates with the
+   behind each of the 51 clock gates (49 and two copies), on placement estimates with the
    platform's clock wire figure (2.49 ohm/um). That figure came within
    0.1 ns of the extracted tree, where the Metal4 and Metal5 figures came
-   0.5 ns short (runs cts_5 and closure_1).
+   0.5 ns short (runs cts_5 and closure_1). Setup repair at placement may
+   clone a clock gate, and in run closure_4 it cloned the best-parameter
+   gate of each slot, whose registers lie in two places about 1,500 um
+   apart. Each copy then gets a tree of its own, which took the far leaves
+   and their 482 ps of clock pin slew out of the tree.
 2. Delay buffers (buf_2, about 0.1 ns each) go in front of every branch
    whose earliest sink lies more than 0.25 ns below the latest one, as high
    in the tree as the branch's own latest sink allows, over several passes.

@@ -28,9 +28,15 @@ export QT_QPA_PLATFORM := offscreen
 r133: $(R133)/summary.rpt
 	cat $(R133)/summary.rpt
 
-# The base is read in place and never rebuilt from here, so it is no
-# prerequisite and a missing one stops the first step
-$(R133)/base_cells.txt:
+# The base is read in place and never rebuilt from here. The rounds follow
+# the content of its database, so a new base reruns them all, and a missing
+# one stops the first step. Run closure_4 kept a stale revision when this
+# followed dates alone.
+$(R133)/base.sha: FORCE
+	@test -f $(BASE)/bsf_chip.odb || (echo "eco: no base database in $(BASE)"; exit 1)
+	@$(HASH) $@ $(BASE)/bsf_chip.odb
+
+$(R133)/base_cells.txt: $(R133)/base.sha
 	test -f $(BASE)/bsf_chip.odb || (echo "eco: no base database in $(BASE)"; exit 1)
 	mkdir -p $(R133)
 	$(ECO_PY) eco/base_cells.py $(BASE)/bsf_chip.odb > $@.log 2>&1 || (tail -5 $@.log; exit 1)

@@ -37,3 +37,5 @@ closure_3,2026-12-25,a27e72a,signoff,1,7.8125,-0.197,-0.501,0.015,,0,49722,10854
 closing_1,2026-12-25,a27e72a,close round 2,1,7.8125,0.122,0.000,0.043,,,49722,,two closing rounds on closure_3 final: slack and electrical pass; clock slew 480 ps at typical remains
 placed_4,2026-12-25,(working tree),place_detail,1,7.5188,0.078,0.000,,,,50772,766495,registers mapped before generic synthesis; 5211 reset ties shared; rtl 0 unproved on the synthesized netlist
 clock_split_1,2026-12-25,84b06ff,close round (experiment),1,7.8125,0.112,0.000,0.043,,,,,far clock leaves split on closing_1: typical clock pin slew 482 -> 199 ps; 12 new clock nets left unrouted; not adopted
+closure_4,2026-12-25,99b67bf,signoff,1,7.8125,0.248,0.000,0.043,0,0,50746,1049607,clean clone (second pass from the closing rounds); SIGNOFF OPEN (routing tool row); every own check passes; insertion 2.803/3.492 ns; skew 0.427/0.531 ns; utilization 54.22%
+closure_4,2026-12-25,99b67bf,signoff,1,7.5188,-0.046,-0.291,0.043,0,0,50746,1049607,base at the raised period: sign-off extraction and OCV (eco round 1 start); 12 endpoints in iteration control

@@ -10,49 +10,47 @@ the ports, and doc/integration.rst gives what chip integration needs.
 
 <img src="doc/images/routed.png" width="360" alt="Routed bsf_chip: pad ring, TopMetal grid, state-bank column on the east, spectrum banks on the west">
 
-The design is **not signed off**. The flow runs in one piece from a clean clone to a
-routed, filled GDS with scan chains, and the whole `signoff` run of that
-run (closure_3, commit a27e72a) passes 24 checks, among them DRC on the kit
-deck, LVS, antennas, hold in func and shift at every corner, equivalence,
-crossings, power, IR and the bench on both netlists. It fails setup at the
-slow corner by 0.197 ns at four solver endpoints and the clock pin slew at
-the typical corner, and leaves open the RTL comparison (520 registers
-unproved), eleven electrical pins and, as a tool row, the ports on the bond
-pads' TopMetal2. Of the own checks, the clock insertion (4.098 ns falling,
-against 3.5) and utilization (55.22%) miss; clock skew now passes. Each miss
-stands in signoff/pending with its figure. The 133 MHz ECO rounds were run
-on this database (r133_1); the revision's own sign-off was not run. The RTL
-is frozen at commit 04d5656 (section below).
+The base is **not signed off**: its sign-off verdict is SIGNOFF OPEN, not
+SIGNOFF PASS. In run closure_4 (a clean clone of commit 84b06ff, moved to
+99b67bf for its second pass, record runs/closure_4.rst) every check of
+`signoff run signoff/bsf_chip.toml` passed except the routing item, which
+stands open as a tool row: the sign-off counts the ports' pins on the bond
+pads' TopMetal2 as signal wiring above Metal5. Every own check passed,
+clock insertion and skew at every corner on both edges and utilization
+included. The 133 MHz revision r133 is made by two ECO rounds on that base
+(4 of 64,876 cells added or moved, setup +0.065 ns at 7.5188 ns on the
+sign-off's extraction); its own sign-off run of closure_4 had not finished
+when this table was written.
 
 ## Targets and measured results
 
-The table below gives each target of the specification against the latest
-measurement. Runs are recorded in runs/ (runs.csv and one record per run).
+The table below gives each target of the specification against the
+measurement of run closure_4. Runs are recorded in runs/ (runs.csv and one
+record per run).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Base, 7.8125 ns | r133, 7.5188 ns |
 |---|---|---|---|
-| Setup at 7.8125 ns, extracted, sign-off | WNS >= 0, func and shift, slow to fast | -0.197 ns at slow, 4 endpoints (miss) | closure_3 |
-| Hold, extracted, sign-off | WNS >= 0, func and shift, slow to fast | met, +0.015 ns worst | closure_3 |
-| Setup at 7.5188 ns after the ECO rounds | WNS >= 0 | +0.025 ns at slow (16 cells resized, 3 moved, 0.004%) | r133_1 |
-| clk_core insertion from the pad | <= 3.5 ns | 3.378 ns rising, 4.098 ns falling at slow (miss); best 3.512 ns falling | closure_3, route_3, make final-clock-check |
-| clk_core skew, register and SRAM pins | <= 0.6 ns | 0.413 ns rising, 0.576 ns falling at slow; 0.357 ns at fast | closure_3, make final-clock-check |
-| Clock pin slew at typical (sign-off) | <= 150 ps | 482 ps at 36 pins (miss) | closure_3 |
-| Slew, capacitance and fanout (sign-off) | Liberty limits, 1.12 x C at slow | 6 slew and 5 capacitance pins over at slow (open) | closure_3 |
-| DRC, kit deck | no marker | none counted | closure_1, closure_3 |
-| LVS, antennas, detailed-route markers | clean | clean | closure_3 |
-| RTL comparison (sign-off rtl) | every register proved | 520 of 7,604 unproved (open); equiv and gatesim pass | closure_3 |
-| Routing layers of signals | Metal1 to Metal5 | no wire or via above Metal5; bond pad terminals counted by the sign-off (tool row) | closure_3, make top-layer |
-| Core utilization | 54% +/- 1 | 55.22% (miss) | closure_3, make utilization |
-| Die area (goal at RTL freeze) | <= 6,950,000 um2 | 6,943,225 um2 | closure_3, signoff goals |
-| Static IR drop, base (R10) | <= 2.85% (3% limit) | sign-off passes; own check 2.426% VDD, 2.267% VSS | closure_3, make ir |
-| TopMetal2 wide-line spacing | 5 um over 50 um | no fault | closure_3, make check-tm2 |
-| Scan chains | 4 chains, shift through each | 2,453 / 2,453 / 2,453 / 456 flops, pass | closure_3, make scan-shift |
-| Outputs known after reset (Icarus, four-state) | no x or z | pass on RTL and netlist | closure_3, make reset-x |
-| Power at the workload | (no limit) | 46.9 mW | closure_3, signoff |
-| Cycles per position x lanes / 2 | <= 4,608 | 4,608 (9,216 at one lane) | closure_3, signoff goals |
-| Size | plan: 49,667 cells (plan 2.1); limit 96,000 | 49,722 standard cells in the sign-off's count | closure_3, signoff size |
-| Mutants caught | 26 of 30, 14 of 20 control | pass | closure_3, signoff |
-| Coverage, lines and branches | 90% | pass | closure_3, signoff |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (routing, tool row) | not yet run in closure_4 |
+| Setup, extracted, sign-off | WNS >= 0, func and shift, all corners | +0.248 ns at slow (func), all corners and modes met | not yet run in closure_4 |
+| Hold, extracted, sign-off | WNS >= 0, func and shift, all corners | +0.043 ns at fast, all corners and modes met | not yet run in closure_4 |
+| clk_core insertion from the pad, slow | <= 3.5 ns both edges | 2.803 ns rising, 3.492 ns falling | not yet run in closure_4 |
+| clk_core skew, register and SRAM pins | <= 0.6 ns every corner | 0.427 / 0.531 ns at slow, 0.248 / 0.340 ns at typical, 0.206 / 0.244 ns at fast (rising / falling) | not yet run in closure_4 |
+| Clock pin slew at typical (sign-off) | <= 150 ps | pass | not yet run in closure_4 |
+| Slew, capacitance and fanout (sign-off) | Liberty and SDC limits, 1.12 x C at slow | no pin over | not yet run in closure_4 |
+| DRC on the kit deck, LVS, antennas | clean | 0 markers counted (799 Pad.fR markers inside the kit pad cells are not counted by the sign-off), LVS and antennas clean | not yet run in closure_4 |
+| RTL comparison (sign-off rtl), equivalence, gate-level bench | every register proved, equal, pass | pass (7,917 registers) | not yet run in closure_4 |
+| Routing layers of signals | Metal1 to Metal5 | no wire or via above Metal5 (make top-layer); the sign-off counts the bond pad terminals (tool row) | same |
+| Core utilization | 54% +/- 1 | 54.22% | not yet run in closure_4 |
+| Die area (goal at RTL freeze) | <= 6,950,000 um2 | 6,943,225 um2 | same |
+| Static IR drop | <= 3% (2.85% in the base) | own check 2.337% VDD, 2.246% VSS; sign-off 0.342% / 0.367% | not yet run in closure_4 |
+| TopMetal2 wide-line spacing | 5 um over 50 um | no fault | not yet run in closure_4 |
+| Scan chains | 4 chains, shift through each | 2,484 / 2,484 / 2,482 / 458 flops, pass | not yet run in closure_4 |
+| Outputs known after reset (Icarus, four-state) | no x or z | pass on RTL and the synthesized netlist | not yet run in closure_4 |
+| Power at the workload | (no limit) | 47.5 mW (typical, workload) | not yet run in closure_4 |
+| Cycles per position x lanes / 2 | <= 4,608 | 4,608 (9,216 at one lane) | same |
+| Added and moved cells of the ECO | < 2% of the base | | 4 of 64,876 (0.006%) |
+| Size | plan: 50,691 cells (plan 2.1) | 50,689 logic cells (sign-off size; limit 96,000) | same |
+| Mutants caught, coverage | signoff bars | pass | not yet run in closure_4 |
 
 ## Tools
 
@@ -85,20 +83,21 @@ chain check, each with its planted faults. Other targets:
 | `make model-test` | the reference model's own tests |
 | `make lanes` | synthesis at one and two lanes, with cell counts |
 | `make units` | cells by unit at one and two lanes, from a synthesis that keeps the units |
-| `make flow` | synthesis, floorplan, grid, placement with scan stitching, clock trees, global and detailed routing, the routed ECO, the final database and the GDS, each stage in build/flow |
+| `make flow` | synthesis, floorplan, grid, placement with scan stitching and shared ties, clock trees, global and detailed routing, the routed ECO, two closing rounds on the sign-off's extraction, the final database and the GDS, each stage in build/flow |
 | `make views` | Liberty views at slow, typical and fast; `make final` also writes the netlist, DEF, LEF, SPEF and SDC |
 | `make images` | doc/images/placed.png, routed.png, congestion.png and clock_tree.png |
-| `make signoff` | the flow, the views, a whole `signoff run --record` and every own check with its bad-input target |
+| `make signoff` | the flow, the views, the ECO rounds, whole `signoff run --record` runs of both configurations side by side, and every own check with its bad-input target on both revisions (`REV=build/r133` points a check at the revision) |
 | `make r133` | the ECO rounds of the 133 MHz revision on the base's final database (eco/eco.mk) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both revisions, with a manifest, in build/handoff |
 
-Each stage reruns only when the content of its inputs changes. `build/` may
-be a link to a scratch folder. `make signoff` ran in one piece from a fresh
-clone with an empty build folder in runs closure_1 (3 h 28 min on seven
-cores) and closure_3 (2 h 26 min on eight cores: detailed routing 29 min,
-the routed ECO 23 min, the sign-off run 62 min, most of it in the kit's DRC
-deck). Stage times are in the run records. CI (`.ci/run` with an empty
-HOME) passed in 7 min 49 s on four cores shared with two flow runs.
+Each stage reruns only when the content of its inputs changes, and the ECO
+rounds rerun when the base's database changes. `build/` may be a link to a
+scratch folder. In run closure_4 the flow took 85 min from synthesis to the
+views on eight threads (detailed routing 22 min, the routed ECO 23 min, the
+closing rounds 24 min), and each sign-off run about 50 to 70 min, most of
+it in the kit's DRC deck. Stage times are in the run records. CI
+(`.ci/run` with an empty HOME) passed in 5 min 26 s on six cores
+(commit a874fd7).
 
 ## RTL freeze
 
