@@ -152,9 +152,11 @@ clk_if    South 2     20             20             40            Spectrum input
 clk_ring  South 3     100            100            40            Ring shift register and images
 ========  ==========  =============  =============  ============  ==================================
 
-The clk_core tree reaches its sinks 2.85 ns after the pad input at the slow
-corner, 1.79 ns at typical and 1.19 ns at the fast corner (mean arrival in
-the base sign-off run). Setup uncertainty is 0.25 ns and hold uncertainty
+The clk_core tree reaches its sinks 2.87 ns after the pad input at the slow
+corner, 1.84 ns at typical and 1.24 ns at the fast corner (mean arrival in
+the base sign-off of run closure_4). The latest register and SRAM clock pin
+sees the rising edge 2.803 ns and the falling edge 3.492 ns after the pad
+input at the slow corner (make final-clock-check). Setup uncertainty is 0.25 ns and hold uncertainty
 0.05 ns on every clock.
 
 5. Reset
@@ -285,22 +287,20 @@ to the registers is bounded to one core period and has no hold check.
 The worst setup and hold slack of each group against the budgets above is
 given below in ns. The figures come from ``make pin-timing``
 (``eco/pin_timing.tcl``), which times each revision with the sign-off's
-extraction of its own database at every corner. The base figures are from
-the route_3 database (``build/base_route3``) and the r133 figures from the
-revision that ``make r133`` made from it. Both ECO rounds found nothing to
-fix there at 7.5188 ns, so the two revisions give the same figures to the
-picosecond and one table serves both. The table must be made again once
-the rounds have run on the base in ``build/flow/final``.
+extraction of its own database at every corner, on the databases of run
+closure_4. The ECO rounds changed no cell on a pin path, so the two
+revisions give the same figures to the picosecond and one table serves
+both.
 
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 Pins                              Dir   Slow setup  Slow hold  Typ setup  Typ hold  Fast setup  Fast hold
 ================================  ====  ==========  =========  =========  ========  ==========  =========
-spec_data, spec_valid, spec_last  in    4.904       1.323      7.205      0.776     8.484       0.501
-spec_ready                        out   5.260       5.571      7.810      3.179     9.076       2.047
-res_data, res_valid, res_last     out   3.999       5.253      6.976      3.021     8.506       1.970
-res_ready                         in    5.625       2.213      7.632      1.349     8.744       0.890
-ring_din, ring_load               in    53.793      1.429      56.085     0.881     57.377      0.580
-ring_dout                         out   53.713      4.931      56.089     2.792     57.270      1.800
+spec_data, spec_valid, spec_last  in    5.336       1.853      7.482      1.060     8.663       0.642
+spec_ready                        out   5.711       5.188      8.043      2.984     9.187       1.953
+res_data, res_valid, res_last     out   3.342       5.116      6.432      2.964     8.063       1.953
+res_ready                         in    5.887       2.424      7.854      1.440     8.895       0.920
+ring_din, ring_load               in    55.975      0.653      57.459     0.362     58.304      0.205
+ring_dout                         out   53.962      4.895      56.242     2.762     57.352      1.780
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 
 10. Power and static drop
@@ -310,21 +310,24 @@ Power is that of the sign-off's workload (eight pairs of spectra back to
 back, every fit at nine passes) at the typical corner, on the final
 netlist with extracted parasitics. The static drop is taken at that power
 with the supplies fed at the pads, and the specification's limit is 3% on
-each rail. The figures of both revisions are given below. The r133 column
-comes from ``signoff run signoff/bsf_chip_133.toml --only power,ir`` on the
-revision made from the route_3 database, whose workload ran clk_core at
+each rail. The figures of both revisions are given below, from the two
+sign-off runs of run closure_4, whose workloads ran clk_core at 7.8125 and
 7.5188 ns.
 
 ==========================  ================================  ================================
 Figure                      Base, clk_core 7.8125 ns          r133, clk_core 7.5188 ns
 ==========================  ================================  ================================
-Total power                 42.58 mW                          44.20 mW
-Clock tree power            10.99 mW                          11.41 mW
-Leakage                     0.015 mW                          0.015 mW
-Static drop, VDD            0.315% (3.78 mV)                  0.327% (3.92 mV)
-Static drop, VSS            0.388% (4.65 mV)                  0.403% (4.83 mV)
-Made by                     whole sign-off run of route_3     power and ir checks on r133
+Total power                 47.53 mW                          49.33 mW
+Clock tree power            14.89 mW                          15.45 mW
+Leakage                     0.016 mW                          0.016 mW
+Static drop, VDD            0.342% (4.10 mV)                  0.354% (4.25 mV)
+Static drop, VSS            0.367% (4.41 mV)                  0.381% (4.58 mV)
+Made by                     sign-off run of closure_4         sign-off run of closure_4
 ==========================  ================================  ================================
+
+The project's own static check (``make ir``, scripts/check_ir.tcl) gives
+2.337% on VDD and 2.246% on VSS for the base and 2.425% and 2.333% for
+r133, within the base's 2.85% and the revision's 3%.
 
 11. Views
 =========
@@ -367,7 +370,7 @@ Metal5 supply straps to the base's.
 * The output pads run above their Liberty capacitance and slew limits at
   the 5 pF load (section 3). Their delays come from the tables within
   their range.
-* Three inner pins exceed their capacitance limit at the slow corner by 1.9%
-  to 4.4% in both revisions (``place17763/X``, the Q output of one state-pair
-  capture register and one data output of a spectrum-bank SRAM). Their
-  paths meet timing.
+* The sign-off's routing item stays open in both revisions. It counts the
+  bond pads' TopMetal2 terminals of the 55 port nets as signal wiring above
+  Metal5, so neither revision has the verdict SIGNOFF PASS. No signal or
+  clock wire or via lies above Metal5 (``make top-layer``).

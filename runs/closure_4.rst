@@ -143,5 +143,55 @@ reset), path delay +0.786 ns, clk_if +3.342 ns and clk_ring +6.241 ns.
 Revision r133
 -------------
 
-The revision's rounds and sign-off are given in the next version of this
-record; the sign-off was running when this was written.
+The revision's ECO rounds (record r133_2) ran again by hand with ``make
+signoff-r133`` in the same clone once the stale revision had been moved
+aside. Round 1 resized four buffers, round 2 found nothing, and 4 of 64,876
+cells were added or moved (0.006%). ``signoff run
+signoff/bsf_chip_133.toml -j 7 --record`` then gave the verdict below.
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 240 s
+   PASS  drc          3 of 3 items passed, 2882 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN bsf_chip_133 (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+
+The [frozen] table found no change to ports, pins, pin order, outline,
+logic, clock tree or the TopMetal layers, and the goals held the period at
+7.5188 ns and the ECO's share at 0.0046% by the sign-off's own count (it
+leaves out the round's antenna diode). The revision's own checks, run with
+``REV=build/r133`` after its sign-off, all passed: reset-x on RTL and the
+revision's routed netlist, scan shift on its netlist, utilization 54.22%,
+IR 2.425% VDD and 2.333% VSS (limit 3%), TopMetal2 spacing, wiring above
+Metal5, the Metal5 supply straps against the base's (29,553 shapes equal),
+and the clock check at every corner.
+
+The two revisions side by side are given below.
+
+====================================  ==================  ==================
+Figure                                Base, 7.8125 ns     r133, 7.5188 ns
+====================================  ==================  ==================
+Verdict                               SIGNOFF OPEN        SIGNOFF OPEN
+Checks passed                         28                  29
+Setup, worst (slow, func)             +0.248 ns           +0.065 ns
+Hold, worst (fast)                    +0.043 ns           +0.043 ns
+Insertion, rising / falling, slow     2.803 / 3.492 ns    2.797 / 3.487 ns
+Skew, rising / falling, slow          0.427 / 0.531 ns    0.425 / 0.529 ns
+Clock pin slew, typical (sign-off)    130 ps              130 ps
+Power at the workload                 47.5 mW             49.3 mW
+Static drop, sign-off, VDD / VSS      0.342% / 0.367%     0.354% / 0.381%
+Static drop, own check, VDD / VSS     2.337% / 2.246%     2.425% / 2.333%
+Utilization                           54.22%              54.22%
+====================================  ==================  ==================
+
+What was not run
+----------------
+
+The run is not one uninterrupted ``make signoff``: the second pass reused
+the first pass's stages up to the routed database, the revision's rounds
+were run by hand, and both revisions' own checks were run by a script in
+the clone after the sign-off runs (the top-level target had been stopped so
+that it would not build the revision a second time). The Verilog name
+fault, the date-based rounds and the open-items rows that passed are fixed
+in commits 99b67bf, 4e674ec and 41f5e77. ``signoff run --release`` was
+started on both configurations after the sign-off runs.

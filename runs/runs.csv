@@ -39,3 +39,5 @@ placed_4,2026-12-25,(working tree),place_detail,1,7.5188,0.078,0.000,,,,50772,76
 clock_split_1,2026-12-25,84b06ff,close round (experiment),1,7.8125,0.112,0.000,0.043,,,,,far clock leaves split on closing_1: typical clock pin slew 482 -> 199 ps; 12 new clock nets left unrouted; not adopted
 closure_4,2026-12-25,99b67bf,signoff,1,7.8125,0.248,0.000,0.043,0,0,50746,1049607,clean clone (second pass from the closing rounds); SIGNOFF OPEN (routing tool row); every own check passes; insertion 2.803/3.492 ns; skew 0.427/0.531 ns; utilization 54.22%
 closure_4,2026-12-25,99b67bf,signoff,1,7.5188,-0.046,-0.291,0.043,0,0,50746,1049607,base at the raised period: sign-off extraction and OCV (eco round 1 start); 12 endpoints in iteration control
+r133_2,2026-12-25,41f5e77,eco round 1,1,7.5188,0.065,0.000,0.043,,,50746,,ECO on closure_4 base: 4 resized, 1 added, 3 moved (4 of 64876, 0.006%)
+r133_2,2026-12-25,41f5e77,eco round 2,1,7.5188,0.065,0.000,0.043,,,50746,,round 2 found no miss and changed nothing

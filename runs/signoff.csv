@@ -17,3 +17,22 @@ bsf_chip,setup_slack_ns,0.248158
 bsf_chip,synth_cells,50746
 bsf_chip,timed_endpoints,34907
 bsf_chip,wire_length_um,4.46392e+06
+bsf_chip_133,bench_cycles_per_position,9216
+bsf_chip_133,bench_lanes,1
+bsf_chip_133,bench_steady_end_ns,1.17096e+06
+bsf_chip_133,bench_steady_start_ns,306963
+bsf_chip_133,cell_area_um2,1.04963e+06
+bsf_chip_133,core_area_um2,3.51518e+06
+bsf_chip_133,cycles_per_position_two_lanes,4608
+bsf_chip_133,die_area_um2,6.94322e+06
+bsf_chip_133,eco_cells_pct,0.00462413
+bsf_chip_133,excepted_endpoints,3058
+bsf_chip_133,exceptions,26
+bsf_chip_133,hold_slack_ns,0.043037
+bsf_chip_133,max_delays_ns,47.5188
+bsf_chip_133,period_ns,7.5188
+bsf_chip_133,power_mw,49.3318
+bsf_chip_133,setup_slack_ns,0.064964
+bsf_chip_133,synth_cells,50746
+bsf_chip_133,timed_endpoints,34907
+bsf_chip_133,wire_length_um,4.46352e+06

@@ -10,17 +10,20 @@ the ports, and doc/integration.rst gives what chip integration needs.
 
 <img src="doc/images/routed.png" width="360" alt="Routed bsf_chip: pad ring, TopMetal grid, state-bank column on the east, spectrum banks on the west">
 
-The base is **not signed off**: its sign-off verdict is SIGNOFF OPEN, not
-SIGNOFF PASS. In run closure_4 (a clean clone of commit 84b06ff, moved to
+The design is **not signed off**: the sign-off verdict of both revisions is
+SIGNOFF OPEN, not SIGNOFF PASS. In run closure_4 (a clean clone of commit 84b06ff, moved to
 99b67bf for its second pass, record runs/closure_4.rst) every check of
 `signoff run signoff/bsf_chip.toml` passed except the routing item, which
 stands open as a tool row: the sign-off counts the ports' pins on the bond
 pads' TopMetal2 as signal wiring above Metal5. Every own check passed,
 clock insertion and skew at every corner on both edges and utilization
 included. The 133 MHz revision r133 is made by two ECO rounds on that base
-(4 of 64,876 cells added or moved, setup +0.065 ns at 7.5188 ns on the
-sign-off's extraction); its own sign-off run of closure_4 had not finished
-when this table was written.
+(one cell added and three moved of 64,876, 0.006%; record runs/r133_2.rst),
+and its own sign-off (`signoff/bsf_chip_133.toml`) is SIGNOFF OPEN in the
+same way: 29 checks passed, the [frozen] table and the revision's goals
+among them, with only the routing tool row open. Every own check of the
+revision passed too. Neither revision is signed off, since the verdict is
+not SIGNOFF PASS.
 
 ## Targets and measured results
 
@@ -30,27 +33,37 @@ record per run).
 
 | Target | Limit | Base, 7.8125 ns | r133, 7.5188 ns |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (routing, tool row) | not yet run in closure_4 |
-| Setup, extracted, sign-off | WNS >= 0, func and shift, all corners | +0.248 ns at slow (func), all corners and modes met | not yet run in closure_4 |
-| Hold, extracted, sign-off | WNS >= 0, func and shift, all corners | +0.043 ns at fast, all corners and modes met | not yet run in closure_4 |
-| clk_core insertion from the pad, slow | <= 3.5 ns both edges | 2.803 ns rising, 3.492 ns falling | not yet run in closure_4 |
-| clk_core skew, register and SRAM pins | <= 0.6 ns every corner | 0.427 / 0.531 ns at slow, 0.248 / 0.340 ns at typical, 0.206 / 0.244 ns at fast (rising / falling) | not yet run in closure_4 |
-| Clock pin slew at typical (sign-off) | <= 150 ps | pass | not yet run in closure_4 |
-| Slew, capacitance and fanout (sign-off) | Liberty and SDC limits, 1.12 x C at slow | no pin over | not yet run in closure_4 |
-| DRC on the kit deck, LVS, antennas | clean | 0 markers counted (799 Pad.fR markers inside the kit pad cells are not counted by the sign-off), LVS and antennas clean | not yet run in closure_4 |
-| RTL comparison (sign-off rtl), equivalence, gate-level bench | every register proved, equal, pass | pass (7,917 registers) | not yet run in closure_4 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (routing, tool row) | SIGNOFF OPEN (routing, tool row) |
+| Setup, extracted, sign-off | WNS >= 0, func and shift, all corners | +0.248 ns at slow (func), all corners and modes met | +0.065 ns at slow (func), all corners and modes met |
+| Hold, extracted, sign-off | WNS >= 0, func and shift, all corners | +0.043 ns at fast, all corners and modes met | +0.043 ns at fast, all corners and modes met |
+| clk_core insertion from the pad, slow | <= 3.5 ns both edges | 2.803 ns rising, 3.492 ns falling | 2.797 ns rising, 3.487 ns falling (tree frozen) |
+| clk_core skew, register and SRAM pins | <= 0.6 ns every corner | 0.427 / 0.531 ns at slow, 0.248 / 0.340 ns at typical, 0.206 / 0.244 ns at fast (rising / falling) | 0.425 / 0.529 ns at slow, 0.250 / 0.340 ns at typical, 0.207 / 0.244 ns at fast |
+| Clock pin slew at typical (sign-off) | <= 150 ps | pass | pass (130 ps) |
+| Slew, capacitance and fanout (sign-off) | Liberty and SDC limits, 1.12 x C at slow | no pin over | no pin over |
+| DRC on the kit deck, LVS, antennas | clean | 0 markers counted (799 Pad.fR markers inside the kit pad cells are not counted by the sign-off), LVS and antennas clean | 0 markers counted, LVS and antennas clean |
+| RTL comparison (sign-off rtl), equivalence, gate-level bench | every register proved, equal, pass | pass (7,917 registers) | pass; [frozen] ports, pins, outline, logic, clock tree and TopMetal layers unchanged; Metal5 straps equal (make check-metal5) |
 | Routing layers of signals | Metal1 to Metal5 | no wire or via above Metal5 (make top-layer); the sign-off counts the bond pad terminals (tool row) | same |
-| Core utilization | 54% +/- 1 | 54.22% | not yet run in closure_4 |
+| Core utilization | 54% +/- 1 | 54.22% | 54.22% |
 | Die area (goal at RTL freeze) | <= 6,950,000 um2 | 6,943,225 um2 | same |
-| Static IR drop | <= 3% (2.85% in the base) | own check 2.337% VDD, 2.246% VSS; sign-off 0.342% / 0.367% | not yet run in closure_4 |
-| TopMetal2 wide-line spacing | 5 um over 50 um | no fault | not yet run in closure_4 |
-| Scan chains | 4 chains, shift through each | 2,484 / 2,484 / 2,482 / 458 flops, pass | not yet run in closure_4 |
-| Outputs known after reset (Icarus, four-state) | no x or z | pass on RTL and the synthesized netlist | not yet run in closure_4 |
-| Power at the workload | (no limit) | 47.5 mW (typical, workload) | not yet run in closure_4 |
+| Static IR drop | <= 3% (2.85% in the base) | own check 2.337% VDD, 2.246% VSS; sign-off 0.342% / 0.367% | own check 2.425% VDD, 2.333% VSS; sign-off 0.354% / 0.381% |
+| TopMetal2 wide-line spacing | 5 um over 50 um | no fault | no fault |
+| Scan chains | 4 chains, shift through each | 2,484 / 2,484 / 2,482 / 458 flops, pass | same chains, pass on its netlist |
+| Outputs known after reset (Icarus, four-state) | no x or z | pass on RTL and the synthesized netlist | pass on RTL and its routed netlist |
+| Power at the workload | (no limit) | 47.5 mW (typical, workload) | 49.3 mW (clk_core at 7.5188 ns) |
 | Cycles per position x lanes / 2 | <= 4,608 | 4,608 (9,216 at one lane) | same |
-| Added and moved cells of the ECO | < 2% of the base | | 4 of 64,876 (0.006%) |
+| Added and moved cells of the ECO | < 2% of the base | (base) | 4 of 64,876 (0.006%, eco/finish.tcl); sign-off goal 0.0046% |
 | Size | plan: 50,691 cells (plan 2.1) | 50,689 logic cells (sign-off size; limit 96,000) | same |
-| Mutants caught, coverage | signoff bars | pass | not yet run in closure_4 |
+| Mutants caught, coverage | signoff bars | pass | pass |
+
+## Release
+
+Release 1.0 is not named yet. It is the commit whose `make signoff`, run in
+one piece from a clean checkout, rebuilds both revisions and gives their
+verdicts. Run closure_4 was restarted from the closing rounds after a naming
+fault of the closing round, and the revision's rounds were run again by hand
+(record runs/closure_4.rst), so it does not count as that run.
+`signoff run --release` was started on both configurations of closure_4;
+what it said is in the record.
 
 ## Tools
 
@@ -96,8 +109,8 @@ scratch folder. In run closure_4 the flow took 85 min from synthesis to the
 views on eight threads (detailed routing 22 min, the routed ECO 23 min, the
 closing rounds 24 min), and each sign-off run about 50 to 70 min, most of
 it in the kit's DRC deck. Stage times are in the run records. CI
-(`.ci/run` with an empty HOME) passed in 5 min 26 s on six cores
-(commit a874fd7).
+(`.ci/run` with an empty HOME) passed in 5 min 11 s on seven cores
+(commit 4e674ec).
 
 ## RTL freeze
 
