@@ -118,9 +118,9 @@ P14   high      Each clock gate hangs on a leaf net, so its registers see   The 
                 the gate and up to four buffer levels more (0.84 ns on      buf_16, leaves to buf_8), which took the latest extracted       final-clock-check
                 route_3's latest path), and balancing delays every free     arrival from 3.454 to 3.097 ns on closure_1's ECO input.
                 branch to match: falling insertion 3.512 ns against 3.5     Moving gates up the tree was tried and dropped (cts_5)
-P15   medium    The kit's input pad falls in 0.68 ns at best and rises in   None in the pad. The rising tree is held near 2.65 ns so that   make final-clock-check on both edges
-                0.13 ns, so every falling insertion is 0.65 ns above the    the falling edge keeps 3.3 ns
-                rising one
+P15   medium    The kit's input pad falls in 0.68 ns at best and rises in   None in the pad. The rising tree must stay under about 2.8 ns;  Run closure_4; make final-clock-check on both
+                0.13 ns, so every falling insertion is 0.65 ns above the    closure_4 reached 2.803 ns rising and 3.492 ns falling, 8 ps    edges
+                rising one                                                  inside the limit, short of the 3.3 ns aimed at
 P16   high      Gap fill of the GDS script left 1,526 Metal2 and Metal3     Pieces with a neck under 1 um are dropped with those that       Runs closure_1 and closure_3, sign-off drc
                 pieces with a diagonal neck under the 1 um fill width       break the fill spacing
 P17   high      A west pad strap's TopVia2 array lay over the ring's own    No pad-strap cut within the cut spacing of an existing array,   Runs closure_1 and closure_3, sign-off drc
