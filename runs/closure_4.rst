@@ -193,5 +193,14 @@ were run by hand, and both revisions' own checks were run by a script in
 the clone after the sign-off runs (the top-level target had been stopped so
 that it would not build the revision a second time). The Verilog name
 fault, the date-based rounds and the open-items rows that passed are fixed
-in commits 99b67bf, 4e674ec and 41f5e77. ``signoff run --release`` was
-started on both configurations after the sign-off runs.
+in commits 99b67bf, 4e674ec and 41f5e77. ``signoff run --release`` ran on
+both configurations after the sign-off runs, on seven threads each.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bsf_chip (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL bsf_chip_133 (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+A release takes no open row, so the routing tool row fails it in both
+configurations.

@@ -62,8 +62,11 @@ one piece from a clean checkout, rebuilds both revisions and gives their
 verdicts. Run closure_4 was restarted from the closing rounds after a naming
 fault of the closing round, and the revision's rounds were run again by hand
 (record runs/closure_4.rst), so it does not count as that run.
-`signoff run --release` was started on both configurations of closure_4;
-what it said is in the record.
+`signoff run --release` on both configurations of closure_4 gave SIGNOFF
+FAIL, with routing as the only failed check (29 checks passed for the base,
+30 for r133): the release bars take no open row, the tool row included. It
+ran without the kit's extra DRC rules, which it leaves out for a release of
+over 10,000 cells.
 
 ## Tools
 
