@@ -154,7 +154,7 @@ clk_ring  South 3     100            100            40            Ring shift reg
 
 The clk_core tree reaches its sinks 2.87 ns after the pad input at the slow
 corner, 1.84 ns at typical and 1.24 ns at the fast corner (mean arrival in
-the base sign-off of run closure_4). The latest register and SRAM clock pin
+the base sign-off of run closure_5). The latest register and SRAM clock pin
 sees the rising edge 2.803 ns and the falling edge 3.492 ns after the pad
 input at the slow corner (make final-clock-check). Setup uncertainty is 0.25 ns and hold uncertainty
 0.05 ns on every clock.
@@ -288,7 +288,7 @@ The worst setup and hold slack of each group against the budgets above is
 given below in ns. The figures come from ``make pin-timing``
 (``eco/pin_timing.tcl``), which times each revision with the sign-off's
 extraction of its own database at every corner, on the databases of run
-closure_4. The ECO rounds changed no cell on a pin path, so the two
+closure_5. The ECO rounds changed no cell on a pin path, so the two
 revisions give the same figures to the picosecond and one table serves
 both.
 
@@ -311,7 +311,7 @@ back, every fit at nine passes) at the typical corner, on the final
 netlist with extracted parasitics. The static drop is taken at that power
 with the supplies fed at the pads, and the specification's limit is 3% on
 each rail. The figures of both revisions are given below, from the two
-sign-off runs of run closure_4, whose workloads ran clk_core at 7.8125 and
+sign-off runs of run closure_5, whose workloads ran clk_core at 7.8125 and
 7.5188 ns.
 
 ==========================  ================================  ================================
@@ -322,7 +322,7 @@ Clock tree power            14.89 mW                          15.45 mW
 Leakage                     0.016 mW                          0.016 mW
 Static drop, VDD            0.342% (4.10 mV)                  0.354% (4.25 mV)
 Static drop, VSS            0.367% (4.41 mV)                  0.381% (4.58 mV)
-Made by                     sign-off run of closure_4         sign-off run of closure_4
+Made by                     sign-off run of closure_5         sign-off run of closure_5
 ==========================  ================================  ================================
 
 The project's own static check (``make ir``, scripts/check_ir.tcl) gives

@@ -41,3 +41,5 @@ closure_4,2026-12-25,99b67bf,signoff,1,7.8125,0.248,0.000,0.043,0,0,50746,104960
 closure_4,2026-12-25,99b67bf,signoff,1,7.5188,-0.046,-0.291,0.043,0,0,50746,1049607,base at the raised period: sign-off extraction and OCV (eco round 1 start); 12 endpoints in iteration control
 r133_2,2026-12-25,41f5e77,eco round 1,1,7.5188,0.065,0.000,0.043,,,50746,,ECO on closure_4 base: 4 resized, 1 added, 3 moved (4 of 64876, 0.006%)
 r133_2,2026-12-25,41f5e77,eco round 2,1,7.5188,0.065,0.000,0.043,,,50746,,round 2 found no miss and changed nothing
+closure_5,2026-12-25,18f4967,signoff,1,7.8125,0.248,0.000,0.043,0,0,50746,1049607,release run: make signoff in one piece from a clean clone; SIGNOFF OPEN (routing tool row); every own check passes; files and figures equal to closure_4
+closure_5,2026-12-25,18f4967,signoff r133,1,7.5188,0.065,0.000,0.043,0,0,50746,1049607,rounds as r133_2 (4 of 64876 added or moved); SIGNOFF OPEN (routing tool row); every own check passes

@@ -11,24 +11,24 @@ the ports, and doc/integration.rst gives what chip integration needs.
 <img src="doc/images/routed.png" width="360" alt="Routed bsf_chip: pad ring, TopMetal grid, state-bank column on the east, spectrum banks on the west">
 
 The design is **not signed off**: the sign-off verdict of both revisions is
-SIGNOFF OPEN, not SIGNOFF PASS. In run closure_4 (a clean clone of commit 84b06ff, moved to
-99b67bf for its second pass, record runs/closure_4.rst) every check of
-`signoff run signoff/bsf_chip.toml` passed except the routing item, which
-stands open as a tool row: the sign-off counts the ports' pins on the bond
-pads' TopMetal2 as signal wiring above Metal5. Every own check passed,
-clock insertion and skew at every corner on both edges and utilization
-included. The 133 MHz revision r133 is made by two ECO rounds on that base
-(one cell added and three moved of 64,876, 0.006%; record runs/r133_2.rst),
-and its own sign-off (`signoff/bsf_chip_133.toml`) is SIGNOFF OPEN in the
-same way: 29 checks passed, the [frozen] table and the revision's goals
-among them, with only the routing tool row open. Every own check of the
-revision passed too. Neither revision is signed off, since the verdict is
-not SIGNOFF PASS.
+SIGNOFF OPEN, not SIGNOFF PASS. In run closure_5, the release run (`make
+signoff` in one piece from a clean clone of commit 18f4967, record
+runs/closure_5.rst), every check of `signoff run signoff/bsf_chip.toml`
+passed except the routing item, which stands open as a tool row: the
+sign-off counts the ports' pins on the bond pads' TopMetal2 as signal
+wiring above Metal5. Every own check passed, clock insertion and skew at
+every corner on both edges and utilization included. The 133 MHz revision
+r133 is made by two ECO rounds on that base (one cell added and three moved
+of 64,876, 0.006%; record runs/r133_2.rst), and its own sign-off
+(`signoff/bsf_chip_133.toml`) is SIGNOFF OPEN in the same way: 29 checks
+passed, the [frozen] table and the revision's goals among them, with only
+the routing tool row open. Every own check of the revision passed too.
 
 ## Targets and measured results
 
 The table below gives each target of the specification against the
-measurement of run closure_4. Runs are recorded in runs/ (runs.csv and one
+measurement of run closure_5 at commit 18f4967, whose files and figures
+equal those of run closure_4. Runs are recorded in runs/ (runs.csv and one
 record per run).
 
 | Target | Limit | Base, 7.8125 ns | r133, 7.5188 ns |
@@ -57,16 +57,18 @@ record per run).
 
 ## Release
 
-Release 1.0 is not named yet. It is the commit whose `make signoff`, run in
-one piece from a clean checkout, rebuilds both revisions and gives their
-verdicts. Run closure_4 was restarted from the closing rounds after a naming
-fault of the closing round, and the revision's rounds were run again by hand
-(record runs/closure_4.rst), so it does not count as that run.
-`signoff run --release` on both configurations of closure_4 gave SIGNOFF
-FAIL, with routing as the only failed check (29 checks passed for the base,
-30 for r133): the release bars take no open row, the tool row included. It
-ran without the kit's extra DRC rules, which it leaves out for a release of
-over 10,000 cells.
+Release 1.0 is commit 18f4967. Its `make signoff` (run closure_5), run in
+one piece from a clean checkout with build/ linked to an empty folder,
+rebuilt both revisions from committed files and ran both sign-offs and
+every own check in 2 h 44 min on 15 cores. Both verdicts are SIGNOFF OPEN
+with only the routing tool row open, so release 1.0 is the best routed
+database and is not signed off. `signoff run --release` on both
+configurations of closure_5 gave SIGNOFF FAIL, with routing as the only
+failed check (29 checks passed for the base, 30 for r133), since the
+release bars take no open row, the tool row included. It ran without the
+kit's extra DRC rules, which it leaves out for a release of over 10,000
+cells. `make handoff` and `make pin-timing` ran on the databases of
+closure_5.
 
 ## Tools
 
@@ -108,10 +110,10 @@ chain check, each with its planted faults. Other targets:
 
 Each stage reruns only when the content of its inputs changes, and the ECO
 rounds rerun when the base's database changes. `build/` may be a link to a
-scratch folder. In run closure_4 the flow took 85 min from synthesis to the
-views on eight threads (detailed routing 22 min, the routed ECO 23 min, the
-closing rounds 24 min), and each sign-off run about 50 to 70 min, most of
-it in the kit's DRC deck. Stage times are in the run records. CI
+scratch folder. In run closure_5 the flow took 76 min from synthesis to the
+views on eight threads (detailed routing 19 min, the routed ECO 21 min, the
+closing rounds 22 min), and each sign-off run about 47 min, most of it in
+the kit's DRC deck. Stage times are in the run records. CI
 (`.ci/run` with an empty HOME) passed in 5 min 11 s on seven cores
 (commit 4e674ec).
 
