@@ -114,8 +114,8 @@ scratch folder. In run closure_5 the flow took 76 min from synthesis to the
 views on eight threads (detailed routing 19 min, the routed ECO 21 min, the
 closing rounds 22 min), and each sign-off run about 47 min, most of it in
 the kit's DRC deck. Stage times are in the run records. CI
-(`.ci/run` with an empty HOME) passed in 5 min 11 s on seven cores
-(commit 4e674ec).
+(`.ci/run` with an empty HOME) passed in 3 min 39 s on seven cores
+(commit d87d6f5).
 
 ## RTL freeze
 
