@@ -24,6 +24,13 @@ of 64,876, 0.006%; record runs/r133_2.rst), and its own sign-off
 passed, the [frozen] table and the revision's goals among them, with only
 the routing tool row open. Every own check of the revision passed too.
 
+Two further items stay open in signoff/pending because the data they need
+is not available: the predecessor part's package pin list, against which
+the pad order must be checked, and a package model for the simultaneous
+switching of the 18 east outputs into 5 pF. The falling clk_core insertion
+meets its 3.5 ns limit by only 8 ps at the slow corner, since the clock
+pad alone falls 0.65 ns later than it rises (plan 11.1).
+
 ## Targets and measured results
 
 The table below gives each target of the specification against the
