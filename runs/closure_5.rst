@@ -55,6 +55,18 @@ same changes as in closure_4.
    round 2: added 0, resized 0, moved 0, removed 0, nets rerouted 0
    all rounds: 4 added or moved of 64876 base cells, 0.006 % (limit 2 %)
 
+The first ECO round's start report is the same file as closure_4's, so
+the base's setup slack at 7.5188 ns is again -0.046 ns at the slow corner in
+func (12 endpoints in iteration control), and the slack by path group given
+in record closure_4 holds for this base.
+
+.. code-block:: text
+
+   corner setup wns   setup tns   ends    hold wns    hold tns   ends   width
+   slow      -0.046      -0.291     12       0.253       0.000      0       0
+   typ        2.815       0.000      0       0.137       0.000      0       0
+   fast       4.447       0.000      0       0.043       0.000      0       0
+
 Verdicts
 --------
 
