@@ -7,7 +7,8 @@ Design Review of the Fitter's Plan
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading added
-cases S1 to S6. Each row below gives the failing case, its severity, the fix
+cases S1 to S6, and a reading of the changes for revision r133b added cases
+B1 to B8. Each row below gives the failing case, its severity, the fix
 now in the specification (or the reason for none), and the test or run that
 covers it. Findings from the project's own work are numbered P1 onward.
 "Open" means that the covering test or run has not passed yet, and the run
@@ -152,4 +153,38 @@ P26   medium    A clock gate whose registers sit in two places drives a     Setu
                 registers and 482 ps of clock pin slew at typical           flow does not force the split, so a later netlist may need
                                                                             it. Splitting far leaves (clock_split_1) cut closure_3's slew
                                                                             to 199 ps but left new nets unrouted, and was not taken
+====  ========  ==========================================================  ==============================================================  ==================================================
+
+The cases of the reading of revision r133b are listed in the table below.
+
+====  ========  ==========================================================  ==============================================================  ==================================================
+ID    Severity  Failing case                                                Fix                                                             Test or run
+====  ========  ==========================================================  ==============================================================  ==================================================
+B1    medium    With ``pass_limit`` at 0, which is read as 9, a fit that    ``passes`` lies between 1 and the effective pass limit, which   r133b chip bench, every run (fifth word against
+                ends at the limit seems to report ``passes`` as 0           is ``pass_limit`` sampled at the fit's pair start with 0 and    the model)
+                                                                            values above 9 read as 9 (plan 4.6)
+B2    medium    No reset is given for the results, dropped and failed       The clk_core reset clears the counts and the status snapshot,   r133b unit bench of the status path
+                counts or for the ring-side status image, and "the reset    and the clk_ring reset clears the status image (plan 6.2). The  (make r133b-unit)
+                of the core domain" names no pin                            counts run since the last ``rst_n`` (interface guide 4,
+                                                                            integration notes 1)
+B3    low       Zero in status bits 33:26 is taken for a release 1.0 part,  Bits 33:26 do not identify the revision and are used only       interface guide text only, no test
+                although an r133b part reads zero there until a result      after the first result has shown an r133b part (interface
+                fails                                                       guide 4)
+B4    low       In a chain the order of the returned status images is not   The images return in the order written, the last chip's first,  interface guide text only, no test
+                given, so one chip's revision can be applied to another     and each chip's revision comes from its own result port
+                chip's image                                                (interface guide 4)
+B5    medium    The chain lengths, the shift count of 2,484 cycles, the     These figures are given for the base and r133 only. Those of    runs/r133b_1.rst
+                pin margins and the power of the base and r133 read as      r133b are given in the run record Run r133b_1 and in the
+                figures of all three revisions, although r133b adds scan    integration notes' tables once measured (plan 1.1, 6.3,
+                registers                                                   integration notes 1, 7, 9.2, 10)
+B6    medium    The RTL freeze and the ECO limits of plan 11.2 and the      Plan 11.2 holds for the base and r133, and plan 11.4 gives      runs/r133b_1.rst
+                grid of plan 10.3 assume two revisions, so r133b's RTL      r133b's rules for placement, routing, the clock tree, scan,
+                change breaks them and its own ECO has no rules             limits, equivalence with the changed RTL's synthesis and the
+                                                                            patched copy of the sources
+B7    low       The age of the status image at a ring load is not given,    At most about four clk_ring periods plus three clk_core         none; the bound is given in section 7
+                so a host cannot tell whether a count includes a given      periods (plan 7)
+                result
+B8    medium    ``failed`` is read as a counter whose difference between    ``failed`` saturates and only ``rst_n`` clears it, so it is a   r133b unit bench of the status path
+                two reads gives the failures in between, which is wrong     count since reset, checked against status bit 5 of the results  (make r133b-unit)
+                once it saturates                                           read (plan 7, interface guide 4)
 ====  ========  ==========================================================  ==============================================================  ==================================================

@@ -7,12 +7,41 @@ Brillouin Spectrum Fitter: Integration Notes
 
 ``bsf_chip`` is a Lorentzian fitter in IHP SG13G2 on a square die of
 2,635 um, with 69 pads, four corner cells and a seal ring. It is built in
-two revisions from one netlist. The base revision runs its core clock at
-7.8125 ns (128 MHz). Revision r133 runs it at 7.5188 ns (133 MHz) and is
-made from the routed base by timing ECO rounds that may only resize cells
-and add or move at most 2% of them. Function, SRAMs, pads, power grid and
-clock tree are the same in both, so every pin, pad position and protocol
-below holds for both revisions. Only the timing and power figures differ.
+three revisions. The base revision runs its core clock at 7.8125 ns
+(128 MHz). Revision r133 runs it at 7.5188 ns (133 MHz) and is made from the
+routed base by timing ECO rounds that may only resize cells and add or move
+at most 2% of them. Function, SRAMs, pads, power grid and clock tree are the
+same in these two, and only their timing and power figures differ. Revision
+r133b also runs at 7.5188 ns and is made from the routed r133 database by a
+functional ECO that changes only the fifth word of each result and bits
+33:26 of the status image, and adds the registers behind them to the scan
+chains. Every pin, pad position and configuration field below, and the
+spectrum, result and ring protocols, hold for all three revisions. The
+clock tree, scan chain, pin margin, power and view figures below are those
+of the base and r133. The figures of r133b are given, once measured, in the
+run record *Run r133b_1* and in the tables of these notes.
+
+The result and status formats of each revision are given below.
+
+========  =======  =========  ==========================  ============================
+Revision  Release  clk_core   Fifth result word           Status image bits 33:26
+========  =======  =========  ==========================  ============================
+base      1.0      7.8125 ns  ``{8'h00, status}``         Zero
+r133      1.0      7.5188 ns  ``{8'h00, status}``         Zero
+r133b     1.1      7.5188 ns  ``{4'h0, passes, status}``  ``failed``, saturating at 255
+========  =======  =========  ==========================  ============================
+
+``passes`` is the number of passes that the position's fit evaluated,
+whether the fit converged, failed or ended at the pass limit. It runs from 1
+to the pass limit in force for the fit, which is 1 to 9 because a
+``pass_limit`` of 0 counts as 9. ``failed`` is the number of results with
+status bit 5 (failed) set since the last ``rst_n``. It is read in the same
+status snapshot as the results and dropped counts. The other four result
+words and status bits 25:0 are the same in all three revisions, and status
+bits 47:34 are zero. A host tells an r133b part from a release 1.0 part by
+the fifth word of its first result, whose bits 11:8 are never zero on r133b
+and always zero on the base and r133. The formats are defined in sections
+1.1, 4.6 and 7 of the specification.
 
 2. Pads
 =======
@@ -206,9 +235,12 @@ board. ``scan_out[3:0]`` is low in mode ``func``.
 7. Scan
 =======
 
-Full scan uses four chains, whose lengths in the current layout are given
-below. The ECO of revision r133 adds or removes no register, so both
-revisions have the same chains.
+Full scan uses four chains, whose lengths in the base and r133 are given
+below. The ECO of revision r133 adds or removes no register, so these two
+revisions have the same chains. Revision r133b stitches its new registers
+into the chains of their domains, so its lengths and shift count differ.
+They are given, once measured, in the run record *Run r133b_1* and will be
+added to this table.
 
 =====  =============  ===========  ======================  =======
 Chain  Input          Output       Clock                   Length
@@ -226,8 +258,9 @@ The tester shifts as follows:
 2. Drive all three clock pins from one 40 ns tester clock. Change
    ``scan_in`` within 10 ns after a rising edge, and strobe ``scan_out`` in
    the last 10 ns before the next rising edge.
-3. Shift 2,484 cycles, the length of the longest chain, for a full load or
-   unload. Chain 2 needs 2,482 of them and chain 3 needs 458.
+3. Shift as many cycles as the longest chain has registers for a full load
+   or unload, which is 2,484 in the base and r133. Chain 2 needs 2,482 of
+   them and chain 3 needs 458.
 4. Set ``scan_en`` and ``test_mode`` low and reset the chip before it is
    used in mode ``func``.
 
@@ -254,7 +287,7 @@ The configuration reaches the core about three ring cycles after the load,
 so loads must be at least four ring cycles apart. An earlier load still
 returns the status image, with bit 24 (busy) set, but its configuration is
 discarded. The fields of both images are listed in section 7 of the
-specification.
+specification, and status bits 33:26 differ by revision (section 1).
 
 9. Timing at the pins
 =====================
@@ -263,8 +296,8 @@ specification.
 -----------
 
 The board budgets below count from the clock pin of each group's clock
-(pin timing), so the pads and the clock tree lie inside them. They hold in
-both revisions, since neither clk_if nor clk_ring changes.
+(pin timing), so the pads and the clock tree lie inside them. They are the
+same for all three revisions, since no revision changes clk_if or clk_ring.
 
 ======================================  ==========  ================  ================
 Pins                                    Clock       Input delay       Output delay
@@ -288,9 +321,10 @@ The worst setup and hold slack of each group against the budgets above is
 given below in ns. The figures come from ``make pin-timing``
 (``eco/pin_timing.tcl``), which times each revision with the sign-off's
 extraction of its own database at every corner, on the databases of run
-closure_5. The ECO rounds changed no cell on a pin path, so the two
-revisions give the same figures to the picosecond and one table serves
-both.
+closure_5. The ECO rounds of r133 changed no cell on a pin path, so the
+base and r133 give the same figures to the picosecond and one table serves
+both. The margins of r133b are given, once measured, in the run record
+*Run r133b_1* and will be added to this table.
 
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 Pins                              Dir   Slow setup  Slow hold  Typ setup  Typ hold  Fast setup  Fast hold
@@ -310,9 +344,10 @@ Power is that of the sign-off's workload (eight pairs of spectra back to
 back, every fit at nine passes) at the typical corner, on the final
 netlist with extracted parasitics. The static drop is taken at that power
 with the supplies fed at the pads, and the specification's limit is 3% on
-each rail. The figures of both revisions are given below, from the two
+each rail. The figures of the base and r133 are given below, from the two
 sign-off runs of run closure_5, whose workloads ran clk_core at 7.8125 and
-7.5188 ns.
+7.5188 ns. The figures of r133b are given, once measured, in the run record
+*Run r133b_1* and will be added to this table.
 
 ==========================  ================================  ================================
 Figure                      Base, clk_core 7.8125 ns          r133, clk_core 7.5188 ns
@@ -327,7 +362,7 @@ Made by                     sign-off run of closure_5         sign-off run of cl
 
 The project's own static check (``make ir``, scripts/check_ir.tcl) gives
 2.337% on VDD and 2.246% on VSS for the base and 2.425% and 2.333% for
-r133, within the base's 2.85% and the revision's 3%.
+r133, within the base's 2.85% and r133's 3%.
 
 11. Views
 =========
@@ -335,7 +370,7 @@ r133, within the base's 2.85% and the revision's 3%.
 The views for integration are built by make targets of ``eco/eco.mk``.
 ``make r133`` runs the ECO rounds on the base (``BASE``, by default
 ``build/flow/final``) and leaves revision r133 in ``build/r133``. ``make
-handoff`` then writes the files below for each revision into
+handoff`` then writes the files below for the base and r133 into
 ``build/handoff/base`` and ``build/handoff/r133``, with a ``manifest.txt``
 that names each file and the run that made it.
 
@@ -356,8 +391,8 @@ bsf_chip_func.sdc, bsf_chip_shift.sdc     Constraints of each mode as read by th
 
 The Liberty views of the base alone are also made by ``make views`` in the
 base flow's own folder. ``make pin-timing`` gives the margins of section
-9.2 for both revisions, and ``make check-metal5`` holds the revision's
-Metal5 supply straps to the base's.
+9.2 for the base and r133, and ``make check-metal5`` holds r133's Metal5
+supply straps to the base's.
 
 12. Open items
 ==============
@@ -370,7 +405,7 @@ Metal5 supply straps to the base's.
 * The output pads run above their Liberty capacitance and slew limits at
   the 5 pF load (section 3). Their delays come from the tables within
   their range.
-* The sign-off's routing item stays open in both revisions. It counts the
-  bond pads' TopMetal2 terminals of the 55 port nets as signal wiring above
-  Metal5, so neither revision has the verdict SIGNOFF PASS. No signal or
+* The sign-off's routing item stays open in the base and r133. It counts
+  the bond pads' TopMetal2 terminals of the 55 port nets as signal wiring
+  above Metal5, so neither of them has the verdict SIGNOFF PASS. No signal or
   clock wire or via lies above Metal5 (``make top-layer``).

@@ -8,9 +8,11 @@ Brillouin Spectrum Fitter: Interface Guide
 This guide gives what a host sees at the ports and in the ring registers of
 ``bsf_chip``. Port names, widths, the result word order, the configuration
 fields and the status image are listed in the specification (sections 7 and
-8 of *Brillouin Spectrum Fitter: Specification and Floorplan*). All transfers
-are system-synchronous: inputs are sampled and outputs change on the rising
-edge of their clock.
+8 of *Brillouin Spectrum Fitter: Specification and Floorplan*), and its
+section 1.1 lists the revisions. The guide holds for all three revisions
+except for the status word and status bits 33:26 of revision r133b
+(sections 3 and 4 below). All transfers are system-synchronous: inputs are
+sampled and outputs change on the rising edge of their clock.
 
 2. Spectrum input
 =================
@@ -48,11 +50,17 @@ until the profile's last spectrum is complete.
 A word transfers on a rising edge of ``clk_if`` at which ``res_valid`` and
 ``res_ready`` are both high. ``res_ready`` is used in the same cycle, so the
 host may lower it at any edge and no word is lost or repeated. Each position
-gives five words: center, width, peak, offset and ``{8'h00, status}``, with
+gives five words: center, width, peak, offset and the status word, with
 ``res_last`` on the fifth. The results of a profile leave in position order.
 A word that is offered stays on ``res_data`` and ``res_last`` until it is
 taken, and while ``res_valid`` is low both hold the last word offered, so the
 outputs switch only when a new word is presented.
+
+The status word is ``{8'h00, status}`` on the base and r133. On r133b it is
+``{4'h0, passes, status}``, where ``passes`` is the number of passes that the
+fit evaluated and is never zero (section 4.6, Result and status, of the
+specification). The first result therefore tells an r133b part from a
+release 1.0 part.
 
 The result FIFO holds three results. When the host stops reading, the fitting
 pipeline stops at the next pair change, so results are never dropped. The
@@ -76,6 +84,22 @@ The configuration reaches the core about three ring cycles after the load.
 Loads should be at least four ring cycles apart. A load that comes earlier
 still returns the status image, with bit 24 (busy) set, but its configuration
 is discarded.
+
+On r133b, status bits 33:26 count the results with status bit 5 (failed) set
+since the last ``rst_n``. The count stops at 255 and only ``rst_n`` clears
+it, so it is checked against the failed results that the host has read since
+reset and is not meant for counting the failures between two reads. It is
+read in the same snapshot as the results and dropped counts, so one read
+gives the three counts of one instant. On the base and r133, bits 47:26 are
+zero. Section 7 (Configuration ring) of the specification gives how old the
+status image can be at a load.
+
+Bits 33:26 do not identify the revision, because an r133b part also reads
+zero there until one of its results has failed. The host uses them only
+after the first result has shown an r133b part (section 3). In a chain, the
+status images return in the same order as the configuration words were
+written, the last chip's first, and the revision of each chip is known from
+its own result port.
 
 5. Where requests meet
 ======================

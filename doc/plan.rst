@@ -13,9 +13,9 @@ status byte. All parameters are in bin units, so the host converts them to
 frequency with its own grid.
 
 The chip is ``bsf_chip`` in IHP SG13G2. It holds the pad ring and the core
-``bsf_core``. The core clock runs at 128 MHz in the base revision and at
-133 MHz after a timing ECO on the routed base. Spectra enter and results leave
-on 16-bit valid/ready ports in a 50 MHz interface clock domain, and a 10 MHz
+``bsf_core``. The core clock runs at 128 MHz or 133 MHz, depending on the
+revision (section 1.1). Spectra enter and results leave on 16-bit
+valid/ready ports in a 50 MHz interface clock domain, and a 10 MHz
 daisy-chained register ring carries configuration and status.
 
 The main figures are given in the table below.
@@ -23,7 +23,7 @@ The main figures are given in the table below.
 ============================  ==========================================
 Figure                        Value
 ============================  ==========================================
-Core clock                    7.8125 ns (7.5188 ns after the ECO)
+Core clock                    7.8125 ns (7.5188 ns in r133 and r133b)
 Interface clock               20 ns
 Ring clock                    100 ns
 Lanes built                   1 (``LANES`` in ``bsf_pkg``)
@@ -34,6 +34,33 @@ Positions per profile         1 to 2,048
 SRAMs                         4 x 256x16, 8 x 256x64
 Supply                        1.2 V core, 3.3 V I/O
 ============================  ==========================================
+
+1.1 Revisions
+-------------
+
+Revision r133 is made from the routed base by a timing ECO (section 11.2).
+Revision r133b is made from the routed r133 database by a functional ECO
+(section 11.4) that changes only the fifth result word (section 4.6) and bits
+33:26 of the status image (section 7). Apart from the core clock and these
+two changes, the configuration fields, ports, pads and all behavior are the
+same in the three revisions. The scan chain lengths of section 6.3 are those
+of the base and r133. The new registers of r133b join the scan chains, and
+its chain lengths, cell count, pin margins and power are given, once
+measured, in the run record *Run r133b_1* and in the tables of *Brillouin
+Spectrum Fitter: Integration Notes*. The revisions are given in the table
+below.
+
+========  =======  ==========  ==========================  =====================
+Revision  Release  Core clock  Fifth result word           Status bits 33:26
+========  =======  ==========  ==========================  =====================
+base      1.0      128 MHz     ``{8'h00, status}``         Zero
+r133      1.0      133 MHz     ``{8'h00, status}``         Zero
+r133b     1.1      133 MHz     ``{4'h0, passes, status}``  ``failed``
+========  =======  ==========  ==========================  =====================
+
+A host tells an r133b part from a release 1.0 part by the first result it
+reads: bits 11:8 of the fifth word are never zero on r133b and always zero on
+the base and r133.
 
 2. Function
 ===========
@@ -484,6 +511,26 @@ Bit  Name          Set when
 6-7  (zero)
 ===  ============  ==========================================================
 
+The fifth word of a result, the status word, carries the status byte in bits
+7:0. In revision r133b its bits 11:8 carry ``passes``, the number of passes
+that the fit evaluated (section 2.3), for converged, failed and limit-ended
+fits alike. ``passes`` is the pass number of the fit's last decision
+(section 4.1). It lies between 1 and the fit's effective pass limit, which is
+``pass_limit`` as sampled at the fit's pair start (section 7), with 0 and
+values above 9 read as 9. The effective limit is therefore 1 to 9, and a fit
+that ends at the limit gives that number (9 when ``pass_limit`` is 0).
+Convergence is tested only from pass 2, so ``passes`` is 1 only when the
+effective limit is 1. The status word of each revision is given in the table
+below.
+
+=====  ==================  ==================
+Bits   Base and r133       r133b
+=====  ==================  ==================
+7:0    ``status``          ``status``
+11:8   Zero                ``passes``
+15:12  Zero                Zero
+=====  ==================  ==================
+
 5. Memories
 ===========
 
@@ -564,10 +611,12 @@ Domain      Effect
 clk_core    Fits in progress are abandoned and their results are lost. Bank sets,
             loader state and the result FIFO's read side are cleared. The state banks
             are cleared (section 5.2). The configuration returns to its reset values.
+            The ``results`` and ``dropped`` counts, in r133b also the ``failed``
+            count, and the status snapshot are cleared.
 clk_if      The input and output registers and the FIFOs' interface sides are cleared.
             ``spec_ready`` and ``res_valid`` are low.
-clk_ring    The shift register is cleared and the configuration image returns to its
-            reset values.
+clk_ring    The shift register and the status image are cleared, and the configuration
+            image returns to its reset values.
 ==========  ============================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -596,8 +645,10 @@ the last clk_if bit half a period after it was launched. Each ``scan_out``
 pad is driven by an AND of ``scan_en`` and the chain's last register, so the
 scan outputs stay low in mode ``func`` as in the RTL.
 
-The table below gives the chain lengths of the current layout, which the
-scan-shift simulation reads from the flow's chain report.
+The table below gives the chain lengths of the base and r133, which the
+scan-shift simulation reads from the flow's chain report. Revision r133b
+stitches its new registers into the chains of their domains (section 11.4),
+and its lengths are given, once measured, in the run record *Run r133b_1*.
 
 =====  ======================  =======
 Chain  Clock                   Length
@@ -653,8 +704,28 @@ Bits     Field               Meaning
 23:16    dropped             Spectra dropped by the alignment rule, saturating
 24       busy                A configuration transfer was pending at the load
 25       ready               The state-bank clear after reset has finished
-47:26    (zero)
+33:26    failed              In r133b, results with status bit 5 (failed)
+                             set, saturating at 255. Zero in the base and
+                             r133
+47:34    (zero)
 =======  ==================  ===============================================
+
+In revision r133b, ``failed`` is counted in the clk_core domain in the clock
+edge in which ``results`` counts the same result, when its fifth word is
+written to the result FIFO. It saturates at 255 and is cleared only by
+``rst_n``, through the clk_core reset (section 6.2), together with
+``results`` and ``dropped``. It is therefore a count of failed results since
+reset, to be checked against status bit 5 of the results that the host has
+read, and not a counter whose difference between two reads gives the
+failures in between. Results still in the result FIFO are already counted.
+
+The counts cross to the clk_ring domain together in the status snapshot
+(section 6.1), so one status read returns the counts of one instant. A new
+snapshot is taken in the clk_core cycle after the previous one is
+acknowledged, and the ring side copies it into the status image once the
+request toggle has passed a two-stage synchronizer, two to three clk_ring
+cycles later. At a ring load the status image is therefore at most about
+four clk_ring periods plus three clk_core periods old (about 0.42 us).
 
 8. Ports and pads
 =================
@@ -692,9 +763,9 @@ scan_out          out    4      Scan chain outputs
 A bin transfers on a rising edge of ``clk_if`` at which ``spec_valid`` and
 ``spec_ready`` are both high. A result word transfers on a rising edge at
 which ``res_valid`` and ``res_ready`` are both high. A position's result is
-five words in this order: center, width, peak, offset and ``{8'h00, status}``,
-with ``res_last`` on the fifth. Results leave in the order in which the
-spectra arrived.
+five words in this order: center, width, peak, offset and the status word of
+section 4.6, with ``res_last`` on the fifth. Results leave in the order in
+which the spectra arrived.
 
 8.2 Pad ring
 ------------
@@ -797,8 +868,9 @@ The core ring and grid are on TopMetal1 (vertical straps) and TopMetal2
 join its Metal4 supply pins to TopMetal1. Signals are routed on Metal2 to
 Metal5. TopMetal2 lines wider than 5 um keep 5 um apart where they run side
 by side for over 50 um, rings included. The static drop is held to 2.85% per
-rail in the base, because the grid is frozen for the 133 MHz revision, whose
-current is about 4% higher, and the limit there is 3%.
+rail in the base, because the grid is kept unchanged for r133 and r133b,
+which run at 133 MHz with a limit of 3%, and r133 draws about 4% more current
+than the base.
 
 11. Timing
 ==========
@@ -868,11 +940,12 @@ Interface output, 8 ns output delay    12 ns for tree, clock-to-output, wire and
 Ring, 40 ns each way                   60 ns of a 100 ns period
 =====================================  ========================================================
 
-The RTL is frozen for both revisions, and the clock raise may only resize
-cells and add or move 2% of instances. RTL freeze therefore needs placed
-setup slack of zero or better at 7.5188 ns at the slow corner, with scan
-flip-flops, clock gates, OCV and uncertainty in. The base is constrained and
-signed off at 7.8125 ns.
+The RTL is frozen for the base and r133, and the clock raise from the base
+to r133 may only resize cells and add or move 2% of instances. RTL freeze
+therefore needs placed setup slack of zero or better at 7.5188 ns at the
+slow corner, with scan flip-flops, clock gates, OCV and uncertainty in. The
+base is constrained and signed off at 7.8125 ns. Revision r133b changes the
+RTL under the rules of section 11.4.
 
 11.3 Closing repair
 -------------------
@@ -899,3 +972,23 @@ is sized up where the kit has a stronger cell of its kind, and otherwise
 gets a buf_8 at its output pin. The resizer's own design repair is not used
 in these rounds, since it plans on placement estimates, which held a
 nand4_1 over 400 um at 2.95 ns within the limit (run closure_3).
+
+11.4 Functional ECO of r133b
+----------------------------
+
+Revision r133b is made by a functional ECO on the routed r133 database. The
+rules below apply to it in place of the freeze of section 11.2.
+
+* The changed RTL, bench and model are a patch applied to a copy of the
+  frozen sources, which stay as they are for the base and r133. The bench
+  selects the revision through its design file.
+* The final netlist must be proved equivalent to the synthesis of the
+  changed RTL.
+* New cells are legalized into free sites, and no cell of the r133 database
+  is moved.
+* Only the nets that the change touches are rerouted. TopMetal1 and
+  TopMetal2 are not touched.
+* The buffers of the clock tree are not edited. Each new register is
+  clocked from an existing leaf of its domain's tree and stitched into a
+  scan chain of its domain (section 6.3).
+* The timing, electrical and static IR limits are those of r133.
