@@ -21,7 +21,7 @@ export QT_QPA_PLATFORM := offscreen
 .PHONY: all ci ci-flow flow bench unit model-test cases-check function early \
         check-floorplan check-floorplan-bad check-chains check-chains-bad \
         scan-shift scan-shift-bad utilization utilization-bad ir ir-bad final-clock-check views lanes units signoff \
-        signoff-base signoff-r133 clean FORCE \
+        signoff-base signoff-r133 signoff-r133b own-checks-base own-checks-r133 own-checks-r133b clean FORCE \
         synth floorplan pdn place_global place_detail cts groute route eco routed close_1 final gds check-tm2 check-tm2-bad top-layer top-layer-bad views images
 
 all: flow
@@ -30,7 +30,8 @@ all: flow
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: function ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad
+ci: function ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad \
+    r133b-function r133b-unit r133b-mutants r133b-mutants-bad
 
 # ------------------------------------------------------------------------------
 # Function
@@ -280,19 +281,26 @@ check-floorplan-bad: pdn
 	grep -q '^MISS south pads in order' $(FLOW)/check_floorplan_swap.log
 	@echo "check-floorplan-bad: both planted faults failed the check"
 
-# The scan chains of the placed design, and the same check on a broken chain
-check-chains: place_global
-	openroad -python -exit scripts/check_floorplan.py --chains $(FLOW)/place_global/bsf_chip.odb \
-	  > $(FLOW)/check_chains.log 2>&1 || (grep -E '^(MISS|ERROR)' $(FLOW)/check_chains.log; exit 1)
-	tail -1 $(FLOW)/check_chains.log
+# The scan chains of the placed design, and the same check on a broken
+# chain. CHAINS_DB and CHAINS_LOGS point the check at a later database.
+CHAINS_DB   ?= $(FLOW)/place_global/bsf_chip.odb
+CHAINS_LOGS ?= $(FLOW)
 
-check-chains-bad: place_global
+check-chains: $(CHAINS_DB)
+	mkdir -p $(CHAINS_LOGS)
+	openroad -python -exit scripts/check_floorplan.py --chains $(CHAINS_DB) \
+	  > $(CHAINS_LOGS)/check_chains.log 2>&1 || (grep -E '^(MISS|ERROR)' $(CHAINS_LOGS)/check_chains.log; exit 1)
+	tail -1 $(CHAINS_LOGS)/check_chains.log
+
+check-chains-bad: $(CHAINS_DB)
+	mkdir -p $(CHAINS_LOGS)
 	openroad -python -exit scripts/check_floorplan.py --chains --fault break_chain \
-	  $(FLOW)/place_global/bsf_chip.odb > $(FLOW)/check_chains_broken.log 2>&1; test $$? -eq 1
-	grep -q '^MISS every scan flop is on a chain' $(FLOW)/check_chains_broken.log
+	  $(CHAINS_DB) > $(CHAINS_LOGS)/check_chains_broken.log 2>&1; test $$? -eq 1
+	grep -q '^MISS every scan flop is on a chain' $(CHAINS_LOGS)/check_chains_broken.log
 	openroad -python -exit scripts/check_floorplan.py --chains --fault sync_before_lockup \
-	  $(FLOW)/place_global/bsf_chip.odb > $(FLOW)/check_chains_lockup.log 2>&1; test $$? -eq 1
-	grep -q "^MISS chain 3 has no synchronizer's first stage ahead of its lockup latch" $(FLOW)/check_chains_lockup.log
+	  $(CHAINS_DB) > $(CHAINS_LOGS)/check_chains_lockup.log 2>&1; test $$? -eq 1
+	grep -q "^MISS chain 3 has no synchronizer's first stage ahead of its lockup latch" \
+	  $(CHAINS_LOGS)/check_chains_lockup.log
 	@echo "check-chains-bad: the broken chain and the synchronizer ahead of the lockup latch failed the check"
 
 # ------------------------------------------------------------------------------
@@ -330,15 +338,16 @@ clock-check-bad:
 # Outputs known after reset in four-state simulation, on the RTL and the netlist
 # (the synthesized one for the base, the revision's own with REV_NETLIST)
 REV_NETLIST ?= $(FLOW)/synth/bsf_chip.v
+RESET_X     ?= tests/reset_x/run_reset_x.py
 
 reset-x: synth
-	python3 tests/reset_x/run_reset_x.py --target rtl --build $(CHECKS)/reset_x
-	python3 tests/reset_x/run_reset_x.py --target netlist --netlist $(REV_NETLIST) --build $(CHECKS)/reset_x
+	python3 $(RESET_X) --target rtl --build $(CHECKS)/reset_x
+	python3 $(RESET_X) --target netlist --netlist $(REV_NETLIST) --build $(CHECKS)/reset_x
 
 # The same check on a netlist copy in which one output flop never resets
 reset-x-bad: synth
 	mkdir -p $(CHECKS)/reset_x
-	python3 tests/reset_x/run_reset_x.py --target netlist --netlist $(REV_NETLIST) --build $(CHECKS)/reset_x \
+	python3 $(RESET_X) --target netlist --netlist $(REV_NETLIST) --build $(CHECKS)/reset_x \
 	  --fault > $(CHECKS)/reset_x/fault.log 2>&1; \
 	  test $$? -eq 1 || (cat $(CHECKS)/reset_x/fault.log; exit 1)
 	grep '^RESET_X FAIL res_data\[0\] = x' $(CHECKS)/reset_x/fault.log
@@ -441,12 +450,16 @@ final-clock-check: $(REV)/bsf_chip.odb
 	  --spef slow=$(REV)/bsf_chip.spef --spef typ=$(REV)/bsf_chip.spef --spef fast=$(REV)/bsf_chip.spef \
 	  --out $(CHECKS)/clock_check
 
-# Both sign-off runs side by side, each on its own threads, since the ECO
-# rounds need only the base's database. The own checks follow one at a
-# time, the base's and then the revision's.
-SO_THREADS := 7
+# The three sign-off runs side by side, each on its own threads, since the
+# ECO rounds need only the base's database and r133b only r133's. The own
+# checks of the three revisions follow, also side by side.
+SO_THREADS := 5
 R133_CHECK_VARS  = REV=$(R133) REV_NETLIST=$(R133)/bsf_chip.v CHECKS=build/checks_r133 \
                    IR_ENV="IR_PERIOD=7.5188 IR_LIMIT=3"
+R133B_CHECK_VARS = REV=$(R133B) REV_NETLIST=$(R133B)/bsf_chip.v CHECKS=build/checks_r133b \
+                   IR_ENV="IR_PERIOD=7.5188 IR_LIMIT=3" SCAN_ARGS="--chains $(R133B)/scan_chains.rpt" \
+                   RESET_X=$(R133B_SRC)/tests/reset_x/run_reset_x.py \
+                   CHAINS_DB=$(R133B)/bsf_chip.odb CHAINS_LOGS=build/checks_r133b
 
 signoff-base: flow
 	mkdir -p $(SIGNOFF)
@@ -458,15 +471,44 @@ signoff-r133: r133
 	signoff run $(ECO_CONFIG) -j $(SO_THREADS) --record --out $(SIGNOFF)/bsf_chip_133 \
 	  > $(SIGNOFF)/bsf_chip_133.log 2>&1; status=$$?; tail -4 $(SIGNOFF)/bsf_chip_133.log; exit $$status
 
-signoff: flow views
+signoff-r133b: r133b
+	mkdir -p $(SIGNOFF)
+	signoff run signoff/bsf_chip_133b.toml -j $(SO_THREADS) --record --out $(SIGNOFF)/bsf_chip_133b \
+	  > $(SIGNOFF)/bsf_chip_133b.log 2>&1; status=$$?; tail -4 $(SIGNOFF)/bsf_chip_133b.log; exit $$status
+
+own-checks-base:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-r133 || status=1; \
 	for check in $(REV_CHECKS) $(BASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
+	exit $$status
+
+own-checks-r133:
+	status=0; \
 	for check in $(REV_CHECKS) check-metal5 check-metal5-bad; do \
 	  $(MAKE) --no-print-directory $$check $(R133_CHECK_VARS) || { echo "own check failed: r133 $$check"; status=1; }; \
 	done; \
+	exit $$status
+
+# r133b's Metal5 straps are compared with r133's, its start
+own-checks-r133b: r133b-source
+	status=0; \
+	for check in $(REV_CHECKS) check-chains check-chains-bad; do \
+	  $(MAKE) --no-print-directory $$check $(R133B_CHECK_VARS) || { echo "own check failed: r133b $$check"; status=1; }; \
+	done; \
+	for check in r133b-spef-warnings-bad check-release-1-0 check-release-1-0-bad; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: r133b $$check"; status=1; }; \
+	done; \
+	for check in check-metal5 check-metal5-bad; do \
+	  $(MAKE) --no-print-directory $$check BASE=$(R133) R133=$(R133B) \
+	    || { echo "own check failed: r133b $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff: flow views
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-base signoff-r133 signoff-r133b || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 own-checks-base own-checks-r133 own-checks-r133b || status=1; \
 	exit $$status
 
 clean:
@@ -477,3 +519,6 @@ clean:
 # ------------------------------------------------------------------------------
 
 include eco/eco.mk
+
+include eco/r133b.mk
+include eco/r133b_function.mk
