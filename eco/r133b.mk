@@ -70,7 +70,7 @@ $(R133B_ECO)/patch.sha: $(R133B)/synth/bsf_chip.v FORCE
 
 $(R133B_ECO)/patch.json: $(R133B_ECO)/patch.sha
 	python3 eco/r133b/derive.py --old $(FLOW)/synth/bsf_chip.v --new $(R133B)/synth/bsf_chip.v \
-	  --liberty $(R133B_LIBS) --out $@ --list eco/r133b/patch.txt
+	  --liberty $(R133B_LIBS) --out $@ --list eco/r133b/patch.txt --work $(R133B_ECO)/taps
 
 # r133's final database is the start. Its content, not its date, reruns
 # the edits.
@@ -168,13 +168,17 @@ check-release-1-0-bad: $(FLOW)/final/bsf_chip.odb $(R133)/bsf_chip.gds
 	grep -q 'build/flow/synth/bsf_chip.v: FAILED' $(R133B)/release_1_0_bad.log
 	@echo "check-release-1-0-bad: the changed hash failed the check"
 
-# The warnings check on an empty list of removed names must fail
+# The warnings check on a log with a parasitic of a cell that the patch did
+# not remove must fail, and so must a log line that it cannot read
 r133b-spef-warnings-bad: $(R133B_ECO)/repaired_shift.odb
-	: > $(R133B_ECO)/removed_none.txt
-	python3 eco/r133b/spef_warnings.py $(R133B_ECO)/removed_none.txt $(R133B_ECO)/repair_*.log \
+	printf '%s\n' '[WARNING STA-1648] r133.spef line 1, instance _00001_:A not found.' > $(R133B_ECO)/warnings_bad.log
+	python3 eco/r133b/spef_warnings.py $(R133B_ECO)/removed.txt $(R133B_ECO)/warnings_bad.log \
 	  > $(R133B_ECO)/spef_warnings_bad.log 2>&1; test $$? -eq 1
-	grep -q '^MISS ' $(R133B_ECO)/spef_warnings_bad.log
-	@echo "r133b-spef-warnings-bad: the empty list of removed names failed the check"
+	grep -q '^MISS instance _00001_ is missing but was not removed' $(R133B_ECO)/spef_warnings_bad.log
+	printf '%s\n' '[WARNING STA-0999] pin u_core/x not found in the design.' > $(R133B_ECO)/warnings_odd.log
+	python3 eco/r133b/spef_warnings.py $(R133B_ECO)/removed.txt $(R133B_ECO)/warnings_odd.log \
+	  > $(R133B_ECO)/spef_warnings_odd.log 2>&1; test $$? -eq 2
+	@echo "r133b-spef-warnings-bad: the unremoved cell and the unread line failed the check"
 
 # ------------------------------------------------------------------------------
 # Hand-off and pin timing

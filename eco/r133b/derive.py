@@ -6,11 +6,13 @@
 import argparse
 import json
 import os
+import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from netlist import Netlist, compile_function, leaf_signature, read_liberty  # noqa: E402
+from netlist import Netlist, compile_function, leaf_signature, read_liberty, verilog_function  # noqa: E402
 
 WIDTH = 4096
 FULL = (1 << WIDTH) - 1
@@ -107,6 +109,121 @@ class Design:
         return out
 
 
+def take_cone(new, old, cells, changed, new_registers, by_signature, excluded):
+    cone = []
+    seen = set()
+    taps = {}
+    stack = [net for net in changed]
+    for name in new_registers:
+        instance = new.netlist.instances[name]
+        for pin, bits in instance.pins.items():
+            if cells[instance.cell].directions[pin] == "input" and pin not in CLOCK_PINS:
+                stack.extend(bits)
+    while stack:
+        net = stack.pop()
+        if net in seen or net in ('0', '1'):
+            continue
+        seen.add(net)
+        if net not in new.driver:
+            taps[net] = {"port": net}
+            continue
+        instance_name, pin, index = new.driver[net]
+        if instance_name in new.sequential:
+            if instance_name in new_registers:
+                continue
+            taps[net] = {"driver": [instance_name, pin]}
+            continue
+        signature = new.evaluate(net)
+        if signature in by_signature and net not in excluded:
+            candidates = sorted(by_signature[signature], key=lambda name: (name.startswith('_'), name))
+            taps[net] = {"nets": candidates, "drivers": [list(old.driver[name][:2]) for name in candidates]}
+            continue
+        cone.append(instance_name)
+        instance = new.netlist.instances[instance_name]
+        for input_pin, bits in instance.pins.items():
+            if cells[instance.cell].directions[input_pin] == "input":
+                stack.extend(bits)
+    return cone, taps
+
+
+# ------------------------------------------------------------------------------
+# Proof of the taps
+# ------------------------------------------------------------------------------
+
+
+def cone_module(design, cells, module, roots, leaves, prefix):
+    """Verilog of the logic from the leaves to each root, one output each."""
+    lines = []
+    names = {}
+
+    def name_of(net):
+        if net == '0':
+            return "1'b0"
+        if net == '1':
+            return "1'b1"
+        if net not in design.driver or design.driver[net][0] in design.sequential:
+            key = 'port/' + net if net not in design.driver else design.leaf_key(net)
+            if key not in leaves:
+                leaves[key] = 'leaf_%d' % len(leaves)
+            return leaves[key]
+        if net not in names:
+            names[net] = '%s_%d' % (prefix, len(names))
+        return names[net]
+
+    done = set()
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net in done or net in ('0', '1') or net not in design.driver:
+            continue
+        instance_name, pin, _ = design.driver[net]
+        if instance_name in design.sequential:
+            continue
+        done.add(net)
+        instance = design.netlist.instances[instance_name]
+        cell = cells[instance.cell]
+        pin_names = {}
+        for input_pin, bits in instance.pins.items():
+            if cell.directions[input_pin] == "input":
+                pin_names[input_pin] = name_of(bits[0])
+                stack.append(bits[0])
+        lines.append("  assign %s = %s;" % (name_of(net), verilog_function(cell.functions[pin], pin_names)))
+    outputs = ["  assign tap_%d = %s;" % (index, name_of(net)) for index, net in enumerate(roots)]
+    return module, lines, outputs, sorted(names.values())
+
+
+def prove_taps(new, old, cells, taps, work):
+    """Nets whose reuse of a start net does not prove equal."""
+    pairs = [(net, tap["nets"][0]) for net, tap in sorted(taps.items()) if "nets" in tap]
+    if not pairs:
+        return set()
+    os.makedirs(work, exist_ok=True)
+    leaves = {}
+    modules = [cone_module(new, cells, "changed", [net for net, _ in pairs], leaves, "changed"),
+               cone_module(old, cells, "start", [net for _, net in pairs], leaves, "start")]
+    ports = sorted(leaves.values(), key=lambda name: int(name.split('_')[1]))
+    outputs = ["tap_%d" % index for index in range(len(pairs))]
+    text = []
+    for module, lines, assigns, wires in modules:
+        text.append("module %s (%s);" % (module, ", ".join(ports + outputs)))
+        text += ["  input %s;" % port for port in ports] + ["  output %s;" % port for port in outputs]
+        text += ["  wire %s;" % wire for wire in wires]
+        text += lines + assigns + ["endmodule", ""]
+    with open(os.path.join(work, "taps.v"), "w") as handle:
+        handle.write("\n".join(text))
+    script = ("read_verilog %s; equiv_make changed start proof; hierarchy -top proof; "
+              "equiv_simple -undef; equiv_status" % os.path.join(work, "taps.v"))
+    result = subprocess.run(["yosys", "-q", "-p", script, "-l", os.path.join(work, "taps.log")],
+                            capture_output=True, text=True)
+    log = open(os.path.join(work, "taps.log")).read()
+    if result.returncode != 0 or "equiv_status" not in log and "Found" not in log:
+        raise SystemExit("derive: the proof of the taps did not run (%s)" % os.path.join(work, "taps.log"))
+    unproved = set(re.findall(r"Unproven \$equiv \S+: \\tap_(\d+)_gold", log))
+    if "Equivalence successfully proven" not in log and not unproved:
+        raise SystemExit("derive: the proof of the taps gave no verdict (%s)" % os.path.join(work, "taps.log"))
+    return {pairs[int(index)][0] for index in unproved}
+
+
 # ------------------------------------------------------------------------------
 # Patch
 # ------------------------------------------------------------------------------
@@ -119,6 +236,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="patch file (JSON)")
     parser.add_argument("--list", required=True, help="list of the patch's cells and nets")
+    parser.add_argument("--work", required=True, help="folder for the proof of the taps")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -156,40 +274,21 @@ def main():
             continue
         by_signature.setdefault(signature, []).append(net)
 
-    # Cone of the new netlist back to leaves or to nets that the start has
-    cone = []
-    seen = set()
-    taps = {}
-    stack = [new_ends[key] for key in changed]
-    for name in new_registers:
-        instance = new.netlist.instances[name]
-        for pin, bits in instance.pins.items():
-            if cells[instance.cell].directions[pin] == "input" and pin not in CLOCK_PINS:
-                stack.extend(bits)
-    while stack:
-        net = stack.pop()
-        if net in seen or net in ('0', '1'):
-            continue
-        seen.add(net)
-        if net not in new.driver:
-            taps[net] = {"port": net}
-            continue
-        instance_name, pin, index = new.driver[net]
-        if instance_name in new.sequential:
-            if instance_name in new_registers:
-                continue
-            taps[net] = {"driver": [instance_name, pin]}
-            continue
-        signature = new.evaluate(net)
-        if signature in by_signature:
-            candidates = sorted(by_signature[signature], key=lambda name: (name.startswith('_'), name))
-            taps[net] = {"nets": candidates, "drivers": [list(old.driver[name][:2]) for name in candidates]}
-            continue
-        cone.append(instance_name)
-        instance = new.netlist.instances[instance_name]
-        for input_pin, bits in instance.pins.items():
-            if cells[instance.cell].directions[input_pin] == "input":
-                stack.extend(bits)
+    # Cone of the new netlist back to leaves or to nets that the start has.
+    # Every reuse of a start net rests on signatures, which a function that
+    # differs only in a rare case can share, so each one is proved, and a
+    # net whose proof fails is built anew and the cone taken again.
+    excluded = set()
+    for attempt in range(1, 11):
+        cone, taps = take_cone(new, old, cells, [new_ends[key] for key in changed], new_registers,
+                               by_signature, excluded)
+        failed = prove_taps(new, old, cells, taps, args.work)
+        print("derive: pass %d, %d taps proved, %d failed" % (attempt, len(taps) - len(failed), len(failed)))
+        if not failed:
+            break
+        excluded |= failed
+    else:
+        raise SystemExit("derive: the taps did not settle in 10 passes")
 
     # Patch file
     instances = []

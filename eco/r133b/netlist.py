@@ -54,6 +54,35 @@ def group_body(text, brace):
 
 def compile_function(text):
     """A Liberty function as a Python expression over pin masks."""
+    return compile(translate_function(text, python_ops), text, 'eval')
+
+
+def verilog_function(text, names):
+    """A Liberty function as a Verilog expression over the pins' nets."""
+    return translate_function(text, lambda kind, *parts: verilog_ops(kind, names, *parts))
+
+
+def python_ops(kind, *parts):
+    if kind == 'not':
+        return '(FULL^%s)' % parts[0]
+    if kind in ('and', 'or', 'xor'):
+        return '(%s%s%s)' % (parts[0], {'and': '&', 'or': '|', 'xor': '^'}[kind], parts[1])
+    if kind == 'const':
+        return 'FULL' if parts[0] else '0'
+    return 'pins["%s"]' % parts[0]
+
+
+def verilog_ops(kind, names, *parts):
+    if kind == 'not':
+        return '(~%s)' % parts[0]
+    if kind in ('and', 'or', 'xor'):
+        return '(%s %s %s)' % (parts[0], {'and': '&', 'or': '|', 'xor': '^'}[kind], parts[1])
+    if kind == 'const':
+        return "1'b1" if parts[0] else "1'b0"
+    return names[parts[0]]
+
+
+def translate_function(text, emit):
     tokens = [token for token in re.findall(r"[A-Za-z_]\w*|[01]|\S", text)]
     position = [0]
 
@@ -68,14 +97,14 @@ def compile_function(text):
         out = xor_expr()
         while peek() in ('+', '|'):
             take()
-            out = '(%s|%s)' % (out, xor_expr())
+            out = emit('or', out, xor_expr())
         return out
 
     def xor_expr():
         out = and_expr()
         while peek() == '^':
             take()
-            out = '(%s^%s)' % (out, and_expr())
+            out = emit('xor', out, and_expr())
         return out
 
     def and_expr():
@@ -83,30 +112,28 @@ def compile_function(text):
         while peek() is not None and peek() not in ('+', '|', '^', ')'):
             if peek() in ('*', '&'):
                 take()
-            out = '(%s&%s)' % (out, unary())
+            out = emit('and', out, unary())
         return out
 
     def unary():
         token = take()
         if token == '!':
-            return '(FULL^%s)' % unary()
+            return emit('not', unary())
         if token == '(':
             out = or_expr()
             if take() != ')':
                 raise ValueError("unbalanced function %s" % text)
             return out
-        if token == '0':
-            return '0'
-        if token == '1':
-            return 'FULL'
+        if token in ('0', '1'):
+            return emit('const', token == '1')
         if re.match(r'[A-Za-z_]', token):
-            return 'pins["%s"]' % token
+            return emit('pin', token)
         raise ValueError("unparsed function %s" % text)
 
     source = or_expr()
     if peek() is not None:
         raise ValueError("unparsed function %s" % text)
-    return compile(source, text, 'eval')
+    return source
 
 
 # ------------------------------------------------------------------------------

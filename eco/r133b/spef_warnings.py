@@ -6,9 +6,10 @@
 import re
 import sys
 
-# Reading r133's extraction into the patched netlist warns for every cell and
-# net that the patch removed. Any other miss means that the extraction and
-# the netlist disagree, which would time a net with no wire.
+# A repair session may warn that an object is not found only for the cells
+# and nets that the patch removed, which r133's extraction still holds. Any
+# other such warning means that the constraints or parasitics and the
+# netlist disagree.
 WARNING = re.compile(r"WARNING STA-\d+\] .*?, (instance|net) (\S+?)(:\S+)? not found")
 
 
