@@ -153,6 +153,16 @@ P26   medium    A clock gate whose registers sit in two places drives a     Setu
                 registers and 482 ps of clock pin slew at typical           flow does not force the split, so a later netlist may need
                                                                             it. Splitting far leaves (clock_split_1) cut closure_3's slew
                                                                             to 199 ps but left new nets unrouted, and was not taken
+P27   high      The r133b repair session read placement estimates and then  The session times on placement estimates alone, holds every     Runs r133b_1 and r133b_2, sign-off slack of
+                r133's extraction, which drops the estimates of the         cell of r133 and every net without a new pin, and repairs the   bsf_chip_133b
+                patch's own nets: +0.065 ns reported, -6.102 ns extracted   new paths to a 0.3 ns setup margin; far and full nets get a
+                on a 600 um cone driven by one-size gates                   buf_4 at the driver (plan 11.4)
+P28   medium    New registers on one clock leaf, scan enable net and reset  Each new load takes the nearest copy with fanout room, and a     Runs r133b_1 and r133b_2, sign-off electrical
+                copy took them to fanouts of 14 to 16 against the kit's 8,  full branch's eighth sink the net above its leaves (plan 11.4)  of bsf_chip_133b
+                and the snapshot and status branches have room for 7 of 8
+                new sinks on their leaves
+P29   low       The stage test for unmatched parasitics counted r133's      eco/r133b/spef_warnings.py accepts only the names that the      make r133b-spef-warnings-bad
+                extraction of the 62 removed cells as misses                patch removed
 ====  ========  ==========================================================  ==============================================================  ==================================================
 
 The cases of the reading of revision r133b are listed in the table below.
@@ -173,11 +183,11 @@ B3    low       Zero in status bits 33:26 is taken for a release 1.0 part,  Bits
 B4    low       In a chain the order of the returned status images is not   The images return in the order written, the last chip's first,  interface guide text only, no test
                 given, so one chip's revision can be applied to another     and each chip's revision comes from its own result port
                 chip's image                                                (interface guide 4)
-B5    medium    The chain lengths, the shift count of 2,484 cycles, the     These figures are given for the base and r133 only. Those of    runs/r133b_1.rst
-                pin margins and the power of the base and r133 read as      r133b are given in the run record Run r133b_1 and in the
+B5    medium    The chain lengths, the shift count of 2,484 cycles, the     These figures are given for the base and r133 only. Those of    Run r133b_2 and the release run closure_6
+                pin margins and the power of the base and r133 read as      r133b are given in the run record Run closure_6 and in the
                 figures of all three revisions, although r133b adds scan    integration notes' tables once measured (plan 1.1, 6.3,
                 registers                                                   integration notes 1, 7, 9.2, 10)
-B6    medium    The RTL freeze and the ECO limits of plan 11.2 and the      Plan 11.2 holds for the base and r133, and plan 11.4 gives      runs/r133b_1.rst
+B6    medium    The RTL freeze and the ECO limits of plan 11.2 and the      Plan 11.2 holds for the base and r133, and plan 11.4 gives      Run r133b_2 and the release run closure_6
                 grid of plan 10.3 assume two revisions, so r133b's RTL      r133b's rules for placement, routing, the clock tree, scan,
                 change breaks them and its own ECO has no rules             limits, equivalence with the changed RTL's synthesis and the
                                                                             patched copy of the sources

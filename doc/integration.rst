@@ -19,7 +19,7 @@ chains. Every pin, pad position and configuration field below, and the
 spectrum, result and ring protocols, hold for all three revisions. The
 clock tree, scan chain, pin margin, power and view figures below are those
 of the base and r133. The figures of r133b are given, once measured, in the
-run record *Run r133b_1* and in the tables of these notes.
+run record *Run closure_6* and in the tables of these notes.
 
 The result and status formats of each revision are given below.
 
@@ -239,7 +239,7 @@ Full scan uses four chains, whose lengths in the base and r133 are given
 below. The ECO of revision r133 adds or removes no register, so these two
 revisions have the same chains. Revision r133b stitches its new registers
 into the chains of their domains, so its lengths and shift count differ.
-They are given, once measured, in the run record *Run r133b_1* and will be
+They are given, once measured, in the run record *Run closure_6* and will be
 added to this table.
 
 =====  =============  ===========  ======================  =======
@@ -324,7 +324,7 @@ extraction of its own database at every corner, on the databases of run
 closure_5. The ECO rounds of r133 changed no cell on a pin path, so the
 base and r133 give the same figures to the picosecond and one table serves
 both. The margins of r133b are given, once measured, in the run record
-*Run r133b_1* and will be added to this table.
+*Run closure_6* and will be added to this table.
 
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 Pins                              Dir   Slow setup  Slow hold  Typ setup  Typ hold  Fast setup  Fast hold
@@ -347,7 +347,7 @@ with the supplies fed at the pads, and the specification's limit is 3% on
 each rail. The figures of the base and r133 are given below, from the two
 sign-off runs of run closure_5, whose workloads ran clk_core at 7.8125 and
 7.5188 ns. The figures of r133b are given, once measured, in the run record
-*Run r133b_1* and will be added to this table.
+*Run closure_6* and will be added to this table.
 
 ==========================  ================================  ================================
 Figure                      Base, clk_core 7.8125 ns          r133, clk_core 7.5188 ns

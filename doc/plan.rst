@@ -46,7 +46,7 @@ two changes, the configuration fields, ports, pads and all behavior are the
 same in the three revisions. The scan chain lengths of section 6.3 are those
 of the base and r133. The new registers of r133b join the scan chains, and
 its chain lengths, cell count, pin margins and power are given, once
-measured, in the run record *Run r133b_1* and in the tables of *Brillouin
+measured, in the run record *Run closure_6* and in the tables of *Brillouin
 Spectrum Fitter: Integration Notes*. The revisions are given in the table
 below.
 
@@ -648,7 +648,7 @@ scan outputs stay low in mode ``func`` as in the RTL.
 The table below gives the chain lengths of the base and r133, which the
 scan-shift simulation reads from the flow's chain report. Revision r133b
 stitches its new registers into the chains of their domains (section 11.4),
-and its lengths are given, once measured, in the run record *Run r133b_1*.
+and its lengths are given, once measured, in the run record *Run closure_6*.
 
 =====  ======================  =======
 Chain  Clock                   Length
@@ -985,7 +985,11 @@ rules below apply to it in place of the freeze of section 11.2.
 * The final netlist must be proved equivalent to the synthesis of the
   changed RTL.
 * New cells are legalized into free sites, and no cell of the r133 database
-  is moved.
+  is moved or resized. Cells of r133 whose only loads were the register
+  inputs that the change reconnects are removed.
+* A net of r133 that takes new loads keeps its own loads and wire where it
+  already had a fanout of 8 or where the new loads lie far from its driver,
+  by a new buffer for the new loads.
 * Only the nets that the change touches are rerouted. TopMetal1 and
   TopMetal2 are not touched.
 * The buffers of the clock tree are not edited. Each new register is

@@ -2,6 +2,10 @@
 Brillouin Spectrum Fitter: Chip Verification
 ==============================================
 
+Sections 1 to 4 record the verification of the frozen RTL, which the base
+and r133 (release 1.0) share. Section 6 records revision r133b (release 1.1),
+and section 5 gives the misses and limits of all three revisions.
+
 1. Testbench
 ============
 
@@ -477,3 +481,179 @@ open-items list has no row for them.
   no activity file of the routed netlist was written. It reads 441 mW, and
   about 40 mW of it is the output pads' current, which it counts as core
   current.
+
+The items below concern revision r133b (section 6).
+
+* The chip runs read the status only while the chip is idle. That the
+  failed count moves in the same clock edge as ``results`` is therefore
+  checked only by the unit benches (section 6.3).
+* The stand-ins of the status unit bench are simple. They make no warm
+  starts, clamps or singular solves, give every pair a slot B and zero steps,
+  and take the sums of squares from a fixed plan rather than from the model.
+* The reset values of the snapshot and of status image bits 33:26 are not
+  tested. They show only in a status read within about three ring cycles of
+  reset, and they are not in the mutant list of ``make r133b-mutants``.
+* A mutant on the reset of ``st_passes`` cannot show at the outputs, and it
+  is not in the mutant list.
+* The chip bench's message for a status mismatch does not spell out the
+  failed count. The count shows only in the hex image of the message.
+* No chip run reads a failed count between 25 and 254.
+* The sign-off's random mutant draw landed on none of the changed lines, so
+  ``eco/r133b/mutants.py`` is the only mutant test of the change.
+* The four negative runs of section 1.2 and the runs from random start
+  states were not made on the patched copy.
+
+6. Revision r133b
+=================
+
+6.1 Change and sources
+----------------------
+
+Revision r133b (release 1.1) is a functional change on the 133 MHz stepping
+(specification 1.1 and 11.4). The fifth result word becomes
+``{4'h0, passes, status}``, where ``passes`` is the number of passes that the
+fit evaluated, 1 to 9 (specification 4.6). Status image bits 33:26 carry
+``failed``, the number of failed results since ``rst_n``, saturating at 255
+(specification 7).
+
+The frozen RTL, bench and model stay as released for the base and r133, and
+sections 1 to 4 hold for them unchanged. The changes of r133b are patches
+that ``make r133b-source`` applies to a copy in build/r133b/src. The patches
+are listed below.
+
+===========================  ==============================================================
+Patch                        Content
+===========================  ==============================================================
+``eco/r133b/rtl.patch``      RTL. The pass count and the failed count in fit_control, their
+                             connection in bsf_core, and the wider snapshot and status
+                             image in config_ring
+``eco/r133b/test.patch``     The model, the case generator, the model tests, the control
+                             and ring unit benches, and a new status unit bench
+                             (tests/unit/status in the copy)
+===========================  ==============================================================
+
+The design file design_133b.json names the copy. It holds the same twelve
+chip bench runs as design.json (section 2), with clk_core at 7.5188 ns.
+
+6.2 Checks of the change
+------------------------
+
+In the copy, the model gives ``passes`` for each position and keeps the
+failed count. ``tests/gen_cases.py`` writes the pass count into the fifth word
+of every expected result of every case, so every chip run checks bits 11:8
+against the model and bits 15:12 as zero. It also writes the failed count
+into the expected value and the mask of every status read, so that bits 33:26
+are checked at each read. Generation stops with an error unless some status
+read sees a count from 1 to 254 and some read sees 255.
+
+Nonzero failed counts are read in 11 of the 12 runs. long_profile reads 255
+at its end. About 750 of its fits fail, so a counter that wrapped would read
+240 there.
+
+6.3 Unit benches
+----------------
+
+``make r133b-unit`` runs the benches below on the patched copy.
+
+==============================  ==========================================================
+Bench                           Content
+==============================  ==========================================================
+Model tests                     The model's fifth word, failed count and saturation, with
+                                the earlier tests of the model
+Status unit bench               fit_control and config_ring with stand-ins for the loader,
+                                the lanes and the solver. The fifth word of every result is
+                                checked against the bench's plan, both counts in the edge
+                                that writes the fifth word and between results, and the
+                                failed count of every status read against the count after
+                                the number of results that the same read gives
+Control unit bench              Lint and the scenarios of the bench, whose expected words
+                                come from the model, with both counts checked in the edge
+                                that writes the fifth word
+Ring unit bench, seeds 1 to 3   Random failed counts in the status images of two chained
+                                rings
+==============================  ==========================================================
+
+In the run of ``make r133b-unit`` on this machine, the model tests (39 OK),
+the status unit bench, the control unit bench (lint and 8 scenarios) and the
+ring seeds 1 to 3 passed, in about 26 s together. The status unit bench wrote
+358 results, 328 of them of failed fits, and ``st_failed`` ended at 255. It
+made 1,281 status reads, of which 1,034 saw a count from 1 to 254 and 243
+saw 255. Passes 2 to 9 occurred for converged fits and 1 to 9 for failed
+ones. Among the failed fits were 10 that converged with a zero peak and so
+count as failed.
+
+6.4 Runs made
+-------------
+
+The runs below were made on this machine on the patched copy.
+``make r133b-bench`` was run on 2026-12-26.
+
+==========================  ===================================================  ==========
+Command                     Verdict                                              Time
+==========================  ===================================================  ==========
+``make r133b-bench``        12 of 12 runs pass at 7.5188 ns                      15.1 s
+``make r133b-unit``         The model tests and the status, control and ring     about 26 s
+                            unit benches pass (section 6.3)
+``make r133b-mutants``      20 of 20 mutants caught (section 6.5)                7 min 40 s
+``make r133b-mutants-bad``  The do-nothing mutant survives, the runner exits 1
+``make r133b-function``     lock, design, bench, coverage and mutants pass
+==========================  ===================================================  ==========
+
+The time of ``make r133b-bench`` is that of its twelve runs together.
+``make r133b-function`` runs the sign-off's function checks of bsf_chip_133b
+with the command below.
+
+``signoff run signoff/bsf_chip_133b.toml --only lock,design,bench,coverage,mutants``
+
+6.5 Mutants
+-----------
+
+``make r133b-mutants`` builds each mutant of the changed lines into a copy of
+the patched RTL and runs the twelve chip runs and the status unit bench on it
+(``eco/r133b/mutants.py``). The list, eco/r133b/mutants.toml, gives the
+reason for each mutant. All 20 were caught. ``make r133b-mutants-bad`` runs a
+mutant that changes nothing, which survives, and the runner exits 1, as the
+target requires.
+
+The mutants that only some of the benches catch are given below. The status
+unit bench holds fit_control and config_ring without bsf_core, so only the
+chip runs see the connection in bsf_core.
+
+===========================  =================================================  =============================
+Mutant                       Change                                             Caught by
+===========================  =================================================  =============================
+``failed_one_edge_late``     The count moves one clock after ``results``        status unit bench only
+``core_failed_unconnected``  The count is not connected to the ring             chip runs only
+``failed_saturates_254``     The count saturates at 254                         long_profile, status unit bench
+``failed_wraps``             The count wraps to zero after 255                  long_profile, status unit bench
+``snapshot_bit_32_low``      The count's top bit stuck low in the snapshot      long_profile, status unit bench
+``image_bit_32_low``         The count's top bit stuck low in the status image  long_profile, status unit bench
+``failed_without_peak``      A converged fit with a zero peak is not counted    extremes, status unit bench
+===========================  =================================================  =============================
+
+The sign-off's mutant check in ``make r133b-function`` caught 27 of 30
+mutants over all modules and 20 of 20 in control logic, one of them proved
+equivalent. The three survivors are the same as r133's, at rtl/lm_solver.sv
+line 356, rtl/solver_program.sv line 159 and rtl/eval_lane.sv line 563. These
+modules are not changed by r133b, and the lines lie at the places of the
+survivors 6, 20 and 23 of the final draw of section 4.2. The sign-off's random draw landed
+on none of the changed lines, so ``eco/r133b/mutants.py`` is the only mutant
+test of the change.
+
+6.6 Coverage
+------------
+
+The coverage check of ``make r133b-function`` reached 99.675 % of lines
+(1,225 of 1,229) and 99.37 % of branches (473 of 476). Every new line and
+branch is covered. The misses are those that r133 already had, and the three
+branches are those of section 4.3.
+
+6.7 Checks on the layout
+------------------------
+
+The layout-side checks of r133b are made by ``make signoff``. They are the
+gate-level runs, the equivalence of the final netlist with the synthesis of
+the changed RTL, the scan shift through the new chain lengths of 2,492,
+2,492, 2,490 and 466, and reset-x on the patched RTL and on the routed
+netlist. Their results are given in the run record *Run closure_6* and not in
+this document.
