@@ -169,8 +169,8 @@ reason = "the 32 registers of the change are new clock tree sinks, and the remov
 # Power workload
 # ------------------------------------------------------------------------------
 
-[power]
-workload = "test=workload +cases=build/r133b/src/tests/cases +core_period_ns=7.5188"
+# The workload is the bench's run named after it, which the design file
+# already clocks at 7.5188 ns, so no [power] table is needed
 
 # ------------------------------------------------------------------------------
 # Revision targets
