@@ -173,20 +173,22 @@ The three clocks are mutually asynchronous and enter on the first three
 pads of the south side, next to the south I/O supply pair. Their periods
 are given below.
 
-========  ==========  =============  =============  ============  ==================================
-Clock     Pad         Base (ns)      r133 (ns)      Shift (ns)    Domain
-========  ==========  =============  =============  ============  ==================================
-clk_core  South 1     7.8125         7.5188         40            Banks, lanes, solver, control
-clk_if    South 2     20             20             40            Spectrum input, result output
-clk_ring  South 3     100            100            40            Ring shift register and images
-========  ==========  =============  =============  ============  ==================================
+========  ==========  =========  =========  ==========  ==========  ==================================
+Clock     Pad         Base (ns)  r133 (ns)  r133b (ns)  Shift (ns)  Domain
+========  ==========  =========  =========  ==========  ==========  ==================================
+clk_core  South 1     7.8125     7.5188     7.5188      40          Banks, lanes, solver, control
+clk_if    South 2     20         20         20          40          Spectrum input, result output
+clk_ring  South 3     100        100        100         40          Ring shift register and images
+========  ==========  =========  =========  ==========  ==========  ==================================
 
 The clk_core tree reaches its sinks 2.87 ns after the pad input at the slow
 corner, 1.84 ns at typical and 1.24 ns at the fast corner (mean arrival in
 the base sign-off of run closure_5). The latest register and SRAM clock pin
 sees the rising edge 2.803 ns and the falling edge 3.492 ns after the pad
-input at the slow corner (make final-clock-check). Setup uncertainty is 0.25 ns and hold uncertainty
-0.05 ns on every clock.
+input at the slow corner (make final-clock-check). In r133b, whose 32 new
+registers sit on existing leaves, the latest pin sees them 2.793 ns and
+3.483 ns after the pad input (run closure_6). Setup uncertainty is 0.25 ns
+and hold uncertainty 0.05 ns on every clock.
 
 5. Reset
 ========
@@ -235,21 +237,19 @@ board. ``scan_out[3:0]`` is low in mode ``func``.
 7. Scan
 =======
 
-Full scan uses four chains, whose lengths in the base and r133 are given
-below. The ECO of revision r133 adds or removes no register, so these two
-revisions have the same chains. Revision r133b stitches its new registers
-into the chains of their domains, so its lengths and shift count differ.
-They are given, once measured, in the run record *Run closure_6* and will be
-added to this table.
+Full scan uses four chains, whose lengths are given below. The ECO of
+revision r133 adds or removes no register, so the base and r133 have the
+same chains. Revision r133b stitches its 32 new registers into the chains
+of their domains, eight a chain (run closure_6).
 
-=====  =============  ===========  ======================  =======
-Chain  Input          Output       Clock                   Length
-=====  =============  ===========  ======================  =======
-0      scan_in[0]     scan_out[0]  clk_core                2,484
-1      scan_in[1]     scan_out[1]  clk_core                2,484
-2      scan_in[2]     scan_out[2]  clk_core                2,482
-3      scan_in[3]     scan_out[3]  clk_if, then clk_ring   458
-=====  =============  ===========  ======================  =======
+=====  =============  ===========  ======================  ===============  ======
+Chain  Input          Output       Clock                   Base and r133    r133b
+=====  =============  ===========  ======================  ===============  ======
+0      scan_in[0]     scan_out[0]  clk_core                2,484            2,492
+1      scan_in[1]     scan_out[1]  clk_core                2,484            2,492
+2      scan_in[2]     scan_out[2]  clk_core                2,482            2,490
+3      scan_in[3]     scan_out[3]  clk_if, then clk_ring   458              466
+=====  =============  ===========  ======================  ===============  ======
 
 The tester shifts as follows:
 
@@ -259,8 +259,8 @@ The tester shifts as follows:
    ``scan_in`` within 10 ns after a rising edge, and strobe ``scan_out`` in
    the last 10 ns before the next rising edge.
 3. Shift as many cycles as the longest chain has registers for a full load
-   or unload, which is 2,484 in the base and r133. Chain 2 needs 2,482 of
-   them and chain 3 needs 458.
+   or unload, which is 2,484 in the base and r133 and 2,492 in r133b. The
+   shorter chains need as many cycles as they have registers.
 4. Set ``scan_en`` and ``test_mode`` low and reset the chip before it is
    used in mode ``func``.
 
@@ -323,8 +323,9 @@ given below in ns. The figures come from ``make pin-timing``
 extraction of its own database at every corner, on the databases of run
 closure_5. The ECO rounds of r133 changed no cell on a pin path, so the
 base and r133 give the same figures to the picosecond and one table serves
-both. The margins of r133b are given, once measured, in the run record
-*Run closure_6* and will be added to this table.
+both. The margins of r133b follow the first table, from ``make
+pin-timing`` on the databases of run r133b_3, whose files the release run
+closure_6 repeats.
 
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 Pins                              Dir   Slow setup  Slow hold  Typ setup  Typ hold  Fast setup  Fast hold
@@ -335,6 +336,21 @@ res_data, res_valid, res_last     out   3.342       5.116      6.432      2.964 
 res_ready                         in    5.887       2.424      7.854      1.440     8.895       0.920
 ring_din, ring_load               in    55.975      0.653      57.459     0.362     58.304      0.205
 ring_dout                         out   53.962      4.895      56.242     2.762     57.352      1.780
+================================  ====  ==========  =========  =========  ========  ==========  =========
+
+The margins of r133b are given below in ns. The ring inputs lose 0.15 ns
+of hold margin at the slow corner, on the new paths from ``ring_load`` into
+bits 32 and 33 of the ring shift register.
+
+================================  ====  ==========  =========  =========  ========  ==========  =========
+Pins                              Dir   Slow setup  Slow hold  Typ setup  Typ hold  Fast setup  Fast hold
+================================  ====  ==========  =========  =========  ========  ==========  =========
+spec_data, spec_valid, spec_last  in    5.329       1.854      7.481      1.061     8.663       0.643
+spec_ready                        out   5.712       5.187      8.044      2.983     9.188       1.953
+res_data, res_valid, res_last     out   3.334       5.113      6.427      2.962     8.059       1.951
+res_ready                         in    5.907       2.427      7.843      1.443     8.884       0.922
+ring_din, ring_load               in    55.830      0.507      57.377     0.258     58.253      0.111
+ring_dout                         out   53.986      4.879      56.258     2.751     57.362      1.773
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 
 10. Power and static drop
@@ -370,9 +386,11 @@ r133, within the base's 2.85% and r133's 3%.
 The views for integration are built by make targets of ``eco/eco.mk``.
 ``make r133`` runs the ECO rounds on the base (``BASE``, by default
 ``build/flow/final``) and leaves revision r133 in ``build/r133``. ``make
-handoff`` then writes the files below for the base and r133 into
-``build/handoff/base`` and ``build/handoff/r133``, with a ``manifest.txt``
-that names each file and the run that made it.
+r133b`` (``eco/r133b.mk``) makes revision r133b from r133's database in
+``build/r133b``. ``make handoff`` then writes the files below for the three
+revisions into ``build/handoff/base``, ``build/handoff/r133`` and
+``build/handoff/r133b``, with a ``manifest.txt`` that names each file and
+the run that made it.
 
 ========================================  ======================================================
 File                                      Content
@@ -391,8 +409,9 @@ bsf_chip_func.sdc, bsf_chip_shift.sdc     Constraints of each mode as read by th
 
 The Liberty views of the base alone are also made by ``make views`` in the
 base flow's own folder. ``make pin-timing`` gives the margins of section
-9.2 for the base and r133, and ``make check-metal5`` holds r133's Metal5
-supply straps to the base's.
+9.2 for the three revisions, and ``make check-metal5`` holds r133's Metal5
+supply straps to the base's (and, with ``BASE=build/r133
+R133=build/r133b``, r133b's to r133's).
 
 12. Open items
 ==============
@@ -405,7 +424,7 @@ supply straps to the base's.
 * The output pads run above their Liberty capacitance and slew limits at
   the 5 pF load (section 3). Their delays come from the tables within
   their range.
-* The sign-off's routing item stays open in the base and r133. It counts
+* The sign-off's routing item stays open in the three revisions. It counts
   the bond pads' TopMetal2 terminals of the 55 port nets as signal wiring
-  above Metal5, so neither of them has the verdict SIGNOFF PASS. No signal or
+  above Metal5, so none of them has the verdict SIGNOFF PASS. No signal or
   clock wire or via lies above Metal5 (``make top-layer``).
