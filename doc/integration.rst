@@ -360,25 +360,25 @@ Power is that of the sign-off's workload (eight pairs of spectra back to
 back, every fit at nine passes) at the typical corner, on the final
 netlist with extracted parasitics. The static drop is taken at that power
 with the supplies fed at the pads, and the specification's limit is 3% on
-each rail. The figures of the base and r133 are given below, from the two
-sign-off runs of run closure_5, whose workloads ran clk_core at 7.8125 and
-7.5188 ns. The figures of r133b are given, once measured, in the run record
-*Run closure_6* and will be added to this table.
+each rail. The figures of the three revisions are given below, from the sign-off runs
+of the release run closure_6, whose workloads ran clk_core at 7.8125,
+7.5188 and 7.5188 ns. The base's and r133's equal those of run closure_5.
 
-==========================  ================================  ================================
-Figure                      Base, clk_core 7.8125 ns          r133, clk_core 7.5188 ns
-==========================  ================================  ================================
-Total power                 47.53 mW                          49.33 mW
-Clock tree power            14.89 mW                          15.45 mW
-Leakage                     0.016 mW                          0.016 mW
-Static drop, VDD            0.342% (4.10 mV)                  0.354% (4.25 mV)
-Static drop, VSS            0.367% (4.41 mV)                  0.381% (4.58 mV)
-Made by                     sign-off run of closure_5         sign-off run of closure_5
-==========================  ================================  ================================
+==========================  ========================  ========================  ========================
+Figure                      Base, 7.8125 ns           r133, 7.5188 ns           r133b, 7.5188 ns
+==========================  ========================  ========================  ========================
+Total power                 47.53 mW                  49.33 mW                  49.45 mW
+Clock tree power            14.89 mW                  15.45 mW                  15.49 mW
+Leakage                     0.016 mW                  0.016 mW                  0.016 mW
+Static drop, VDD            0.342% (4.10 mV)          0.354% (4.25 mV)          0.355% (4.26 mV)
+Static drop, VSS            0.367% (4.41 mV)          0.381% (4.58 mV)          0.382% (4.58 mV)
+Made by                     sign-off, run closure_6   sign-off, run closure_6   sign-off, run closure_6
+==========================  ========================  ========================  ========================
 
 The project's own static check (``make ir``, scripts/check_ir.tcl) gives
-2.337% on VDD and 2.246% on VSS for the base and 2.425% and 2.333% for
-r133, within the base's 2.85% and r133's 3%.
+2.337% on VDD and 2.246% on VSS for the base, 2.425% and 2.333% for
+r133 and 2.426% and 2.333% for r133b, within the base's 2.85% and the 3%
+of the 133 MHz revisions.
 
 11. Views
 =========

@@ -43,3 +43,9 @@ r133_2,2026-12-25,41f5e77,eco round 1,1,7.5188,0.065,0.000,0.043,,,50746,,ECO on
 r133_2,2026-12-25,41f5e77,eco round 2,1,7.5188,0.065,0.000,0.043,,,50746,,round 2 found no miss and changed nothing
 closure_5,2026-12-25,18f4967,signoff,1,7.8125,0.248,0.000,0.043,0,0,50746,1049607,release run: make signoff in one piece from a clean clone; SIGNOFF OPEN (routing tool row); every own check passes; files and figures equal to closure_4
 closure_5,2026-12-25,18f4967,signoff r133,1,7.5188,0.065,0.000,0.043,0,0,50746,1049607,rounds as r133_2 (4 of 64876 added or moved); SIGNOFF OPEN (routing tool row); every own check passes
+r133b_1,2026-12-26,a206d8c,eco r133b,1,7.5188,-6.102,-18.564,0.045,,,,,first patch: one-size gates on 600 um nets timed without wires (read_spef dropped the estimates); taps over fanout 8; fixed in ce69518
+r133b_2,2026-12-26,ce69518,signoff r133b,1,7.5188,0.089,0.000,0.045,,0,,,278 added 62 removed; timing and own checks met; equiv failed on st_failed and st_passes[4] (a tap taken by signature alone); fixed in 21c2917
+r133b_3,2026-12-26,21c2917,signoff r133b,1,7.5188,0.084,0.000,0.043,0,0,50785,1053744,284 added 62 removed (0.438%); every tap proved; sign-off failed only power and ir (workload name; fixed in 40cafe8) and record; routing tool row; own checks pass
+closure_6,2026-12-26,40cafe8,signoff,1,7.8125,0.248,0.000,0.043,0,0,50746,1049607,release run of 1.1: make signoff from a clean clone (moved from 820bbda to 40cafe8 before any r133b step); SIGNOFF OPEN (routing tool row); files and figures equal to closure_5
+closure_6,2026-12-26,40cafe8,signoff r133,1,7.5188,0.065,0.000,0.043,0,0,50746,1049607,rounds as r133_2; SIGNOFF OPEN (routing tool row); files equal to closure_5 by hash
+closure_6,2026-12-26,40cafe8,signoff r133b,1,7.5188,0.084,0.000,0.043,0,0,50785,1053744,functional ECO on r133 (284 added 62 removed 0.438%); SIGNOFF OPEN (routing tool row); every own check passes; files equal to r133b_3

@@ -36,3 +36,22 @@ bsf_chip_133,setup_slack_ns,0.064964
 bsf_chip_133,synth_cells,50746
 bsf_chip_133,timed_endpoints,34907
 bsf_chip_133,wire_length_um,4.46352e+06
+bsf_chip_133b,bench_cycles_per_position,9216
+bsf_chip_133b,bench_lanes,1
+bsf_chip_133b,bench_steady_end_ns,1.12696e+06
+bsf_chip_133b,bench_steady_start_ns,295443
+bsf_chip_133b,cell_area_um2,1.05374e+06
+bsf_chip_133b,core_area_um2,3.51518e+06
+bsf_chip_133b,cycles_per_position_two_lanes,4608
+bsf_chip_133b,die_area_um2,6.94322e+06
+bsf_chip_133b,eco_cells_pct,0.403704
+bsf_chip_133b,excepted_endpoints,3154
+bsf_chip_133b,exceptions,26
+bsf_chip_133b,hold_slack_ns,0.043189
+bsf_chip_133b,max_delays_ns,47.5188
+bsf_chip_133b,period_ns,7.5188
+bsf_chip_133b,power_mw,49.4546
+bsf_chip_133b,setup_slack_ns,0.083792
+bsf_chip_133b,synth_cells,50785
+bsf_chip_133b,timed_endpoints,35099
+bsf_chip_133b,wire_length_um,4.49963e+06

@@ -4,78 +4,94 @@
 Brillouin gain spectrum of a distributed fiber sensor by Levenberg-Marquardt,
 and returns the four parameters and a status byte for every fiber position.
 It is a packaged part in IHP SG13G2 with a pad ring, twelve SRAMs and one
-evaluation lane, clocked at 128 MHz, with a timing ECO to 133 MHz. The
-specification is doc/plan.rst, doc/interface.rst gives what a host sees at
-the ports, and doc/integration.rst gives what chip integration needs.
+evaluation lane. The base revision runs at 128 MHz, r133 is its 133 MHz
+stepping made by a timing ECO, and r133b is r133 with a functional ECO that
+adds the pass count to the fifth result word and a failed-fit count to the
+status image. The specification is doc/plan.rst, doc/interface.rst gives
+what a host sees at the ports, and doc/integration.rst gives what chip
+integration needs, by revision.
 
 <img src="doc/images/routed.png" width="360" alt="Routed bsf_chip: pad ring, TopMetal grid, state-bank column on the east, spectrum banks on the west">
 
-The design is **not signed off**: the sign-off verdict of both revisions is
-SIGNOFF OPEN, not SIGNOFF PASS. In run closure_5, the release run (`make
-signoff` in one piece from a clean clone of commit 18f4967, record
-runs/closure_5.rst), every check of `signoff run signoff/bsf_chip.toml`
-passed except the routing item, which stands open as a tool row: the
-sign-off counts the ports' pins on the bond pads' TopMetal2 as signal
-wiring above Metal5. Every own check passed, clock insertion and skew at
-every corner on both edges and utilization included. The 133 MHz revision
-r133 is made by two ECO rounds on that base (one cell added and three moved
-of 64,876, 0.006%; record runs/r133_2.rst), and its own sign-off
-(`signoff/bsf_chip_133.toml`) is SIGNOFF OPEN in the same way: 29 checks
-passed, the [frozen] table and the revision's goals among them, with only
-the routing tool row open. Every own check of the revision passed too.
+The design is **not signed off**: the sign-off verdict of each revision is
+SIGNOFF OPEN, not SIGNOFF PASS. In run closure_6, the release run of
+release 1.1 (record runs/closure_6.rst), every check of the three
+sign-off configurations passed except the routing item, which stands open
+as a tool row: the sign-off counts the ports' pins on the bond pads'
+TopMetal2 as signal wiring above Metal5. Every own check passed on the
+three revisions, clock insertion and skew at every corner on both edges
+and utilization included. r133 is made by two ECO rounds on the base (one
+cell added and three moved of 64,876; runs/r133_2.rst). r133b is made by a
+functional ECO on r133's routed database: the changed RTL's cone, derived
+from the two syntheses with every reused net proved, 32 new scan registers
+on existing clock leaves, 284 cells added and 62 dead cells removed
+(0.438% of r133's cells), no cell of r133 moved or resized, and its final
+netlist proved equivalent to the changed RTL's synthesis (runs/r133b_3.rst).
 
 Two further items stay open in signoff/pending because the data they need
 is not available: the predecessor part's package pin list, against which
 the pad order must be checked, and a package model for the simultaneous
 switching of the 18 east outputs into 5 pF. The falling clk_core insertion
-meets its 3.5 ns limit by only 8 ps at the slow corner, since the clock
-pad alone falls 0.65 ns later than it rises (plan 11.1).
+meets its 3.5 ns limit by only 8 ps at the slow corner in the base and by
+17 ps in r133b, since the clock pad alone falls 0.65 ns later than it
+rises (plan 11.1).
+
+## Releases
+
+The releases are given below. Each is the commit whose `make signoff`, run
+in one piece from a clean clone with build/ linked to an empty folder,
+rebuilt its revisions from committed files and ran their sign-offs and
+every own check.
+
+| Release | Commit | Run | Revisions | Verdicts |
+|---|---|---|---|---|
+| 1.0 | 18f4967 | closure_5 (runs/closure_5.rst) | base, r133 | SIGNOFF OPEN, SIGNOFF OPEN (routing tool row) |
+| 1.1 | 40cafe8 | closure_6 (runs/closure_6.rst) | base, r133, r133b | SIGNOFF OPEN, SIGNOFF OPEN, SIGNOFF OPEN (routing tool row) |
+
+Release 1.1's run started from commit 820bbda and was moved on to 40cafe8,
+which changes only r133b's power table, before any step had read that
+file, so it ran every file of 40cafe8 (run closure_6). It rebuilt the
+three revisions in 3 h 37 min on 15 cores. The base's and r133's
+netlists and DEFs equal release 1.0's by hash (`make check-release-1-0`),
+and their sign-off figures are the same file. `signoff run --release` gave
+SIGNOFF FAIL for the base and r133 of release 1.0 (routing the only failed
+check) and SIGNOFF FAIL for r133b, with routing and the then missing
+record row as the failed checks (run closure_6). The release bars take no open row, the
+tool row included, and they leave out the kit's extra DRC rules for a
+release of over 10,000 cells. `make handoff` and `make pin-timing` ran on
+the databases of runs closure_5 and r133b_3, whose files the release run
+repeats.
 
 ## Targets and measured results
 
 The table below gives each target of the specification against the
-measurement of run closure_5 at commit 18f4967, whose files and figures
-equal those of run closure_4. Runs are recorded in runs/ (runs.csv and one
-record per run).
+measurement of run closure_6, the release run of release 1.1. Its base and
+r133 files equal those of run closure_5 (release 1.0) by hash. Runs are
+recorded in runs/ (runs.csv and one record per run).
 
-| Target | Limit | Base, 7.8125 ns | r133, 7.5188 ns |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (routing, tool row) | SIGNOFF OPEN (routing, tool row) |
-| Setup, extracted, sign-off | WNS >= 0, func and shift, all corners | +0.248 ns at slow (func), all corners and modes met | +0.065 ns at slow (func), all corners and modes met |
-| Hold, extracted, sign-off | WNS >= 0, func and shift, all corners | +0.043 ns at fast, all corners and modes met | +0.043 ns at fast, all corners and modes met |
-| clk_core insertion from the pad, slow | <= 3.5 ns both edges | 2.803 ns rising, 3.492 ns falling | 2.797 ns rising, 3.487 ns falling (tree frozen) |
-| clk_core skew, register and SRAM pins | <= 0.6 ns every corner | 0.427 / 0.531 ns at slow, 0.248 / 0.340 ns at typical, 0.206 / 0.244 ns at fast (rising / falling) | 0.425 / 0.529 ns at slow, 0.250 / 0.340 ns at typical, 0.207 / 0.244 ns at fast |
-| Clock pin slew at typical (sign-off) | <= 150 ps | pass | pass (130 ps) |
-| Slew, capacitance and fanout (sign-off) | Liberty and SDC limits, 1.12 x C at slow | no pin over | no pin over |
-| DRC on the kit deck, LVS, antennas | clean | 0 markers counted (799 Pad.fR markers inside the kit pad cells are not counted by the sign-off), LVS and antennas clean | 0 markers counted, LVS and antennas clean |
-| RTL comparison (sign-off rtl), equivalence, gate-level bench | every register proved, equal, pass | pass (7,917 registers) | pass; [frozen] ports, pins, outline, logic, clock tree and TopMetal layers unchanged; Metal5 straps equal (make check-metal5) |
-| Routing layers of signals | Metal1 to Metal5 | no wire or via above Metal5 (make top-layer); the sign-off counts the bond pad terminals (tool row) | same |
-| Core utilization | 54% +/- 1 | 54.22% | 54.22% |
-| Die area (goal at RTL freeze) | <= 6,950,000 um2 | 6,943,225 um2 | same |
-| Static IR drop | <= 3% (2.85% in the base) | own check 2.337% VDD, 2.246% VSS; sign-off 0.342% / 0.367% | own check 2.425% VDD, 2.333% VSS; sign-off 0.354% / 0.381% |
-| TopMetal2 wide-line spacing | 5 um over 50 um | no fault | no fault |
-| Scan chains | 4 chains, shift through each | 2,484 / 2,484 / 2,482 / 458 flops, pass | same chains, pass on its netlist |
-| Outputs known after reset (Icarus, four-state) | no x or z | pass on RTL and the synthesized netlist | pass on RTL and its routed netlist |
-| Power at the workload | (no limit) | 47.5 mW (typical, workload) | 49.3 mW (clk_core at 7.5188 ns) |
-| Cycles per position x lanes / 2 | <= 4,608 | 4,608 (9,216 at one lane) | same |
-| Added and moved cells of the ECO | < 2% of the base | (base) | 4 of 64,876 (0.006%, eco/finish.tcl); sign-off goal 0.0046% |
-| Size | plan: 50,691 cells (plan 2.1) | 50,689 logic cells (sign-off size; limit 96,000) | same |
-| Mutants caught, coverage | signoff bars | pass | pass |
-
-## Release
-
-Release 1.0 is commit 18f4967. Its `make signoff` (run closure_5), run in
-one piece from a clean checkout with build/ linked to an empty folder,
-rebuilt both revisions from committed files and ran both sign-offs and
-every own check in 2 h 44 min on 15 cores. Both verdicts are SIGNOFF OPEN
-with only the routing tool row open, so release 1.0 is the best routed
-database and is not signed off. `signoff run --release` on both
-configurations of closure_5 gave SIGNOFF FAIL, with routing as the only
-failed check (29 checks passed for the base, 30 for r133), since the
-release bars take no open row, the tool row included. It ran without the
-kit's extra DRC rules, which it leaves out for a release of over 10,000
-cells. `make handoff` and `make pin-timing` ran on the databases of
-closure_5.
+| Target | Limit | Base, 7.8125 ns | r133, 7.5188 ns | r133b, 7.5188 ns |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (routing, tool row) | SIGNOFF OPEN (routing, tool row) | SIGNOFF OPEN (routing, tool row) |
+| Setup, extracted, sign-off | WNS >= 0, func and shift, all corners | +0.248 ns at slow (func), all corners and modes met | +0.065 ns at slow (func), all corners and modes met | +0.084 ns at slow (func), all corners and modes met |
+| Hold, extracted, sign-off | WNS >= 0, func and shift, all corners | +0.043 ns at fast, all corners and modes met | +0.043 ns at fast, all corners and modes met | +0.043 ns at fast, all corners and modes met |
+| clk_core insertion from the pad, slow | <= 3.5 ns both edges | 2.803 ns rising, 3.492 ns falling | 2.797 ns rising, 3.487 ns falling (tree frozen) | 2.793 ns rising, 3.483 ns falling (32 sinks added on existing leaves) |
+| clk_core skew, register and SRAM pins | <= 0.6 ns every corner | 0.427 / 0.531 ns at slow, 0.248 / 0.340 ns at typical, 0.206 / 0.244 ns at fast (rising / falling) | 0.425 / 0.529 ns at slow, 0.250 / 0.340 ns at typical, 0.207 / 0.244 ns at fast | 0.422 / 0.525 ns at slow, 0.255 / 0.337 ns at typical, 0.214 / 0.244 ns at fast |
+| Clock pin slew at typical (sign-off) | <= 150 ps | pass | pass (130 ps) | pass |
+| Slew, capacitance and fanout (sign-off) | Liberty and SDC limits, 1.12 x C at slow | no pin over | no pin over | no pin over |
+| DRC on the kit deck, LVS, antennas | clean | 0 markers counted (799 Pad.fR markers inside the kit pad cells are not counted by the sign-off), LVS and antennas clean | 0 markers counted, LVS and antennas clean | 0 markers counted, LVS and antennas clean |
+| RTL comparison (sign-off rtl), equivalence, gate-level bench | every register proved, equal, pass | pass (7,917 registers) | pass; [frozen] ports, pins, outline, logic, clock tree and TopMetal layers unchanged; Metal5 straps equal (make check-metal5) | pass (7,940 registers) against the changed RTL and its synthesis; [frozen] ports, pins, outline, placement (62 dead cells removed), clock tree (32 sinks added) and TopMetal layers; Metal5 straps equal to r133's |
+| Routing layers of signals | Metal1 to Metal5 | no wire or via above Metal5 (make top-layer); the sign-off counts the bond pad terminals (tool row) | same | same |
+| Core utilization | 54% +/- 1 | 54.22% | 54.22% | 54.33% |
+| Die area (goal at RTL freeze) | <= 6,950,000 um2 | 6,943,225 um2 | same | same |
+| Static IR drop | <= 3% (2.85% in the base) | own check 2.337% VDD, 2.246% VSS; sign-off 0.342% / 0.367% | own check 2.425% VDD, 2.333% VSS; sign-off 0.354% / 0.381% | own check 2.426% VDD, 2.333% VSS; sign-off 0.355% / 0.382% |
+| TopMetal2 wide-line spacing | 5 um over 50 um | no fault | no fault | no fault |
+| Scan chains | 4 chains, shift through each | 2,484 / 2,484 / 2,482 / 458 flops, pass | same chains, pass on its netlist | 2,492 / 2,492 / 2,490 / 466 flops, pass on its netlist |
+| Outputs known after reset (Icarus, four-state) | no x or z | pass on RTL and the synthesized netlist | pass on RTL and its routed netlist | pass on the changed RTL and its routed netlist |
+| Power at the workload | (no limit) | 47.5 mW (typical, workload) | 49.3 mW (clk_core at 7.5188 ns) | 49.5 mW (clk_core at 7.5188 ns) |
+| Cycles per position x lanes / 2 | <= 4,608 | 4,608 (9,216 at one lane) | same | same |
+| Added and moved cells of the ECO | < 2% of the base (r133); r133b goal 0.5% of r133 | (base) | 4 of 64,876 (0.006%, eco/finish.tcl); sign-off goal 0.0046% | 284 added, none moved, 62 removed, of 64,877 (0.438%, eco/finish.tcl); sign-off goal 0.404% (262 added; the sign-off leaves out the 22 antenna diodes) |
+| Size | plan: 50,691 cells (plan 2.1) | 50,689 logic cells (sign-off size; limit 96,000) | same | 50,728 logic cells (sign-off size) |
+| Mutants caught, coverage | signoff bars | pass | pass | pass (27 of 30, 20 of 20; 99.7% lines); 20 of 20 mutants of the changed lines (make r133b-mutants) |
 
 ## Tools
 
@@ -96,10 +112,13 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs `signoff run signoff/bsf_chip.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement (which stops on an unconstrained endpoint,
-an unmatched constraint, an illegal macro or an unconnected supply),
-`signoff run --early` on the placed database, the floorplan check and the
-chain check, each with its planted faults. Other targets:
+the same checks of revision r133b (`make r133b-function` on
+signoff/bsf_chip_133b.toml), r133b's unit benches and its mutants of the
+changed lines with their do-nothing mutant, the flow through global
+placement (which stops on an unconstrained endpoint, an unmatched
+constraint, an illegal macro or an unconnected supply), `signoff run
+--early` on the placed database, the floorplan check and the chain check,
+each with its planted faults. Other targets:
 
 | Target | Result |
 |---|---|
@@ -111,9 +130,12 @@ chain check, each with its planted faults. Other targets:
 | `make flow` | synthesis, floorplan, grid, placement with scan stitching and shared ties, clock trees, global and detailed routing, the routed ECO, two closing rounds on the sign-off's extraction, the final database and the GDS, each stage in build/flow |
 | `make views` | Liberty views at slow, typical and fast; `make final` also writes the netlist, DEF, LEF, SPEF and SDC |
 | `make images` | doc/images/placed.png, routed.png, congestion.png and clock_tree.png |
-| `make signoff` | the flow, the views, the ECO rounds, whole `signoff run --record` runs of both configurations side by side, and every own check with its bad-input target on both revisions (`REV=build/r133` points a check at the revision) |
+| `make signoff` | the flow, the views, the ECO rounds, the r133b ECO, whole `signoff run --record` runs of the three configurations side by side, and every own check with its bad-input target on the three revisions (`REV=build/r133` points a check at a revision) |
 | `make r133` | the ECO rounds of the 133 MHz revision on the base's final database (eco/eco.mk) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both revisions, with a manifest, in build/handoff |
+| `make r133b` | revision r133b on r133's final database (eco/r133b.mk): the patched copy of the sources, its synthesis, the derived patch, its edits, repair and routing, and the timing before and after |
+| `make r133b-bench`, `r133b-unit`, `r133b-mutants` | r133b's chip bench, unit benches and mutants of the changed lines, on the patched copy |
+| `make check-release-1-0` | the base's and r133's netlists and DEFs against the hashes of release 1.0 |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of the three revisions, with a manifest, in build/handoff |
 
 Each stage reruns only when the content of its inputs changes, and the ECO
 rounds rerun when the base's database changes. `build/` may be a link to a
@@ -121,8 +143,8 @@ scratch folder. In run closure_5 the flow took 76 min from synthesis to the
 views on eight threads (detailed routing 19 min, the routed ECO 21 min, the
 closing rounds 22 min), and each sign-off run about 47 min, most of it in
 the kit's DRC deck. Stage times are in the run records. CI
-(`.ci/run` with an empty HOME) passed in 3 min 39 s on seven cores
-(commit d87d6f5).
+(`.ci/run` with an empty HOME, from a clean clone of commit 40cafe8) passed
+in 16 min 6 s on seven cores, beside the release run on the same machine.
 
 ## RTL freeze
 
