@@ -183,11 +183,11 @@ B3    low       Zero in status bits 33:26 is taken for a release 1.0 part,  Bits
 B4    low       In a chain the order of the returned status images is not   The images return in the order written, the last chip's first,  interface guide text only, no test
                 given, so one chip's revision can be applied to another     and each chip's revision comes from its own result port
                 chip's image                                                (interface guide 4)
-B5    medium    The chain lengths, the shift count of 2,484 cycles, the     These figures are given for the base and r133 only. Those of    Run r133b_2 and the release run closure_6
-                pin margins and the power of the base and r133 read as      r133b are given in the run record Run closure_6 and in the
-                figures of all three revisions, although r133b adds scan    integration notes' tables once measured (plan 1.1, 6.3,
-                registers                                                   integration notes 1, 7, 9.2, 10)
-B6    medium    The RTL freeze and the ECO limits of plan 11.2 and the      Plan 11.2 holds for the base and r133, and plan 11.4 gives      Run r133b_2 and the release run closure_6
+B5    medium    The chain lengths, the shift count of 2,484 cycles, the     Each figure is given by revision, r133b's from its own          Runs r133b_3 and closure_6
+                pin margins and the power of the base and r133 read as      measurement (plan 1.1, 6.3, integration notes 1, 7, 9.2, 10)
+                figures of all three revisions, although r133b adds scan
+                registers
+B6    medium    The RTL freeze and the ECO limits of plan 11.2 and the      Plan 11.2 holds for the base and r133, and plan 11.4 gives      Runs r133b_3 and closure_6
                 grid of plan 10.3 assume two revisions, so r133b's RTL      r133b's rules for placement, routing, the clock tree, scan,
                 change breaks them and its own ECO has no rules             limits, equivalence with the changed RTL's synthesis and the
                                                                             patched copy of the sources

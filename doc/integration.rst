@@ -17,9 +17,9 @@ functional ECO that changes only the fifth word of each result and bits
 33:26 of the status image, and adds the registers behind them to the scan
 chains. Every pin, pad position and configuration field below, and the
 spectrum, result and ring protocols, hold for all three revisions. The
-clock tree, scan chain, pin margin, power and view figures below are those
-of the base and r133. The figures of r133b are given, once measured, in the
-run record *Run closure_6* and in the tables of these notes.
+clock tree, scan chain, pin margin, power and view figures below are given
+for each revision, r133b's from the release run closure_6 and the run
+r133b_3 whose files it repeats.
 
 The result and status formats of each revision are given below.
 

@@ -43,12 +43,10 @@ Revision r133b is made from the routed r133 database by a functional ECO
 (section 11.4) that changes only the fifth result word (section 4.6) and bits
 33:26 of the status image (section 7). Apart from the core clock and these
 two changes, the configuration fields, ports, pads and all behavior are the
-same in the three revisions. The scan chain lengths of section 6.3 are those
-of the base and r133. The new registers of r133b join the scan chains, and
-its chain lengths, cell count, pin margins and power are given, once
-measured, in the run record *Run closure_6* and in the tables of *Brillouin
-Spectrum Fitter: Integration Notes*. The revisions are given in the table
-below.
+same in the three revisions. The new registers of r133b join the scan
+chains (section 6.3), and its pin margins and power are given in the tables
+of *Brillouin Spectrum Fitter: Integration Notes*. The revisions are given
+in the table below.
 
 ========  =======  ==========  ==========================  =====================
 Revision  Release  Core clock  Fifth result word           Status bits 33:26
@@ -645,19 +643,19 @@ the last clk_if bit half a period after it was launched. Each ``scan_out``
 pad is driven by an AND of ``scan_en`` and the chain's last register, so the
 scan outputs stay low in mode ``func`` as in the RTL.
 
-The table below gives the chain lengths of the base and r133, which the
-scan-shift simulation reads from the flow's chain report. Revision r133b
-stitches its new registers into the chains of their domains (section 11.4),
-and its lengths are given, once measured, in the run record *Run closure_6*.
+The table below gives the chain lengths, which the scan-shift simulation
+reads from the chain report of the flow (base and r133) or of the r133b
+patch. Revision r133b stitches its new registers into the chains of their
+domains, eight a chain (section 11.4).
 
-=====  ======================  =======
-Chain  Clock                   Length
-=====  ======================  =======
-0      clk_core                2,484
-1      clk_core                2,484
-2      clk_core                2,482
-3      clk_if, then clk_ring   458
-=====  ======================  =======
+=====  ======================  =============  ======
+Chain  Clock                   Base and r133  r133b
+=====  ======================  =============  ======
+0      clk_core                2,484          2,492
+1      clk_core                2,484          2,492
+2      clk_core                2,482          2,490
+3      clk_if, then clk_ring   458            466
+=====  ======================  =============  ======
 
 Scan shifting replaces the contents of every register, so a fit, a transfer
 or a ring access that is under way when ``test_mode`` rises has no defined
