@@ -159,7 +159,14 @@ of over 10,000 cells.
    SIGNOFF FAIL bsf_chip_133b (not signed off): 29 passed; failed: routing,
      record; not applicable: rebuilt, levels, faults
 
-RELEASE_SECOND
+After the row was committed (commit 2fe5e6c), ``signoff run --release`` ran
+again on the same database and gave SIGNOFF FAIL with 30 checks passed and
+routing, the tool row, as the only failed check:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bsf_chip_133b (not signed off): 30 passed; failed: routing;
+     not applicable: rebuilt, levels, faults
 
 ``make handoff`` (views of r133b in build/handoff/r133b) and ``make
 pin-timing`` ran on r133b_3's database. The base's and r133's releases
