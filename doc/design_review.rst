@@ -191,9 +191,10 @@ B6    medium    The RTL freeze and the ECO limits of plan 11.2 and the      Plan
                 grid of plan 10.3 assume two revisions, so r133b's RTL      r133b's rules for placement, routing, the clock tree, scan,
                 change breaks them and its own ECO has no rules             limits, equivalence with the changed RTL's synthesis and the
                                                                             patched copy of the sources
-B7    low       The age of the status image at a ring load is not given,    At most about four clk_ring periods plus three clk_core         none; the bound is given in section 7
-                so a host cannot tell whether a count includes a given      periods (plan 7)
-                result
+B7    low       The age of the status image at a ring load is not given,    Less than six clk_ring periods (plan 7). The first figure,      r133b chip bench, long_profile: 370 status reads
+                so a host cannot tell whether a count includes a given      four clk_ring plus three clk_core periods, left out the         while fits finish, each checked against the bound
+                result                                                      image's own stay through one handshake loop. The chip
+                                                                            bench found images over 450 ns old (run r133b_4)
 B8    medium    ``failed`` is read as a counter whose difference between    ``failed`` saturates and only ``rst_n`` clears it, so it is a   r133b unit bench of the status path
                 two reads gives the failures in between, which is wrong     count since reset, checked against status bit 5 of the results  (make r133b-unit)
                 once it saturates                                           read (plan 7, interface guide 4)

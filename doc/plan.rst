@@ -721,9 +721,14 @@ The counts cross to the clk_ring domain together in the status snapshot
 (section 6.1), so one status read returns the counts of one instant. A new
 snapshot is taken in the clk_core cycle after the previous one is
 acknowledged, and the ring side copies it into the status image once the
-request toggle has passed a two-stage synchronizer, two to three clk_ring
-cycles later. At a ring load the status image is therefore at most about
-four clk_ring periods plus three clk_core periods old (about 0.42 us).
+request toggle has passed a two-stage synchronizer, on the third clk_ring
+edge after the snapshot. The acknowledge takes two to three clk_core cycles
+through its own synchronizer, so the next snapshot follows that edge by at
+most four clk_core cycles (30 ns at 133 MHz, less than one clk_ring period)
+and replaces the image on the third clk_ring edge after the one that loaded
+it. At a ring load the status image is therefore less than six clk_ring
+periods old (0.6 us). A snapshot taken on the clk_core edge on which a count
+changes holds the count from before that edge.
 
 8. Ports and pads
 =================

@@ -550,6 +550,25 @@ Nonzero failed counts are read in 11 of the 12 runs. long_profile reads 255
 at its end. About 750 of its fits fail, so a counter that wrapped would read
 240 there.
 
+Two runs also read status in the cases below.
+
+* long_profile loads the ring about 125 times in each of its three segments
+  in which every fit fails, each load timed to fall 100 to 450 ns after the
+  next result is due at the port, 370 reads in all. Each image must hold the
+  failed count that follows exactly as many results as its result count, so
+  both counts are of one instant. Neither count may fall between reads. The
+  result count must include every result that left the port more than six
+  clk_ring periods before the load, the image's largest age (specification
+  7), and exceed the results taken by the host by at most the result FIFO's
+  three and one on the port.
+* reset_minimum drives the failed count to 4, pulses ``rst_n`` for 400 ns,
+  loads the ring on its first edge after the ring domain leaves reset and
+  expects an image of zero. Two more failing fits must then read 1 and 2.
+
+The first run of these checks found the specification's bound on the
+image's age too low (run r133b_4). The specification was corrected, and the
+RTL is as released.
+
 6.3 Unit benches
 ----------------
 
@@ -586,12 +605,13 @@ count as failed.
 -------------
 
 The runs below were made on this machine on the patched copy.
-``make r133b-bench`` was run on 2026-12-26.
+``make r133b-bench`` was run on 2026-12-26, last with the status reads of
+section 6.2 (run r133b_4).
 
 ==========================  ===================================================  ==========
 Command                     Verdict                                              Time
 ==========================  ===================================================  ==========
-``make r133b-bench``        12 of 12 runs pass at 7.5188 ns                      15.1 s
+``make r133b-bench``        12 of 12 runs pass at 7.5188 ns                      17.1 s
 ``make r133b-unit``         The model tests and the status, control and ring     about 26 s
                             unit benches pass (section 6.3)
 ``make r133b-mutants``      20 of 20 mutants caught (section 6.5)                7 min 40 s
@@ -622,7 +642,8 @@ chip runs see the connection in bsf_core.
 ===========================  =================================================  =============================
 Mutant                       Change                                             Caught by
 ===========================  =================================================  =============================
-``failed_one_edge_late``     The count moves one clock after ``results``        status unit bench only
+``failed_one_edge_late``     The count moves one clock after ``results``        long_profile, status unit
+                                                                                bench
 ``core_failed_unconnected``  The count is not connected to the ring             chip runs only
 ``failed_saturates_254``     The count saturates at 254                         long_profile, status unit bench
 ``failed_wraps``             The count wraps to zero after 255                  long_profile, status unit bench

@@ -49,3 +49,4 @@ r133b_3,2026-12-26,21c2917,signoff r133b,1,7.5188,0.084,0.000,0.043,0,0,50785,10
 closure_6,2026-12-26,40cafe8,signoff,1,7.8125,0.248,0.000,0.043,0,0,50746,1049607,release run of 1.1: make signoff from a clean clone (moved from 820bbda to 40cafe8 before any r133b step); SIGNOFF OPEN (routing tool row); files and figures equal to closure_5
 closure_6,2026-12-26,40cafe8,signoff r133,1,7.5188,0.065,0.000,0.043,0,0,50746,1049607,rounds as r133_2; SIGNOFF OPEN (routing tool row); files equal to closure_5 by hash
 closure_6,2026-12-26,40cafe8,signoff r133b,1,7.5188,0.084,0.000,0.043,0,0,50785,1053744,functional ECO on r133 (284 added 62 removed 0.438%); SIGNOFF OPEN (routing tool row); every own check passes; files equal to r133b_3
+r133b_4,2026-12-26,8fb5419,bench r133b,1,7.5188,,,,,,,,chip bench with 370 status reads while fits finish and a reset after failed fits; first run failed the image-age bound of the specification (422.6 ns; images up to 450 ns seen); bound corrected to six clk_ring periods; 12 of 12 runs pass; make r133b-mutants 20 of 20

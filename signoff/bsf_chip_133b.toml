@@ -188,15 +188,3 @@ max    = 7.5188
 figure = "eco_cells_pct"
 value  = "(cells_added + cells_moved) * 100 / (placed_cells - cells_added + cells_removed)"
 max    = 0.5
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-# The mutant analysis and the netlist simulations hold the scan inputs that
-# only the netlist has
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched in the flow after global placement, and the RTL ties scan_out low; each scan_out is gated by scan_en, so it stays low in functional operation"

@@ -1,5 +1,5 @@
 # ==============================================================================
-# test.patch    Model, cases and unit benches of revision r133b
+# test.patch    Model, cases, chip bench and unit benches of revision r133b
 # ==============================================================================
 
 diff -ruN -x __pycache__ -x '*.pyc' a/model/bsf_model.py b/model/bsf_model.py
@@ -67,18 +67,259 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/bsf_model.py b/model/bsf_model.py
              fit.update(position=position, slot=slot, start=start, warm=warm)
              self.fits.append(fit)
          return words
+diff -ruN -x __pycache__ -x '*.pyc' a/tb/bsf_tb.sv b/tb/bsf_tb.sv
+--- a/tb/bsf_tb.sv
++++ b/tb/bsf_tb.sv
+@@ -36,6 +36,8 @@
+   localparam int          RING_READBACK   = 1;
+   localparam int          RING_DOUBLE     = 2;
+   localparam int          RING_SHIFT_OUT  = 4;
++  localparam int          RING_LOAD_NOW   = 8;
++  localparam int          RING_LIVE       = 16;
+ 
+   localparam int          EVENT_BEAT      = 0;
+   localparam int          EVENT_RING      = 1;
+@@ -46,6 +48,8 @@
+   localparam int          PASS_CYCLES     = 4 * 256 / LANES;
+   localparam int          PAIR_CYCLES     = 18 * PASS_CYCLES;
+   localparam int          EDGE_JITTER     = 3;
++  localparam int          FAILED_LIMIT    = 255;
++  localparam int          RESULT_FIFO     = 3;
+ 
+   // spec_ready: domain release on edge 2, two synchronizer stages, output register
+   localparam int          FIRST_READY     = 5;
+@@ -60,6 +64,13 @@
+   localparam real IF_SKEW      = 5.0;
+   localparam real RING_SKEW    = 25.0;
+ 
++  // live status reads: ring edges from an access start to its load, and the
++  // load's offsets after the next result is due at the port
++  localparam int  LOAD_EDGES   = 49;
++  localparam real LIVE_OFFSET  = 100.0;
++  localparam real LIVE_STEP    = 50.0;
++  localparam int  LIVE_STEPS   = 8;
++
+   // Start phases with no common pattern, so the clocks drift against each other
+   localparam real CORE_PHASE   = 1.137;
+   localparam real IF_PHASE     = 3.371;
+@@ -190,6 +201,19 @@
+   bit          status_read;
+   realtime     ring_access_time;
+   event        ring_access_event;
++  realtime     load_time;
++  int          taken_at_load;
++
++  // live status reads: failed count after each result since reset, from the
++  // expected fifth words
++  int          failed_after [$];
++  int          live_reads;
++  int          live_before;
++  int          live_after;
++  int          live_results;
++  int          live_failed;
++  int          live_lowest;
++  realtime     live_oldest;
+ 
+   // ============================================================================
+   // Reporting
+@@ -313,6 +337,9 @@
+     words_lost += expect_queue.size();
+     expect_queue.delete();
+     expect_step.delete();
++    failed_after = '{0};
++    live_results = 0;
++    live_failed = 0;
+     if (!keep_stream)
+       beat_queue.delete();
+     done_cycle.delete();
+@@ -575,6 +602,9 @@
+                              input logic [47:0] status, input logic [47:0] mask);
+     logic [47:0] shifted;
+ 
++    if ((flags & RING_LIVE) != 0)
++      wait_for_live_slot();
++
+     // start on an edge: right away when one has just passed
+     if ($realtime != ring_edge_time)
+       @(posedge clk_ring);
+@@ -582,10 +612,14 @@
+     ->ring_access_event;
+     #(RING_SKEW);
+ 
++    // A load without a word shifted in loads what the ring holds, which is
++    // zero in the first cycles after reset.
+     ring_load = 1'b0;
+-    ring_shift(word);
+-    if ((flags & RING_READBACK) != 0)
++    if ((flags & RING_LOAD_NOW) == 0) begin
+       ring_shift(word);
++      if ((flags & RING_READBACK) != 0)
++        ring_shift(word);
++    end
+ 
+     // load, and a second load on the next edge while the first transfer is pending
+     load_status = ((flags & RING_DOUBLE) != 0) ? '0 : status;
+@@ -593,6 +627,8 @@
+     ring_din = 1'b0;
+     ring_load = 1'b1;
+     @(posedge clk_ring);
++    load_time = $realtime;
++    taken_at_load = positions_done;
+     #(RING_SKEW);
+     if ((flags & RING_DOUBLE) != 0) begin
+       load_status = status;
+@@ -613,13 +649,89 @@
+       end
+       status_read = 1'b0;
+       if (judged && ((shifted ^ status) & mask) != 0)
+-        fail($sformatf("status %012h, expected %012h under mask %012h (results %0d/%0d, dropped %0d/%0d, busy %0b/%0b, ready %0b/%0b)",
++        fail($sformatf("status %012h, expected %012h under mask %012h (results %0d/%0d, dropped %0d/%0d, busy %0b/%0b, ready %0b/%0b, failed %0d/%0d)",
+                        shifted, status, mask, shifted[15:0], status[15:0], shifted[23:16],
+-                       status[23:16], shifted[24], status[24], shifted[25], status[25]));
++                       status[23:16], shifted[24], status[24], shifted[25], status[25],
++                       shifted[33:26], status[33:26]));
++      if (judged && (flags & RING_LIVE) != 0)
++        check_live(shifted);
++      else if (judged)
++        $display("note: status %012h: results %0d, dropped %0d, busy %0b, ready %0b, failed %0d",
++                 shifted, shifted[15:0], shifted[23:16], shifted[24], shifted[25],
++                 shifted[33:26]);
+     end
+     ring_din = 1'b0;
+   endtask
+ 
++  // In a steady stream the next result is due one pair after the result
++  // before the latest. The access starts so that its load falls a stepped
++  // offset after it, or after a later result once that start has passed.
++  task automatic wait_for_live_slot();
++    int      count;
++    realtime pair_time;
++    realtime offset;
++    realtime start;
++    count = done_time.size();
++    if (count < 3)
++      return;
++    pair_time = done_time[count - 1] - done_time[count - 3];
++    offset = LIVE_OFFSET + LIVE_STEP * real'(live_reads % LIVE_STEPS);
++    for (int ahead = 0; ; ahead++) begin
++      start = done_time[count - 2 + ahead % 2] + pair_time * real'(1 + ahead / 2) + offset
++              - real'(LOAD_EDGES) * RING_PERIOD;
++      if (start >= $realtime)
++        break;
++    end
++    #(start - $realtime);
++  endtask
++
++  // Both counts of a live image are of one instant. Results that left the
++  // port longer ago than the image can be old are counted, and counted
++  // results not yet taken wait in the result FIFO or on the port.
++  task automatic check_live(input logic [47:0] image);
++    int      results;
++    int      failed;
++    int      counted;
++    int      written;
++    realtime age_limit;
++    results = int'(image[15:0]);
++    failed = int'(image[33:26]);
++    age_limit = 6.0 * RING_PERIOD;
++    counted = 0;
++    while (counted < done_time.size() && done_time[counted] <= load_time - age_limit)
++      counted++;
++    written = taken_at_load + RESULT_FIFO + 1;
++    if (written > failed_after.size() - 1)
++      written = failed_after.size() - 1;
++    live_reads++;
++
++    if (results < counted)
++      fail($sformatf("live status %012h: results %0d, but result %0d left the port %0.1f ns before the load, over the %0.1f ns that the image can be old",
++                     image, results, results, load_time - done_time[results], age_limit));
++    else if (results > written)
++      fail($sformatf("live status %012h: results %0d, more than %0d taken at the load and %0d in the FIFO or on the port",
++                     image, results, taken_at_load, written - taken_at_load));
++    else if (failed != failed_after[results])
++      fail($sformatf("live status %012h: failed %0d with %0d results, expected %0d",
++                     image, failed, results, failed_after[results]));
++    if (results < live_results || failed < live_failed)
++      fail($sformatf("live status %012h: results %0d and failed %0d after %0d and %0d in the read before",
++                     image, results, failed, live_results, live_failed));
++
++    // tallies for the closing note
++    if (results < taken_at_load)
++      live_before++;
++    else
++      live_after++;
++    if (live_reads == 1 || failed < live_lowest)
++      live_lowest = failed;
++    if (results < done_time.size() && done_time[results] < load_time &&
++        load_time - done_time[results] > live_oldest)
++      live_oldest = load_time - done_time[results];
++    live_results = results;
++    live_failed = failed;
++  endtask
++
+   // ============================================================================
+   // Shift mode
+   // ============================================================================
+@@ -805,6 +917,9 @@
+             fail($sformatf("%0d beats never accepted", beat_queue.size()));
+           $display("note: %0d result words checked, %0d beats sent, %0d words lost at resets",
+                    words_checked, beats_accepted, words_lost);
++          if (live_reads > 0)
++            $display("note: %0d live status reads, %0d before and %0d after the latest result at the port, failed %0d to %0d, oldest image over %0.1f ns",
++                     live_reads, live_before, live_after, live_lowest, live_failed, live_oldest);
+           return;
+         end
+         OP_RESET:
+@@ -818,6 +933,9 @@
+         OP_EXPECT: begin
+           expect_queue.push_back({flags[0], argument[15:0]});
+           expect_step.push_back(step_number);
++          if (flags[0])
++            failed_after.push_back((failed_after[$] < FAILED_LIMIT)
++                                   ? failed_after[$] + int'(argument[5]) : FAILED_LIMIT);
+         end
+         OP_WAIT_SENT:
+           wait_for_sent(longint'(argument));
+@@ -921,6 +1039,16 @@
+     load_mask = '0;
+     status_read = 1'b0;
+     armed_done = 1'b0;
++    load_time = 0.0;
++    taken_at_load = 0;
++    failed_after = '{0};
++    live_reads = 0;
++    live_before = 0;
++    live_after = 0;
++    live_results = 0;
++    live_failed = 0;
++    live_lowest = 0;
++    live_oldest = 0.0;
+ 
+     if (!$value$plusargs("bad_expect=%s", bad_expect))
+       bad_expect = "";
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/gen_cases.py b/tests/gen_cases.py
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -61,6 +61,7 @@
+@@ -42,6 +42,8 @@
+ RING_READBACK   = 0x01
+ RING_DOUBLE     = 0x02
+ RING_SHIFT_OUT  = 0x04
++RING_LOAD_NOW   = 0x08
++RING_LIVE       = 0x10
+ 
+ EVENT_BEAT      = 0
+ EVENT_RING      = 1
+@@ -61,6 +63,9 @@
  NO_LAST         = 0x1FF
  STATUS_ALL      = (1 << 48) - 1
  STATUS_BUSY     = 1 << 24
 +STATUS_FAILED   = model.FAILED_LIMIT << model.FAILED_SHIFT
++STATUS_COUNTS   = STATUS_FAILED | 0xFFFF
++ZERO_CONFIG     = {name: 0 for name in model.RESET_CONFIG}
  
  # ------------------------------------------------------------------------------
  # Timing figures for waits and time-outs
-@@ -142,6 +143,7 @@
+@@ -142,6 +147,7 @@
          self.budget_ns = 0.0
          self.steps = 0
          self.history = []
@@ -86,7 +327,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/gen_cases.py b/tests/gen_cases.py
  
      # --------------------------------------------------------------------------
      # Encoding
-@@ -201,6 +203,8 @@
+@@ -201,6 +207,8 @@
              word = model.config_to_word(merged)
          if status is None:
              status, mask = 0, 0
@@ -95,7 +336,40 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/gen_cases.py b/tests/gen_cases.py
          self.emit(OP_RING, flags, word, "ring word %012x%s" % (word, self.ring_flags(flags)))
          self.data(status, "status expected at the load")
          self.data(mask, "status mask")
-@@ -261,7 +265,7 @@
+@@ -219,6 +227,10 @@
+             names.append("second load on the next edge")
+         if flags & RING_SHIFT_OUT:
+             names.append("status shifted out")
++        if flags & RING_LOAD_NOW:
++            names.append("load with no word shifted in")
++        if flags & RING_LIVE:
++            names.append("results and failed read live")
+         return ", " + ", ".join(names) if names else ""
+ 
+     def status(self, wait_ns=SETTLE_NS):
+@@ -228,6 +240,21 @@
+         self.ring(flags=RING_SHIFT_OUT, status=self.chip.status_word(), mask=STATUS_ALL,
+                   apply=False)
+ 
++    def status_at_reset(self):
++        """Status load on the first ring edge after the ring reset, with no word
++        shifted in. The image still holds its reset value, zero in every field,
++        and the cleared ring becomes the configuration."""
++        self.wait_domain(DOMAIN_RING)
++        self.ring(ZERO_CONFIG, flags=RING_LOAD_NOW | RING_SHIFT_OUT, status=0, mask=STATUS_ALL)
++
++    def live_status(self, count):
++        """Status reads while results are counted. The bench times each load
++        just after a result is due and checks results and failed as the counts
++        of one instant, the other fields as given here."""
++        for _ in range(count):
++            self.ring(flags=RING_SHIFT_OUT | RING_LIVE, status=self.chip.status_word(),
++                      mask=STATUS_ALL & ~STATUS_COUNTS, apply=False)
++
+     # --------------------------------------------------------------------------
+     # Stream
+     # --------------------------------------------------------------------------
+@@ -261,7 +288,7 @@
      def expect(self, words):
          for number, word in enumerate(words):
              last = number % model.RESULT_WORDS == model.RESULT_WORDS - 1
@@ -104,7 +378,37 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/gen_cases.py b/tests/gen_cases.py
              self.emit(OP_EXPECT, int(last), word, name)
          self.pending_positions += len(words) // model.RESULT_WORDS
  
-@@ -1076,6 +1080,12 @@
+@@ -720,6 +747,19 @@
+     script.reset()
+     short_profile(script, spectra[2])
+     script.status()
++
++    script.step("reset of 400 ns after failed fits, then the failed count from zero")
++    for index in spectra:
++        short_profile(script, index)
++    script.status()
++    check(script.chip.failed > 1, "too few failed fits ahead of the reset")
++    script.reset()
++    script.status_at_reset()
++    script.status()
++    for index in spectra[:2]:
++        short_profile(script, index)
++        script.status()
++    check(script.chip.failed == 2, "failed fits after the reset not counted from zero")
+     return script
+ 
+ 
+@@ -981,6 +1021,9 @@
+         if fields is converging:
+             check(all(fit["status"] & model.ST_CONVERGED for fit in fits),
+                   "converging segment failed")
++        else:
++            script.step("status reads while positions %d to %d are counted" % (first, end - 1))
++            script.live_status((end - first) // 2 - 2)
+         script.drain(3 * fields["pass_limit"] * PASS_NS)
+     check(fit_of(script, 1)[0]["slot"] == "A", "last position not alone in slot A")
+ 
+@@ -1076,6 +1119,12 @@
      scripts = all_runs()
      if args.sums:
          report_sum_bits(scripts)
@@ -117,7 +421,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/gen_cases.py b/tests/gen_cases.py
      for script in scripts:
          if args.only and script.name not in args.only:
              continue
-@@ -1083,8 +1093,9 @@
+@@ -1083,8 +1132,9 @@
          with open(path, "w") as handle:
              handle.write("\n".join(script.lines()) + "\n")
          results = sum(1 for word, _ in script.words if word >> 56 == OP_EXPECT) // 5
