@@ -38,7 +38,18 @@ set_case_analysis 1 [get_ports scan_en]
 # ------------------------------------------------------------------------------
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# The 5 pF board load is above the output pads' own limits on their pad
+# pins, which every routed revision reads as 5.0 pF against 2.1 pF and
+# 2.08 ns against 1.2 ns at the slow corner, and 5.0 pF against 4.21 pF and
+# 1.37 ns against 1.2 ns at the typical one. The load lies within the pads'
+# delay tables (15 pF), so their delays hold, and the sign-off lists the pad
+# pins as macro pins for that reason (design review R7).
 set_load         5.0                           [all_outputs]
+
+# The router's antenna diodes count as loads here. Seven routed nets, three
+# of them in the clock tree, therefore read 9 to 13 pins against this limit,
+# while each drives at most eight cells that are not diodes.
 set_max_fanout   8                             [current_design]
 
 # ------------------------------------------------------------------------------

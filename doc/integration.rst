@@ -166,6 +166,29 @@ Clock inputs            Mutually asynchronous, edges as sharp as the input drive
 Corners                 slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C
 ======================  ==================================================================
 
+Timed against the limits of its constraints with plain OpenSTA
+(``eco/report.tcl``), every routed revision misses them in the two classes
+below and nowhere else. The counts are those of r133b in run r133b_3, and the
+base, r133 and r133s give the same nets. The constraints name both classes
+beside the limits that they miss. The sign-off's electrical check passes,
+since it holds the pad pins to their delay tables and leaves diodes out of
+the fanout.
+
+===========================  ================  ====================================================
+Class                        Count             Cause
+===========================  ================  ====================================================
+Output pad pins, slew and    24 slew and 24    The 5 pF board load. The pad pins read 5.0 pF
+capacitance                  capacitance       against 2.1 pF and 2.08 ns against 1.2 ns at the
+                             misses at slow    slow corner, and 5.0 pF against 4.21 pF and 1.37 ns
+                             and at typical    against 1.2 ns at typical. In func the four
+                                               scan_out pads are held constant, so their
+                                               capacitance is not checked there (20 misses)
+Fanout above 8               7 nets at each    Antenna diodes that the router added count as
+                             corner            loads. The nets drive 9 to 13 pins, at most eight
+                                               of them cells other than diodes, and three of them
+                                               are clock tree nets (two leaves and one branch)
+===========================  ================  ====================================================
+
 4. Clocks
 =========
 
