@@ -8,6 +8,7 @@ FLOW     := build/flow
 SIGNOFF  := build/signoff
 CONFIG   := signoff/bsf_chip.toml
 HASH     := python3 scripts/content_hash.py
+comma    := ,
 
 # The revision that the own checks read, and where they write: the base by
 # default, the 133 MHz revision with REV=build/r133
@@ -231,13 +232,15 @@ ci-flow: place_global
 flow: gds
 
 # Pictures committed under doc/images, made from the stage databases
-images: groute final
+images: groute final $(R133S)/bsf_chip.odb
 	IN_DB=$(FLOW)/place_detail/bsf_chip.odb PICTURE=$(abspath doc/images/placed.png) \
 	  openroad -exit -no_init flow/images.tcl > $(FLOW)/images.log 2>&1
 	IN_DB=$(FLOW)/final/bsf_chip.odb PICTURE=$(abspath doc/images/routed.png) ROUTED=1 \
 	  openroad -exit -no_init flow/images.tcl > $(FLOW)/images_routed.log 2>&1
 	cp $(FLOW)/groute/congestion.png doc/images/congestion.png
 	python3 scripts/clock_picture.py $(CHECKS)/clock_check/slow_sinks.csv doc/images/clock_tree.png
+	openroad -python -exit scripts/spare_picture.py $(R133S)/bsf_chip.odb doc/images/spares.png --label r133s \
+	  > $(R133S)/spare_picture.log 2>&1 || (tail -5 $(R133S)/spare_picture.log; exit 1)
 
 # Cell counts at both lane counts, from copies of the package
 lanes:
@@ -283,25 +286,32 @@ check-floorplan-bad: pdn
 
 # The scan chains of the placed design, and the same check on a broken
 # chain. CHAINS_DB and CHAINS_LOGS point the check at a later database.
-CHAINS_DB   ?= $(FLOW)/place_global/bsf_chip.odb
-CHAINS_LOGS ?= $(FLOW)
+# CHAINS_SPARES names the tied spare flops that stay off the chains.
+CHAINS_DB     ?= $(FLOW)/place_global/bsf_chip.odb
+CHAINS_LOGS   ?= $(FLOW)
+CHAINS_SPARES ?=
+CHAINS_RUN    := openroad -python -exit scripts/check_floorplan.py --chains $(if $(CHAINS_SPARES),--spares '$(CHAINS_SPARES)')
 
 check-chains: $(CHAINS_DB)
 	mkdir -p $(CHAINS_LOGS)
-	openroad -python -exit scripts/check_floorplan.py --chains $(CHAINS_DB) \
+	$(CHAINS_RUN) $(CHAINS_DB) \
 	  > $(CHAINS_LOGS)/check_chains.log 2>&1 || (grep -E '^(MISS|ERROR)' $(CHAINS_LOGS)/check_chains.log; exit 1)
 	tail -1 $(CHAINS_LOGS)/check_chains.log
 
+# With spares, a spare flop whose scan input leaves its tie must fail too
 check-chains-bad: $(CHAINS_DB)
 	mkdir -p $(CHAINS_LOGS)
-	openroad -python -exit scripts/check_floorplan.py --chains --fault break_chain \
+	$(CHAINS_RUN) --fault break_chain \
 	  $(CHAINS_DB) > $(CHAINS_LOGS)/check_chains_broken.log 2>&1; test $$? -eq 1
 	grep -q '^MISS every scan flop is on a chain' $(CHAINS_LOGS)/check_chains_broken.log
-	openroad -python -exit scripts/check_floorplan.py --chains --fault sync_before_lockup \
+	$(CHAINS_RUN) --fault sync_before_lockup \
 	  $(CHAINS_DB) > $(CHAINS_LOGS)/check_chains_lockup.log 2>&1; test $$? -eq 1
 	grep -q "^MISS chain 3 has no synchronizer's first stage ahead of its lockup latch" \
 	  $(CHAINS_LOGS)/check_chains_lockup.log
-	@echo "check-chains-bad: the broken chain and the synchronizer ahead of the lockup latch failed the check"
+	$(if $(CHAINS_SPARES),$(CHAINS_RUN) --fault untied_spare \
+	  $(CHAINS_DB) > $(CHAINS_LOGS)/check_chains_untied.log 2>&1; test $$? -eq 1)
+	$(if $(CHAINS_SPARES),grep -q '^MISS every scan flop is on a chain' $(CHAINS_LOGS)/check_chains_untied.log)
+	@echo "check-chains-bad: the broken chain$(if $(CHAINS_SPARES),$(comma) the untied spare) and the synchronizer ahead of the lockup latch failed the check"
 
 # ------------------------------------------------------------------------------
 # Clock tree check
@@ -463,53 +473,57 @@ R133B_CHECK_VARS = REV=$(R133B) REV_NETLIST=$(R133B)/bsf_chip.v CHECKS=build/che
 
 signoff-base: flow
 	mkdir -p $(SIGNOFF)
-	signoff run $(CONFIG) -j $(SO_THREADS) --record --out $(SIGNOFF)/bsf_chip > $(SIGNOFF)/bsf_chip.log 2>&1; \
+	$(CHECK_NICE) signoff run $(CONFIG) -j $(SO_THREADS) --record --out $(SIGNOFF)/bsf_chip > $(SIGNOFF)/bsf_chip.log 2>&1; \
 	  status=$$?; tail -4 $(SIGNOFF)/bsf_chip.log; exit $$status
 
 signoff-r133: r133
 	mkdir -p $(SIGNOFF)
-	signoff run $(ECO_CONFIG) -j $(SO_THREADS) --record --out $(SIGNOFF)/bsf_chip_133 \
+	$(CHECK_NICE) signoff run $(ECO_CONFIG) -j $(SO_THREADS) --record --out $(SIGNOFF)/bsf_chip_133 \
 	  > $(SIGNOFF)/bsf_chip_133.log 2>&1; status=$$?; tail -4 $(SIGNOFF)/bsf_chip_133.log; exit $$status
 
 signoff-r133b: r133b
 	mkdir -p $(SIGNOFF)
-	signoff run signoff/bsf_chip_133b.toml -j $(SO_THREADS) --record --out $(SIGNOFF)/bsf_chip_133b \
+	$(CHECK_NICE) signoff run signoff/bsf_chip_133b.toml -j $(SO_THREADS) --record --out $(SIGNOFF)/bsf_chip_133b \
 	  > $(SIGNOFF)/bsf_chip_133b.log 2>&1; status=$$?; tail -4 $(SIGNOFF)/bsf_chip_133b.log; exit $$status
 
-own-checks-base:
+own-checks-base: flow
 	status=0; \
 	for check in $(REV_CHECKS) $(BASE_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	  $(CHECK_NICE) $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
-own-checks-r133:
+own-checks-r133: r133
 	status=0; \
 	for check in $(REV_CHECKS) check-metal5 check-metal5-bad; do \
-	  $(MAKE) --no-print-directory $$check $(R133_CHECK_VARS) || { echo "own check failed: r133 $$check"; status=1; }; \
+	  $(CHECK_NICE) $(MAKE) --no-print-directory $$check $(R133_CHECK_VARS) || { echo "own check failed: r133 $$check"; status=1; }; \
 	done; \
 	exit $$status
 
 # r133b's Metal5 straps are compared with r133's, its start
-own-checks-r133b: r133b-source
+own-checks-r133b: r133b-source r133b
 	status=0; \
 	for check in $(REV_CHECKS) check-chains check-chains-bad; do \
-	  $(MAKE) --no-print-directory $$check $(R133B_CHECK_VARS) || { echo "own check failed: r133b $$check"; status=1; }; \
+	  $(CHECK_NICE) $(MAKE) --no-print-directory $$check $(R133B_CHECK_VARS) || { echo "own check failed: r133b $$check"; status=1; }; \
 	done; \
 	for check in r133b-spef-warnings-bad check-release-1-0 check-release-1-0-bad; do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check failed: r133b $$check"; status=1; }; \
+	  $(CHECK_NICE) $(MAKE) --no-print-directory $$check || { echo "own check failed: r133b $$check"; status=1; }; \
 	done; \
 	for check in check-metal5 check-metal5-bad; do \
-	  $(MAKE) --no-print-directory $$check BASE=$(R133) R133=$(R133B) \
+	  $(CHECK_NICE) $(MAKE) --no-print-directory $$check BASE=$(R133) R133=$(R133B) \
 	    || { echo "own check failed: r133b $$check"; status=1; }; \
 	done; \
 	exit $$status
 
+# Each revision's sign-off and own checks start as soon as its database is
+# ready and run beside the ECO steps of the later revisions. The ECO steps
+# are the serial path, so the checks run at a lower priority.
+RELEASE_JOBS := signoff-base own-checks-base signoff-r133 own-checks-r133 signoff-r133b own-checks-r133b \
+                signoff-r133s own-checks-r133s
+CHECK_NICE   := nice -n 10
+
 signoff: flow views
-	status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-base signoff-r133 signoff-r133b || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 own-checks-base own-checks-r133 own-checks-r133b || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 6 $(RELEASE_JOBS)
 
 clean:
 	rm -rf $(FLOW) $(SIGNOFF)
@@ -522,3 +536,5 @@ include eco/eco.mk
 
 include eco/r133b.mk
 include eco/r133b_function.mk
+
+include eco/r133s.mk

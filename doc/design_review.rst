@@ -8,7 +8,9 @@ Design Review of the Fitter's Plan
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading added
 cases S1 to S6, and a reading of the changes for revision r133b added cases
-B1 to B8. Each row below gives the failing case, its severity, the fix
+B1 to B8. The reading of the spare-cell stepping r133s and the metal-only
+change r133m gave five cases of its own, numbered S1 to S5 in their own
+table (section 3) and cited as spare-cell review S1 to S5. Each row below gives the failing case, its severity, the fix
 now in the specification (or the reason for none), and the test or run that
 covers it. Findings from the project's own work are numbered P1 onward.
 "Open" means that the covering test or run has not passed yet, and the run
@@ -163,6 +165,12 @@ P28   medium    New registers on one clock leaf, scan enable net and reset  Each
                 new sinks on their leaves
 P29   low       The stage test for unmatched parasitics counted r133's      eco/r133b/spef_warnings.py accepts only the names that the      make r133b-spef-warnings-bad
                 extraction of the 62 removed cells as misses                patch removed
+P30   medium    The first spare placement tied only the inputs of signal    eco/r133s/place.py ties every input, clock pins included        make check-chains with CHAINS_SPARES, which
+                type, so the 70 spare flops' clock pins, of type CLOCK in                                                                   left out no spare until the clocks were tied
+                the kit's LEF, were left open                                                                                               (run r133s_1)
+P31   low       The chain check's broken-chain fault takes the middle       The fault is planted on flops outside the spare pattern         make check-chains-bad on r133s
+                flop of the database, which with spares can be a spare
+                with an open output
 ====  ========  ==========================================================  ==============================================================  ==================================================
 
 The cases of the reading of revision r133b are listed in the table below.
@@ -198,4 +206,30 @@ B7    low       The age of the status image at a ring load is not given,    Less
 B8    medium    ``failed`` is read as a counter whose difference between    ``failed`` saturates and only ``rst_n`` clears it, so it is a   r133b unit bench of the status path
                 two reads gives the failures in between, which is wrong     count since reset, checked against status bit 5 of the results  (make r133b-unit)
                 once it saturates                                           read (plan 7, interface guide 4)
+====  ========  ==========================================================  ==============================================================  ==================================================
+
+3. Spare cells and the metal-only change
+=========================================
+
+The cases of the reading of revisions r133s and r133m are listed in the
+table below.
+
+====  ========  ==========================================================  ==============================================================  ==================================================
+ID    Severity  Failing case                                                Fix                                                             Test or run
+====  ========  ==========================================================  ==============================================================  ==================================================
+S1    high      Tied spares fail the chain check, a cluster on one tie      The chain check leaves out spare flops by name, and only        make check-chains and check-chains-bad with
+                cell gives 15 or more loads against the kit's fanout of     while all five of their inputs are tied. At most eight pins     CHAINS_SPARES (an untied spare and a broken chain
+                8, and the frozen logic item may count the new gates        to a tie cell, four tie-low cells a cluster (plan 10.4)         fail); sign-off of r133s, run r133s_1
+S2    high      Spares placed beside the units that a known change          Clusters on a uniform 10 x 10 grid aimed at no unit.            eco/r133s/r133s.sha256 and the history; the
+                touches, or a fallback that rebuilds r133s for it, prove    r133s is committed with the hashes of its netlist and DEF       release check of run r133s_1
+                only that spares chosen for one change can make it          before the metal-only change is specified, and is not
+                                                                            rebuilt for it (plan 10.4, 11.5)
+S3    medium    A host cannot tell whether status bit 34 exists, since      Bit 35 reads 1 on r133m and 0 on every earlier revision         Open until r133m is specified
+                it reads 0 on every earlier revision
+S4    medium    Spares at 2% of the cells with r133b's mix put r133s at     The budget is by area, half a point of utilization              eco/r133s/place.py stops above the budget;
+                about 55.1% utilization, outside 54% +/- 1                  (17,500 um2) with ties. The 70 clusters take 15,622 um2,        make utilization and the spare goals of
+                                                                            0.444% of the core (plan 10.4)                                  bsf_chip_133s, run r133s_1
+S5    medium    The release run, with two more ECOs on its serial path      Each revision's sign-off and own checks start when its          Open until the release run of 1.2
+                and r133m's sign-off after them, takes about 270 minutes    database is ready, and the serial path gets its cores first
+                and leaves no room for a rerun
 ====  ========  ==========================================================  ==============================================================  ==================================================

@@ -23,7 +23,7 @@ The main figures are given in the table below.
 ============================  ==========================================
 Figure                        Value
 ============================  ==========================================
-Core clock                    7.8125 ns (7.5188 ns in r133 and r133b)
+Core clock                    7.8125 ns (7.5188 ns in r133, r133b and r133s)
 Interface clock               20 ns
 Ring clock                    100 ns
 Lanes built                   1 (``LANES`` in ``bsf_pkg``)
@@ -41,9 +41,10 @@ Supply                        1.2 V core, 3.3 V I/O
 Revision r133 is made from the routed base by a timing ECO (section 11.2).
 Revision r133b is made from the routed r133 database by a functional ECO
 (section 11.4) that changes only the fifth result word (section 4.6) and bits
-33:26 of the status image (section 7). Apart from the core clock and these
-two changes, the configuration fields, ports, pads and all behavior are the
-same in the three revisions. The new registers of r133b join the scan
+33:26 of the status image (section 7). Revision r133s adds spare cells to
+r133b (section 11.5) and keeps its function. Apart from the core clock and
+these changes, the configuration fields, ports, pads and all behavior are the
+same in every revision. The new registers of r133b join the scan
 chains (section 6.3), and its pin margins and power are given in the tables
 of *Brillouin Spectrum Fitter: Integration Notes*. The revisions are given
 in the table below.
@@ -54,6 +55,7 @@ Revision  Release  Core clock  Fifth result word           Status bits 33:26
 base      1.0      128 MHz     ``{8'h00, status}``         Zero
 r133      1.0      133 MHz     ``{8'h00, status}``         Zero
 r133b     1.1      133 MHz     ``{4'h0, passes, status}``  ``failed``
+r133s     1.2      133 MHz     ``{4'h0, passes, status}``  ``failed``
 ========  =======  ==========  ==========================  =====================
 
 A host tells an r133b part from a release 1.0 part by the first result it
@@ -875,6 +877,63 @@ rail in the base, because the grid is kept unchanged for r133 and r133b,
 which run at 133 MHz with a limit of 3%, and r133 draws about 4% more current
 than the base.
 
+10.4 Spare cells
+----------------
+
+Revision r133s (section 11.5) adds spare cells, so that a fix found after
+its base layers are made can be built in metal and via layers alone. The
+spares are clusters on a uniform 10 x 10 grid over the core, at a pitch of
+187.5 um, aimed at no unit. A grid point that falls on a macro, its 14 um
+halo or a bank channel is dropped, unless the free edge of that keep-out lies
+within a quarter pitch, where the point moves to it. Of the 100 points, 70
+hold a cluster (one of them moved by 3 um beside the corner of spectrum bank
+0). Every site outside the channels then lies within 141 um of a cluster's
+point. The channels get no spares, since they hold only their pairs' own
+cells, so a change in a channel takes a cluster at its mouth and a buf_4.
+
+The cluster content follows what a functional change on this block uses. The
+r133b change needed scan flip-flops with reset, two-input gates, muxes and
+XORs, and buf_4 for nets over 150 um. A new register on an early leaf can
+break hold into its chain neighbour, since fast hold slack is 0.043 ns in
+r133b, so a delay cell is added. Diodes are added because a metal-only change
+cannot add them, and a long new net may need one. The cluster is given in
+the table below.
+
+=====================  =====  ==========  ====================================================
+Cell                   Count  Area (um2)  Use
+=====================  =====  ==========  ====================================================
+sg13g2_sdfrbpq_1       1      63.50       New register, scan and reset as in the design
+sg13g2_mux2_1          1      18.14       Select, or a register's hold path
+sg13g2_dlygate4sd3_1   1      16.33       Hold delay, about 0.3 ns at the fast corner
+sg13g2_xor2_1          1      14.52       Compare and parity
+sg13g2_buf_4           1      14.52       Driver for a net over 150 um
+sg13g2_a21oi_1         1       9.07       Set and hold term of a sticky bit
+sg13g2_nand2_1         2      14.52       Two-input logic
+sg13g2_nor2_1          2      14.52       Two-input logic
+sg13g2_inv_1           2      10.88       Polarity
+sg13g2_antennanp       2      10.88       Antenna diode for a new net
+sg13g2_tielo           4      29.04       Ties of the cluster's 27 inputs
+sg13g2_tiehi           1       7.26       Constant 1 for a changed input
+Cluster                19     223.17
+=====================  =====  ==========  ====================================================
+
+Every input of a cluster, clock, reset, scan-enable and scan-in pins
+included, is tied low by one of its four tie-low cells, at most eight pins to
+a tie cell. The flip-flop is therefore held in reset with its clock at 0, so
+the clock tree gains no sink and its insertion and skew stay those of r133b.
+Outputs are left open, each at a known level (the flip-flop's Q at 0). A
+diode on a tie net is reverse biased and has no effect. The 70 clusters hold
+1,330 cells and 15,622 um2, 0.444% of the 3.515 mm2 core, within the budget
+of half a point of utilization (17,500 um2), so r133s stays inside 54% +/- 1.
+The spares are named ``spare_<column>_<row>_<n>`` after their grid point and
+their place in the table above, and their tie nets
+``spare_<column>_<row>_tie<n>``.
+
+A net of a later metal-only change meets the antenna rules in one of two
+ways. The detailed router changes layer near the gate, which clears most
+long wires, and where that is not enough a spare diode of the nearest
+cluster is connected in metal.
+
 11. Timing
 ==========
 
@@ -999,3 +1058,23 @@ rules below apply to it in place of the freeze of section 11.2.
   clocked from an existing leaf of its domain's tree and stitched into a
   scan chain of its domain (section 6.3).
 * The timing, electrical and static IR limits are those of r133.
+
+11.5 Spare-cell stepping r133s
+------------------------------
+
+Revision r133s is r133b with the spare cells of section 10.4 added to its
+routed database. It is the stepping whose base layers are made, so any later
+change to it must be built in metal and via layers from its spares and
+existing nets. The rules below apply to it.
+
+* The function, the RTL and the bench are r133b's. The final netlist must be
+  proved equivalent to the synthesis of r133b's RTL.
+* The spares go into free sites. Only fill that overlaps a spare is removed,
+  and the gaps beside the spares are filled again. No cell of r133b is
+  moved, resized or removed.
+* Only the tie nets are routed. TopMetal1 and TopMetal2 are not touched.
+* The spare flip-flops are left off the scan chains, which stay r133b's
+  (section 6.3), and off the clock tree.
+* The timing, electrical, clock and static IR limits are those of r133b,
+  and the spares with their ties add at most half a point of utilization.
+

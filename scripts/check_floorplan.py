@@ -6,9 +6,11 @@
 #   openroad -python -exit scripts/check_floorplan.py [--fault NAME] DATABASE
 # Exit status 0 when every target is met, 1 on any miss, 2 when the database
 # or the settings cannot be read. --fault plants one fault in the loaded copy
-# (flip_macro, swap_pads) to show that the check catches it.
+# (flip_macro, swap_pads and the chain faults) to show that the check catches
+# it. --spares NAME leaves tied spare flops of that name pattern off the chains.
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -88,7 +90,7 @@ class Check:
 # Faults for the bad-input run
 # ------------------------------------------------------------------------------
 
-def plant(block, fault):
+def plant(block, fault, spares):
     if fault == "flip_macro":
         inst = block.findInst("u_core.g_state_bank\\[2\\].u_bank.u_sram")
         x, y = inst.getBBox().xMin(), inst.getBBox().yMin()
@@ -105,7 +107,8 @@ def plant(block, fault):
         first.setLocation(*second_location)
         second.setLocation(*first_location)
     elif fault == "break_chain":
-        flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
+        flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None
+                 and not fnmatch.fnmatchcase(inst.getName(), spares)]
         flop = flops[len(flops) // 2]
         scan_data = flop.findITerm("SCD")
         scan_data.disconnect()
@@ -115,6 +118,13 @@ def plant(block, fault):
         latch = block.findInst("scan_lockup_3")
         driver = [t for t in latch.findITerm("D").getNet().getITerms() if t.isOutputSignal()][0]
         driver.getInst().rename("planted.u_sync.sync_q1")
+    elif fault == "untied_spare":
+        # A spare flop's scan input leaves its tie for a functional net
+        flop = sorted((inst for inst in block.getInsts() if inst.findITerm("SCD") is not None
+                       and fnmatch.fnmatchcase(inst.getName(), spares)), key=lambda inst: inst.getName())[0]
+        scan_data = flop.findITerm("SCD")
+        scan_data.disconnect()
+        scan_data.connect(block.findInst("scan_lockup_3").findITerm("D").getNet())
     print("fault planted: %s" % fault)
 
 
@@ -341,9 +351,33 @@ def scan_targets(net, seen):
     return targets
 
 
-def check_chains(block):
+TIE_PINS = ("D", "SCD", "SCE", "CLK", "RESET_B")
+
+
+def is_tied(inst):
+    """Every data, scan, clock and reset input is driven by a cell without inputs."""
+    for pin in TIE_PINS:
+        net = inst.findITerm(pin).getNet()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+        if len(drivers) != 1:
+            return False
+        inputs = [mterm for mterm in drivers[0].getInst().getMaster().getMTerms()
+                  if mterm.getIoType() == "INPUT" and mterm.getSigType() == "SIGNAL"]
+        if inputs:
+            return False
+    return True
+
+
+def check_chains(block, spares):
     result = Check()
     flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SCD") is not None}
+
+    # Spare flops are left out by name, and only while every input is tied
+    left_out = {inst.getName() for inst in block.getInsts() if inst.getName() in flops
+                and fnmatch.fnmatchcase(inst.getName(), spares) and is_tied(inst)}
+    flops -= left_out
+    if spares:
+        print("spare flops left out, each tied: %d (%s)" % (len(left_out), spares))
     visited = set()
     for chain in range(4):
         pad = block.findInst("u_pad_scan_in_%d" % chain)
@@ -389,7 +423,9 @@ def check_chains(block):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
-    parser.add_argument("--fault", choices=["flip_macro", "swap_pads", "break_chain", "sync_before_lockup"])
+    parser.add_argument("--fault", choices=["flip_macro", "swap_pads", "break_chain", "sync_before_lockup",
+                                            "untied_spare"])
+    parser.add_argument("--spares", default="", help="name pattern of the spare flops")
     parser.add_argument("--chains", action="store_true",
                         help="check only the stitched scan chains of a placed database")
     args = parser.parse_args()
@@ -403,8 +439,8 @@ def main():
         if block is None:
             raise RuntimeError("no block in " + args.database)
         if args.fault:
-            plant(block, args.fault)
-        misses = check_chains(block) if args.chains else check(block, settings)
+            plant(block, args.fault, args.spares)
+        misses = check_chains(block, args.spares) if args.chains else check(block, settings)
     except Exception as error:
         print("ERROR %s: %s" % (type(error).__name__, error))
         sys.exit(2)

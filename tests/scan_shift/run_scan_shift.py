@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -342,9 +343,14 @@ def module_ports(text):
 # Chain trace
 # ------------------------------------------------------------------------------
 
+TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
+SPARE_PINS = ("D", "SCD", "SCE", "CLK", "RESET_B")
+
+
 class Trace:
-    def __init__(self, netlist, ports):
+    def __init__(self, netlist, ports, spares=""):
         self.instances = netlist.instances
+        self.spares = spares
         self.driver = {}
         for instance in self.instances.values():
             directions = ports.get(instance.cell, {"X": "output"})
@@ -375,12 +381,29 @@ class Trace:
                 return instance, pin, inversions
         return None, "a buffer loop at " + net, inversions
 
+    def tied(self, element):
+        """Every data, scan, clock and reset input comes from a tie cell."""
+        for pin in SPARE_PINS:
+            driver, what, _ = self.source(element.pins.get(pin))
+            if driver is None and not str(what).startswith("const:"):
+                return False
+            if driver is not None and not TIE_CELL.match(driver.cell):
+                return False
+        return True
+
     def chains(self):
         """Elements of each chain in shift order, and findings on the way."""
         findings = []
         successors = {}
         inversions = {}
         flops = [inst for inst in self.instances.values() if inst.cell in SCAN_FLOPS]
+
+        # Spare flops stay off the chains by name, and only while tied
+        spares = [inst for inst in flops if self.spares and fnmatch.fnmatchcase(inst.name, self.spares)
+                  and self.tied(inst)]
+        if self.spares:
+            print("trace: %d tied spare flops (%s) left off the chains" % (len(spares), self.spares))
+        flops = [inst for inst in flops if inst not in spares]
         latches = [inst for inst in self.instances.values() if inst.cell == LOCKUP_LATCH]
         for element in flops + latches:
             pin = "SCD" if element.cell in SCAN_FLOPS else "D"
@@ -613,6 +636,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build/scan_shift"))
     parser.add_argument("--fault", nargs="?", const="swap", choices=FAULTS)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for the whole check")
+    parser.add_argument("--spares", default="", help="name pattern of tied spare flops")
     args = parser.parse_args()
 
     build = os.path.join(os.path.abspath(args.build), "fault_" + args.fault if args.fault else "netlist")
@@ -629,11 +653,11 @@ def main():
         # Netlist and trace
         netlist = Netlist(os.path.abspath(args.netlist))
         files, ports = make_models(netlist, build, deadline)
-        orders, findings = Trace(netlist, ports).chains()
+        orders, findings = Trace(netlist, ports, args.spares).chains()
         if args.fault:
             faulty = plant_fault(args.fault, netlist, orders, build)
             netlist = Netlist(faulty)
-            orders, findings = Trace(netlist, ports).chains()
+            orders, findings = Trace(netlist, ports, args.spares).chains()
         failures += compare(orders, findings, chains, lockups)
         print("trace: %s, %d instances, chains of %s flops" % (
             netlist.path, len(netlist.instances),
