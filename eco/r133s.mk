@@ -95,7 +95,7 @@ check-r133s-hashes: $(R133S)/bsf_chip.gds
 	sha256sum --strict -c eco/r133s/r133s.sha256
 
 check-r133s-hashes-bad: $(R133S)/bsf_chip.gds
-	sed '1s/^./0/;1s/^00/11/' eco/r133s/r133s.sha256 > $(R133S)/r133s_bad.sha256
+	sed '2s/^./0/;2s/^00/11/' eco/r133s/r133s.sha256 > $(R133S)/r133s_bad.sha256
 	! sha256sum --strict -c $(R133S)/r133s_bad.sha256 > $(R133S)/r133s_bad.log 2>&1
 	grep -q 'build/r133s/bsf_chip.v: FAILED' $(R133S)/r133s_bad.log
 	@echo "check-r133s-hashes-bad: the changed hash failed the check"
