@@ -55,3 +55,24 @@ bsf_chip_133b,setup_slack_ns,0.083792
 bsf_chip_133b,synth_cells,50785
 bsf_chip_133b,timed_endpoints,35099
 bsf_chip_133b,wire_length_um,4.49963e+06
+bsf_chip_133s,bench_cycles_per_position,9216
+bsf_chip_133s,bench_lanes,1
+bsf_chip_133s,bench_steady_end_ns,1.12696e+06
+bsf_chip_133s,bench_steady_start_ns,295443
+bsf_chip_133s,cell_area_um2,1.06937e+06
+bsf_chip_133s,core_area_um2,3.51518e+06
+bsf_chip_133s,cycles_per_position_two_lanes,4608
+bsf_chip_133s,die_area_um2,6.94322e+06
+bsf_chip_133s,excepted_endpoints,3154
+bsf_chip_133s,exceptions,26
+bsf_chip_133s,hold_slack_ns,0.043293
+bsf_chip_133s,max_delays_ns,47.5188
+bsf_chip_133s,period_ns,7.5188
+bsf_chip_133s,power_mw,49.4601
+bsf_chip_133s,setup_slack_ns,0.083642
+bsf_chip_133s,spare_area_um2,15622
+bsf_chip_133s,spare_cells,1120
+bsf_chip_133s,spare_share_pct,0.444416
+bsf_chip_133s,synth_cells,50785
+bsf_chip_133s,timed_endpoints,35099
+bsf_chip_133s,wire_length_um,4.5097e+06
