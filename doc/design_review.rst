@@ -224,12 +224,43 @@ S2    high      Spares placed beside the units that a known change          Clus
                 touches, or a fallback that rebuilds r133s for it, prove    r133s is committed with the hashes of its netlist and DEF       release check of run r133s_1
                 only that spares chosen for one change can make it          before the metal-only change is specified, and is not
                                                                             rebuilt for it (plan 10.4, 11.5)
-S3    medium    A host cannot tell whether status bit 34 exists, since      Bit 35 reads 1 on r133m and 0 on every earlier revision         Open until r133m is specified
-                it reads 0 on every earlier revision
+S3    medium    A host cannot tell whether status bit 34 exists, since      Bit 35 reads 1 on r133m at every load and 0 on every            r133m chip bench, every read; the r133b bench
+                it reads 0 on every earlier revision                        earlier revision (plan 1.1, 7)                                  checks bits 47:34 as 0
 S4    medium    Spares at 2% of the cells with r133b's mix put r133s at     The budget is by area, half a point of utilization              eco/r133s/place.py stops above the budget;
                 about 55.1% utilization, outside 54% +/- 1                  (17,500 um2) with ties. The 70 clusters take 15,622 um2,        make utilization and the spare goals of
                                                                             0.444% of the core (plan 10.4)                                  bsf_chip_133s, run r133s_1
 S5    medium    The release run, with two more ECOs on its serial path      Each revision's sign-off and own checks start when its          Open until the release run of 1.2
                 and r133m's sign-off after them, takes about 270 minutes    database is ready, and the serial path gets its cores first
                 and leaves no room for a rerun
+====  ========  ==========================================================  ==============================================================  ==================================================
+
+A fresh reading of the specification change of r133m against the unchanged
+sections, by a reader who saw neither the RTL nor the bench, gave the cases
+below. The RTL patch already set the bit as M1 reads it.
+
+====  ========  ==========================================================  ==============================================================  ==================================================
+ID    Severity  Failing case                                                Fix                                                             Test or run
+====  ========  ==========================================================  ==============================================================  ==================================================
+M1    high      waited was written to need both fits ended, while a pair    waited sets at the first boundary at which the pair would       r133m chip bench, backpressure run; status unit
+                changes once the running fit is known to end, so a hold     change by the rules of 2.3 but for the FIFO's room (plan 7).    bench of r133m
+                after B's last pass set nothing, or set the bit a slot      2.3 now states that a pair never changes at the end of an A
+                late                                                        slot that read bins, which the design has always done
+M2    medium    A one-position profile with warm start under a stalled      Stated as the design's behavior (plan 7). The bench of          none; no run holds results with warm start
+                host never loads the next start values, so waited stays     r133m found that the design applies the start-value rule
+                0 although the host holds the chip back                     of 2.4 at every profile length with warm start, which 2.4
+                                                                            now says
+M3    medium    The clk_core reset row named the result FIFO's read side,   The row names the spectrum FIFO's read side, the result         r133m chip bench, reset after a hold
+                which is in clk_if, and left out the write side and         FIFO's write side and, in r133m, waited (plan 6.2)
+                waited
+M4    medium    r133m's scan chain lengths are given nowhere, so a tester   11.6 names r133m's own chain report, and its lengths go         scan shift check of r133m, run r133m_1
+                loading r133b's counts misses a bit                         into the integration notes (section 13)
+M5    low       11.6 asks for a lockup latch that no spare can be, and      New registers go between two registers of their own clock.      chain check and sign-off of r133m, run r133m_1
+                gives no clock limit for a new clk_ring register            A clk_ring register is held by the sign-off's timing and
+                                                                            clock checks (plan 11.6)
+M6    low       11.6 does not keep TopMetal1 and TopMetal2 or name the      Signals on Metal2 to Metal5, clocks on the clock layers,        [frozen] layers of bsf_chip_133m; the mask list
+                layers of new wires                                         TopMetal untouched (plan 11.6)
+M7    low       The interface guide says that a chip's result port gives    The revision comes from the result port and bit 35              text only, no test
+                its revision, which cannot tell r133m from r133b            (interface guide 4)
+M8    low       The integration notes still speak of three revisions and    Five revisions, with r133s and r133m in section 13              text only, no test
+                give figures for three
 ====  ========  ==========================================================  ==============================================================  ==================================================

@@ -7,7 +7,7 @@ Brillouin Spectrum Fitter: Integration Notes
 
 ``bsf_chip`` is a Lorentzian fitter in IHP SG13G2 on a square die of
 2,635 um, with 69 pads, four corner cells and a seal ring. It is built in
-three revisions. The base revision runs its core clock at 7.8125 ns
+five revisions. The base revision runs its core clock at 7.8125 ns
 (128 MHz). Revision r133 runs it at 7.5188 ns (133 MHz) and is made from the
 routed base by timing ECO rounds that may only resize cells and add or move
 at most 2% of them. Function, SRAMs, pads, power grid and clock tree are the
@@ -15,32 +15,40 @@ same in these two, and only their timing and power figures differ. Revision
 r133b also runs at 7.5188 ns and is made from the routed r133 database by a
 functional ECO that changes only the fifth word of each result and bits
 33:26 of the status image, and adds the registers behind them to the scan
-chains. Every pin, pad position and configuration field below, and the
-spectrum, result and ring protocols, hold for all three revisions. The
-clock tree, scan chain, pin margin, power and view figures below are given
-for each revision, r133b's from the release run closure_6 and the run
-r133b_3 whose files it repeats.
+chains. Revision r133s adds 70 clusters of spare cells to r133b, tied off,
+and keeps its function and its every port behavior. Revision r133m is made
+from r133s in metal and via layers alone, from its spares, and adds status
+bits 34 and 35. Every pin, pad position and configuration field below, and
+the spectrum, result and ring protocols, hold for every revision. The
+clock tree, scan chain, pin margin, power and view figures of sections 4 to
+11 are given for the base, r133 and r133b, r133b's from the release run
+closure_6 and the run r133b_3 whose files it repeats. Those of r133s and
+r133m, with the spare list and the masks of r133m, are given in section 13.
 
 The result and status formats of each revision are given below.
 
-========  =======  =========  ==========================  ============================
-Revision  Release  clk_core   Fifth result word           Status image bits 33:26
-========  =======  =========  ==========================  ============================
-base      1.0      7.8125 ns  ``{8'h00, status}``         Zero
-r133      1.0      7.5188 ns  ``{8'h00, status}``         Zero
-r133b     1.1      7.5188 ns  ``{4'h0, passes, status}``  ``failed``, saturating at 255
-========  =======  =========  ==========================  ============================
+========  =======  =========  ==========================  ============================  =================
+Revision  Release  clk_core   Fifth result word           Status image bits 33:26       Status bits 35:34
+========  =======  =========  ==========================  ============================  =================
+base      1.0      7.8125 ns  ``{8'h00, status}``         Zero                          Zero
+r133      1.0      7.5188 ns  ``{8'h00, status}``         Zero                          Zero
+r133b     1.1      7.5188 ns  ``{4'h0, passes, status}``  ``failed``, saturating at 255  Zero
+r133s     1.2      7.5188 ns  ``{4'h0, passes, status}``  ``failed``, saturating at 255  Zero
+r133m     1.2      7.5188 ns  ``{4'h0, passes, status}``  ``failed``, saturating at 255  ``{1, waited}``
+========  =======  =========  ==========================  ============================  =================
 
 ``passes`` is the number of passes that the position's fit evaluated,
 whether the fit converged, failed or ended at the pass limit. It runs from 1
 to the pass limit in force for the fit, which is 1 to 9 because a
 ``pass_limit`` of 0 counts as 9. ``failed`` is the number of results with
 status bit 5 (failed) set since the last ``rst_n``. It is read in the same
-status snapshot as the results and dropped counts. The other four result
-words and status bits 25:0 are the same in all three revisions, and status
-bits 47:34 are zero. A host tells an r133b part from a release 1.0 part by
+status snapshot as the results and dropped counts. ``waited`` (r133m) is set
+once a pair start has been held back for lack of result FIFO room, and is
+cleared only by ``rst_n``. The other four result words and status bits 25:0
+are the same in every revision, and status bits 47:36 are zero. A host tells an r133b part from a release 1.0 part by
 the fifth word of its first result, whose bits 11:8 are never zero on r133b
-and always zero on the base and r133. The formats are defined in sections
+and always zero on the base and r133, and an r133m part from every other by
+status bit 35. The formats are defined in sections
 1.1, 4.6 and 7 of the specification.
 
 2. Pads

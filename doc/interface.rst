@@ -9,9 +9,10 @@ This guide gives what a host sees at the ports and in the ring registers of
 ``bsf_chip``. Port names, widths, the result word order, the configuration
 fields and the status image are listed in the specification (sections 7 and
 8 of *Brillouin Spectrum Fitter: Specification and Floorplan*), and its
-section 1.1 lists the revisions. The guide holds for all three revisions
-except for the status word and status bits 33:26 of revision r133b
-(sections 3 and 4 below). All transfers are system-synchronous: inputs are
+section 1.1 lists the revisions. The guide holds for every revision
+except for the status word and status bits 33:26 from revision r133b, and
+status bits 35:34 of revision r133m (sections 3 and 4 below). r133s behaves
+as r133b at every port. All transfers are system-synchronous: inputs are
 sampled and outputs change on the rising edge of their clock.
 
 2. Spectrum input
@@ -85,8 +86,8 @@ Loads should be at least four ring cycles apart. A load that comes earlier
 still returns the status image, with bit 24 (busy) set, but its configuration
 is discarded.
 
-On r133b, status bits 33:26 count the results with status bit 5 (failed) set
-since the last ``rst_n``. The count stops at 255 and only ``rst_n`` clears
+On r133b and later revisions, status bits 33:26 count the results with
+status bit 5 (failed) set since the last ``rst_n``. The count stops at 255 and only ``rst_n`` clears
 it, so it is checked against the failed results that the host has read since
 reset and is not meant for counting the failures between two reads. It is
 read in the same snapshot as the results and dropped counts, so one read
@@ -94,12 +95,24 @@ gives the three counts of one instant. On the base and r133, bits 47:26 are
 zero. Section 7 (Configuration ring) of the specification gives how old the
 status image can be at a load.
 
+On r133m, status bit 34 (``waited``) is set once a pair start has been held
+back because the result FIFO had no room for the current pair's results
+(section 5), and only ``rst_n`` clears it. It comes from the same snapshot
+as the counts, so a read gives the counts and the bit of one instant, and a
+hold that began less than six ring cycles before the load may not show yet.
+A host that sees it set knows that it has, at some time since reset, taken
+results more slowly than the chip made them. Status bit 35 reads 1 at every
+load on r133m, the first after reset included, and 0 on every earlier
+revision, so it tells whether bit 34 exists. Bits 47:36 are zero.
+
 Bits 33:26 do not identify the revision, because an r133b part also reads
-zero there until one of its results has failed. The host uses them only
+zero there until one of its results has failed. Bit 35 does, from the first
+status read. The host uses them only
 after the first result has shown an r133b part (section 3). In a chain, the
 status images return in the same order as the configuration words were
-written, the last chip's first, and the revision of each chip is known from
-its own result port.
+written, the last chip's first. The revision of each chip is known from its
+own result port, which separates r133b and later parts from the base and
+r133, and from bit 35 of its own status image, which separates r133m.
 
 5. Where requests meet
 ======================
@@ -121,7 +134,8 @@ State-bank clear and the first pair         The first pair waits until the clear
                                             cycles after reset). Spectra are accepted meanwhile.
 Result backpressure and the pair schedule   A pair starts only when the result FIFO has room for the current
                                             pair's results not yet written. Otherwise the lanes wait in whole
-                                            slots. No result is lost, repeated or reordered.
+                                            slots. No result is lost, repeated or reordered. On r133m the
+                                            first such wait sets status bit 34 (section 4)
 State write and read of one position        In a profile of one or two positions the next fit of a position
                                             reads the word that its previous fit wrote.
 Reset during a transfer                     A beat or word in flight is lost, and no transfer happens while

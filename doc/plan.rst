@@ -23,7 +23,7 @@ The main figures are given in the table below.
 ============================  ==========================================
 Figure                        Value
 ============================  ==========================================
-Core clock                    7.8125 ns (7.5188 ns in r133, r133b and r133s)
+Core clock                    7.8125 ns (7.5188 ns in every later revision)
 Interface clock               20 ns
 Ring clock                    100 ns
 Lanes built                   1 (``LANES`` in ``bsf_pkg``)
@@ -42,25 +42,30 @@ Revision r133 is made from the routed base by a timing ECO (section 11.2).
 Revision r133b is made from the routed r133 database by a functional ECO
 (section 11.4) that changes only the fifth result word (section 4.6) and bits
 33:26 of the status image (section 7). Revision r133s adds spare cells to
-r133b (section 11.5) and keeps its function. Apart from the core clock and
-these changes, the configuration fields, ports, pads and all behavior are the
+r133b (section 11.5) and keeps its function. Revision r133m is made from the
+routed r133s database in metal and via layers alone (section 11.6) and adds
+status bits 34 and 35 (section 7). Apart from the core clock and these
+changes, the configuration fields, ports, pads and all behavior are the
 same in every revision. The new registers of r133b join the scan
 chains (section 6.3), and its pin margins and power are given in the tables
 of *Brillouin Spectrum Fitter: Integration Notes*. The revisions are given
 in the table below.
 
-========  =======  ==========  ==========================  =====================
-Revision  Release  Core clock  Fifth result word           Status bits 33:26
-========  =======  ==========  ==========================  =====================
-base      1.0      128 MHz     ``{8'h00, status}``         Zero
-r133      1.0      133 MHz     ``{8'h00, status}``         Zero
-r133b     1.1      133 MHz     ``{4'h0, passes, status}``  ``failed``
-r133s     1.2      133 MHz     ``{4'h0, passes, status}``  ``failed``
-========  =======  ==========  ==========================  =====================
+========  =======  ==========  ==========================  =================  ===================
+Revision  Release  Core clock  Fifth result word           Status bits 33:26  Status bits 35:34
+========  =======  ==========  ==========================  =================  ===================
+base      1.0      128 MHz     ``{8'h00, status}``         Zero               Zero
+r133      1.0      133 MHz     ``{8'h00, status}``         Zero               Zero
+r133b     1.1      133 MHz     ``{4'h0, passes, status}``  ``failed``         Zero
+r133s     1.2      133 MHz     ``{4'h0, passes, status}``  ``failed``         Zero
+r133m     1.2      133 MHz     ``{4'h0, passes, status}``  ``failed``         ``{1, waited}``
+========  =======  ==========  ==========================  =================  ===================
 
 A host tells an r133b part from a release 1.0 part by the first result it
 reads: bits 11:8 of the fifth word are never zero on r133b and always zero on
-the base and r133.
+the base and r133. It tells an r133m part from every earlier revision by any
+status read, since bit 35 reads 1 on r133m and 0 on the others. r133s reads
+the same as r133b at every port.
 
 2. Function
 ===========
@@ -205,6 +210,10 @@ slot boundary at which
 * the result FIFO has room for the current pair's results not yet written, and
 * the next pair's A start values are loaded.
 
+A pair never changes at the boundary that ends an A slot in which bins were
+read, because the lanes still hold that slot's last bins when the new start
+values would be broadcast. The change then waits for the next boundary.
+
 With the spectra ready and the result port drained, pair changes cost no
 cycle: in a sustained workload in which every fit runs nine passes, a pair
 takes exactly ``18 * PASS`` cycles, which is 4,608 cycles per position with two
@@ -233,8 +242,11 @@ most ``width_stored``. Otherwise the peak-search values are used. Status bit 2
 records a warm start.
 
 A position's state word is read only after that position's previous result has
-been written. This matters when the profile has one or two positions, where the
-next pair's positions are the current pair's.
+been written to the result FIFO. This matters when the profile has one or two
+positions, where the next pair's positions are the current pair's. The design
+keeps the rule for every profile length: with ``warm_enable`` set, the next
+pair's A start values are read only after the current pair's A result has been
+written to the result FIFO.
 
 2.5 Profiles and end of profile
 -------------------------------
@@ -609,10 +621,11 @@ The table below gives what a reset does in each domain.
 Domain      Effect
 ==========  ============================================================================
 clk_core    Fits in progress are abandoned and their results are lost. Bank sets,
-            loader state and the result FIFO's read side are cleared. The state banks
-            are cleared (section 5.2). The configuration returns to its reset values.
-            The ``results`` and ``dropped`` counts, in r133b also the ``failed``
-            count, and the status snapshot are cleared.
+            loader state, the spectrum FIFO's read side and the result FIFO's write
+            side are cleared. The state banks are cleared (section 5.2). The
+            configuration returns to its reset values. The ``results`` and
+            ``dropped`` counts, from r133b also the ``failed`` count, in r133m also
+            ``waited``, and the status snapshot are cleared.
 clk_if      The input and output registers and the FIFOs' interface sides are cleared.
             ``spec_ready`` and ``res_valid`` are low.
 clk_ring    The shift register and the status image are cleared, and the configuration
@@ -704,10 +717,14 @@ Bits     Field               Meaning
 23:16    dropped             Spectra dropped by the alignment rule, saturating
 24       busy                A configuration transfer was pending at the load
 25       ready               The state-bank clear after reset has finished
-33:26    failed              In r133b, results with status bit 5 (failed)
+33:26    failed              From r133b, results with status bit 5 (failed)
                              set, saturating at 255. Zero in the base and
                              r133
-47:34    (zero)
+34       waited              In r133m, a pair start has been held back for
+                             lack of result FIFO room since reset. Zero in
+                             earlier revisions
+35       revision mark       1 in r133m, zero in earlier revisions
+47:36    (zero)
 =======  ==================  ===============================================
 
 In revision r133b, ``failed`` is counted in the clk_core domain in the clock
@@ -731,6 +748,27 @@ and replaces the image on the third clk_ring edge after the one that loaded
 it. At a ring load the status image is therefore less than six clk_ring
 periods old (0.6 us). A snapshot taken on the clk_core edge on which a count
 changes holds the count from before that edge.
+
+In revision r133m, ``waited`` is set in the clk_core cycle of a slot
+boundary at which the pair would change by the rules of section 2.3 but for
+the result FIFO's room. Both fits of the current pair have ended or are
+known to end, the boundary does not end an A slot that read bins, the next
+bank set is complete and the next pair's A start values are loaded, and the
+FIFO lacks room for the current pair's results not yet written. The bit
+therefore sets at the first boundary at which a pair start is held for room.
+It then stays set until ``rst_n``, through the clk_core reset, together with
+the counts. It is read in the same snapshot as the counts, so one read gives
+the counts and the bit of one instant, and a hold that began in the last six
+clk_ring periods before a load may not show yet. A boundary at which the
+pair could not change for another reason does not set it, even with the FIFO
+full. With ``warm_enable`` set, the next pair's A start values wait for the
+current pair's A result to be written to the result FIFO (section 2.4), so
+a hold for room while that result waits keeps the start values from loading,
+and the bit is not set. Bit 35 is not taken from
+the snapshot. It is loaded as 1 into the shift register at every ring load,
+so it reads 1 from the first load after reset. Scan shift changes
+``waited`` like every register, so the chip is reset after a scan test
+(section 6.3).
 
 8. Ports and pads
 =================
@@ -1077,4 +1115,37 @@ existing nets. The rules below apply to it.
   (section 6.3), and off the clock tree.
 * The timing, electrical, clock and static IR limits are those of r133b,
   and the spares with their ties add at most half a point of utilization.
+
+11.6 Metal-only ECO of r133m
+----------------------------
+
+Revision r133m is made from the routed r133s database after r133s's base
+layers are fixed. The change of section 7 (status bits 34 and 35) is built
+in metal and via layers alone, under the rules below.
+
+* The changed RTL and bench are a patch over r133b's, applied to a copy,
+  with their own design file. The final netlist must be proved equivalent
+  to the synthesis of the changed RTL.
+* No cell is added, removed, resized or moved, fill and diodes included.
+  The logic is built from spares of section 10.4 and existing nets. A spare
+  that is used keeps its master and place, and only its tie connections
+  are replaced. Unused spares stay tied.
+* New registers are spare flip-flops. Each clock pin joins an existing leaf
+  net of its branch, chosen from the extracted arrivals, or the branch's
+  root net where its leaves are full. Insertion stays at most 3.5 ns and
+  skew at most 0.6 ns at every corner on both edges.
+* A new register takes the synchronized reset of its domain and is
+  stitched into a scan chain of its domain between two registers of its
+  own clock, so that no lockup latch is needed (the spares hold none). The
+  chain lengths of r133m are those of its own chain report (section 6.3).
+* A new register of the clk_ring domain joins its own branch of the clk_ring
+  tree, and its arrival is held by the sign-off's setup, hold and clock
+  checks, since the insertion and skew limits are given for clk_core only.
+* A new net that breaks an antenna rule is routed with a layer change near
+  its gate, or takes a spare diode (section 10.4).
+* Signal wires run on Metal2 to Metal5 and clock wires on the flow's clock
+  layers, and TopMetal1 and TopMetal2 are not touched.
+* The GDS layers below Metal1, and the fill on them, must equal r133s's.
+  The changed metal and via layers are the masks of the change.
+* The timing, electrical, clock and static IR limits are those of r133s.
 
