@@ -157,9 +157,9 @@ P26   medium    A clock gate whose registers sit in two places drives a     Setu
                                                                             to 199 ps but left new nets unrouted, and was not taken
 P27   high      The r133b repair session read placement estimates and then  The session times on placement estimates alone, holds every     Runs r133b_1 and r133b_2, sign-off slack of
                 r133's extraction, which drops the estimates of the         cell of r133 and every net without a new pin, and repairs the   bsf_chip_133b
-                patch's own nets: +0.065 ns reported, -6.102 ns extracted   new paths to a 0.3 ns setup margin; far and full nets get a
-                on a 600 um cone driven by one-size gates                   buf_4 at the driver (plan 11.4)
-P28   medium    New registers on one clock leaf, scan enable net and reset  Each new load takes the nearest copy with fanout room, and a     Runs r133b_1 and r133b_2, sign-off electrical
+                patch's own nets: setup was reported at +0.065 ns and       new paths to a 0.3 ns setup margin; far and full nets get a
+                extracted at -6.102 ns, on a 600 um cone of one-size gates  buf_4 at the driver (plan 11.4)
+P28   medium    New registers on one clock leaf, scan enable net and reset  Each new load takes the nearest copy with fanout room, and a    Runs r133b_1 and r133b_2, sign-off electrical
                 copy took them to fanouts of 14 to 16 against the kit's 8,  full branch's eighth sink the net above its leaves (plan 11.4)  of bsf_chip_133b
                 and the snapshot and status branches have room for 7 of 8
                 new sinks on their leaves

@@ -27,15 +27,15 @@ r133m, with the spare list and the masks of r133m, are given in section 13.
 
 The result and status formats of each revision are given below.
 
-========  =======  =========  ==========================  ============================  =================
-Revision  Release  clk_core   Fifth result word           Status image bits 33:26       Status bits 35:34
-========  =======  =========  ==========================  ============================  =================
-base      1.0      7.8125 ns  ``{8'h00, status}``         Zero                          Zero
-r133      1.0      7.5188 ns  ``{8'h00, status}``         Zero                          Zero
-r133b     1.1      7.5188 ns  ``{4'h0, passes, status}``  ``failed``, saturating at 255  Zero
-r133s     1.2      7.5188 ns  ``{4'h0, passes, status}``  ``failed``, saturating at 255  Zero
-r133m     1.2      7.5188 ns  ``{4'h0, passes, status}``  ``failed``, saturating at 255  ``{1, waited}``
-========  =======  =========  ==========================  ============================  =================
+========  =======  =========  ==========================  ===============================  =================
+Revision  Release  clk_core   Fifth result word           Status image bits 33:26            Status bits 35:34
+========  =======  =========  ==========================  ===============================  =================
+base      1.0      7.8125 ns  ``{8'h00, status}``         Zero                               Zero
+r133      1.0      7.5188 ns  ``{8'h00, status}``         Zero                               Zero
+r133b     1.1      7.5188 ns  ``{4'h0, passes, status}``  ``failed``, saturating at 255      Zero
+r133s     1.2      7.5188 ns  ``{4'h0, passes, status}``  ``failed``, saturating at 255      Zero
+r133m     1.2      7.5188 ns  ``{4'h0, passes, status}``  ``failed``, saturating at 255      ``{1, waited}``
+========  =======  =========  ==========================  ===============================  =================
 
 ``passes`` is the number of passes that the position's fit evaluated,
 whether the fit converged, failed or ended at the pass limit. It runs from 1

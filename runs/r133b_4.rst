@@ -1,5 +1,5 @@
 Run r133b_4: chip bench of r133b, live status reads and reset of the count
-========================================================================
+==========================================================================
 
 The run is ``make r133b-bench`` on the bench patch of r133b
 (eco/r133b/test.patch) with two cases that run r133b_3 left untested on the
