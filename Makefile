@@ -32,7 +32,8 @@ all: flow
 # ------------------------------------------------------------------------------
 
 ci: function ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad \
-    r133b-function r133b-unit r133b-mutants r133b-mutants-bad
+    r133b-function r133b-unit r133b-mutants r133b-mutants-bad \
+    r133m-function r133m-unit r133m-mutants r133m-mutants-bad
 
 # ------------------------------------------------------------------------------
 # Function
@@ -232,15 +233,16 @@ ci-flow: place_global
 flow: gds
 
 # Pictures committed under doc/images, made from the stage databases
-images: groute final $(R133S)/bsf_chip.odb
+images: groute final $(R133S)/bsf_chip.odb $(R133M)/bsf_chip.odb
 	IN_DB=$(FLOW)/place_detail/bsf_chip.odb PICTURE=$(abspath doc/images/placed.png) \
 	  openroad -exit -no_init flow/images.tcl > $(FLOW)/images.log 2>&1
 	IN_DB=$(FLOW)/final/bsf_chip.odb PICTURE=$(abspath doc/images/routed.png) ROUTED=1 \
 	  openroad -exit -no_init flow/images.tcl > $(FLOW)/images_routed.log 2>&1
 	cp $(FLOW)/groute/congestion.png doc/images/congestion.png
 	python3 scripts/clock_picture.py $(CHECKS)/clock_check/slow_sinks.csv doc/images/clock_tree.png
+	cat $(R133M)/used.txt $(R133M)/diodes.txt > $(R133M)/picture_used.txt
 	openroad -python -exit scripts/spare_picture.py $(R133S)/bsf_chip.odb doc/images/spares.png --label r133s \
-	  > $(R133S)/spare_picture.log 2>&1 || (tail -5 $(R133S)/spare_picture.log; exit 1)
+	  --used $(R133M)/picture_used.txt > $(R133S)/spare_picture.log 2>&1 || (tail -5 $(R133S)/spare_picture.log; exit 1)
 
 # Cell counts at both lane counts, from copies of the package
 lanes:
@@ -516,10 +518,11 @@ own-checks-r133b: r133b-source r133b
 	exit $$status
 
 # Each revision's sign-off and own checks start as soon as its database is
-# ready and run beside the ECO steps of the later revisions. The ECO steps
-# are the serial path, so the checks run at a lower priority.
+# ready and run beside the ECO steps of the later revisions, and r133m's
+# function checks run beside the base's sign-off. The ECO steps are the
+# serial path, so the checks run at a lower priority.
 RELEASE_JOBS := signoff-base own-checks-base signoff-r133 own-checks-r133 signoff-r133b own-checks-r133b \
-                signoff-r133s own-checks-r133s
+                signoff-r133s own-checks-r133s r133m-function-release signoff-r133m own-checks-r133m
 CHECK_NICE   := nice -n 10
 
 signoff: flow views
@@ -538,3 +541,5 @@ include eco/r133b.mk
 include eco/r133b_function.mk
 
 include eco/r133s.mk
+include eco/r133m.mk
+include eco/r133m_function.mk
