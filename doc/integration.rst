@@ -271,16 +271,18 @@ board. ``scan_out[3:0]`` is low in mode ``func``.
 Full scan uses four chains, whose lengths are given below. The ECO of
 revision r133 adds or removes no register, so the base and r133 have the
 same chains. Revision r133b stitches its 32 new registers into the chains
-of their domains, eight a chain (run closure_6).
+of their domains, eight a chain (run closure_6). r133s keeps r133b's chains,
+and its tied spare flip-flops are on none. r133m stitches its three spare
+registers into chains 0, 2 and 3 (run r133m_1).
 
-=====  =============  ===========  ======================  ===============  ======
-Chain  Input          Output       Clock                   Base and r133    r133b
-=====  =============  ===========  ======================  ===============  ======
-0      scan_in[0]     scan_out[0]  clk_core                2,484            2,492
-1      scan_in[1]     scan_out[1]  clk_core                2,484            2,492
-2      scan_in[2]     scan_out[2]  clk_core                2,482            2,490
-3      scan_in[3]     scan_out[3]  clk_if, then clk_ring   458              466
-=====  =============  ===========  ======================  ===============  ======
+=====  =============  ===========  ======================  =============  ==============  ======
+Chain  Input          Output       Clock                   Base and r133  r133b, r133s    r133m
+=====  =============  ===========  ======================  =============  ==============  ======
+0      scan_in[0]     scan_out[0]  clk_core                2,484          2,492           2,493
+1      scan_in[1]     scan_out[1]  clk_core                2,484          2,492           2,492
+2      scan_in[2]     scan_out[2]  clk_core                2,482          2,490           2,491
+3      scan_in[3]     scan_out[3]  clk_if, then clk_ring   458            466             467
+=====  =============  ===========  ======================  =============  ==============  ======
 
 The tester shifts as follows:
 
@@ -290,8 +292,9 @@ The tester shifts as follows:
    ``scan_in`` within 10 ns after a rising edge, and strobe ``scan_out`` in
    the last 10 ns before the next rising edge.
 3. Shift as many cycles as the longest chain has registers for a full load
-   or unload, which is 2,484 in the base and r133 and 2,492 in r133b. The
-   shorter chains need as many cycles as they have registers.
+   or unload, which is 2,484 in the base and r133, 2,492 in r133b and
+   r133s, and 2,493 in r133m. The shorter chains need as many cycles as they
+   have registers.
 4. Set ``scan_en`` and ``test_mode`` low and reset the chip before it is
    used in mode ``func``.
 
@@ -418,10 +421,12 @@ The views for integration are built by make targets of ``eco/eco.mk``.
 ``make r133`` runs the ECO rounds on the base (``BASE``, by default
 ``build/flow/final``) and leaves revision r133 in ``build/r133``. ``make
 r133b`` (``eco/r133b.mk``) makes revision r133b from r133's database in
-``build/r133b``. ``make handoff`` then writes the files below for the three
-revisions into ``build/handoff/base``, ``build/handoff/r133`` and
-``build/handoff/r133b``, with a ``manifest.txt`` that names each file and
-the run that made it.
+``build/r133b``, and ``make r133s`` and ``make r133m`` (``eco/r133s.mk``,
+``eco/r133m.mk``) make r133s and r133m in ``build/r133s`` and
+``build/r133m``. ``make handoff`` then writes the files below for every
+revision into ``build/handoff/REVISION``, with a ``manifest.txt`` that
+names each file and the run that made it, and adds the spare list to
+r133s's files and the mask list and the used spares to r133m's.
 
 ========================================  ======================================================
 File                                      Content
@@ -440,7 +445,7 @@ bsf_chip_func.sdc, bsf_chip_shift.sdc     Constraints of each mode as read by th
 
 The Liberty views of the base alone are also made by ``make views`` in the
 base flow's own folder. ``make pin-timing`` gives the margins of section
-9.2 for the three revisions, and ``make check-metal5`` holds r133's Metal5
+9.2 for every revision, and ``make check-metal5`` holds r133's Metal5
 supply straps to the base's (and, with ``BASE=build/r133
 R133=build/r133b``, r133b's to r133's).
 
@@ -455,7 +460,77 @@ R133=build/r133b``, r133b's to r133's).
 * The output pads run above their Liberty capacitance and slew limits at
   the 5 pF load (section 3). Their delays come from the tables within
   their range.
-* The sign-off's routing item stays open in the three revisions. It counts
+* The sign-off's routing item stays open in every revision. It counts
   the bond pads' TopMetal2 terminals of the 55 port nets as signal wiring
   above Metal5, so none of them has the verdict SIGNOFF PASS. No signal or
   clock wire or via lies above Metal5 (``make top-layer``).
+
+13. Revisions r133s and r133m
+=============================
+
+13.1 Status image by revision
+-----------------------------
+
+The status image bits that differ between revisions are given below. Bits
+25:0 are the same in every revision (specification, section 7).
+
+========  ===============  ===========  ==========  ==========
+Revision  Bits 33:26       Bit 34       Bit 35      Bits 47:36
+========  ===============  ===========  ==========  ==========
+base      Zero             Zero         Zero        Zero
+r133      Zero             Zero         Zero        Zero
+r133b     ``failed``       Zero         Zero        Zero
+r133s     ``failed``       Zero         Zero        Zero
+r133m     ``failed``       ``waited``   One         Zero
+========  ===============  ===========  ==========  ==========
+
+13.2 Spares of r133s
+--------------------
+
+r133s holds 70 clusters of 19 spare cells (specification, section 10.4), on
+a 10 x 10 grid of 187.5 um, with every input tied low and every output
+open. eco/r133s/spares.txt lists each spare with its master and place, and
+``make handoff`` copies it beside r133s's views. The clusters take 15,622
+um2, 0.444% of the core, and the utilization is 54.75% by the project's
+check and 54.83% by the sign-off. r133s's timing, clock, scan, power and
+drop figures equal r133b's within 1 ps and 0.01 point (run r133s_1). A fix
+after r133s's base layers are made uses these spares in metal, as r133m
+does.
+
+13.3 The metal-only change r133m
+--------------------------------
+
+r133m uses 22 spares (3 scan flip-flops, 9 logic cells, 3 delay cells and 7
+buf_4) and 2 spare diodes, and changes 61 nets (22 new, 37 rerouted, 2
+removed). Its masks are Metal1 to Metal5 with their vias and the metal fill
+on them, and no layer below Metal1 differs from r133s (run r133m_1, mask
+list build/r133m/masks.txt, copied beside r133m's views). Its figures are
+given below, from its own extraction.
+
+==============================  =========================================
+Figure                          r133m
+==============================  =========================================
+Setup, slow, func               +0.073 ns
+Hold, fast, func and shift      +0.043 ns
+clk_core insertion, slow        2.794 ns rising, 3.484 ns falling
+clk_core skew                   0.421 / 0.525 ns slow, 0.247 / 0.337 ns
+                                typical, 0.209 / 0.244 ns fast
+Scan chains                     2,493 / 2,492 / 2,491 / 467 (section 7)
+==============================  =========================================
+
+The pin margins of r133m are given below in ns, from ``make pin-timing`` on
+the database of run r133m_1. The ring inputs' hold margin at the slow
+corner is 0.14 ns above r133b's, and the path behind the change was not
+traced. r133s's database differs from r133b's only by the spares and their
+ties, and its margins were not measured.
+
+================================  ====  ==========  =========  =========  ========  ==========  =========
+Pins                              Dir   Slow setup  Slow hold  Typ setup  Typ hold  Fast setup  Fast hold
+================================  ====  ==========  =========  =========  ========  ==========  =========
+spec_data, spec_valid, spec_last  in    5.329       1.854      7.481      1.061     8.663       0.643
+spec_ready                        out   5.712       5.187      8.044      2.983     9.188       1.953
+res_data, res_valid, res_last     out   3.317       5.114      6.413      2.962     8.049       1.951
+res_ready                         in    5.909       2.427      7.843      1.443     8.884       0.922
+ring_din, ring_load               in    55.810      0.646      57.366     0.359     58.247      0.186
+ring_dout                         out   53.985      4.880      56.258     2.751     57.361      1.773
+================================  ====  ==========  =========  =========  ========  ==========  =========

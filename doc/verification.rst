@@ -678,3 +678,71 @@ the changed RTL, the scan shift through the new chain lengths of 2,492,
 2,492, 2,490 and 466, and reset-x on the patched RTL and on the routed
 netlist. Their results are given in the run record *Run closure_6* and not in
 this document.
+
+7. Revisions r133s and r133m
+============================
+
+7.1 Spare cells
+---------------
+
+Revision r133s has r133b's function, RTL and bench, so its sign-off runs
+r133b's design file. Its own checks see the spares in two places. The chain
+check (``make check-chains`` with ``CHAINS_SPARES``) and the scan shift check
+(``--spares``) leave a flip-flop off the chains only if its name matches
+``spare_*`` and its data, scan, clock and reset inputs are all driven by a
+tie cell. ``make check-chains-bad`` on r133s plants a broken chain and a
+spare whose scan input leaves its tie, and both must fail. The run is
+recorded in *Run r133s_1*.
+
+7.2 Status bits 34 and 35
+-------------------------
+
+Revision r133m's RTL change is eco/r133m/rtl.patch and its bench, model and
+unit-test change eco/r133m/test.patch, both applied after r133b's patches to
+a copy in build/r133m/src (``make r133m-source``). design_133m.json names
+the copy and holds the same twelve runs. The model gives bit 35 as 1 in
+every status image and bit 34 from the holds of the host, and the case
+generator checks that each hold in a case lasts past the pair change that it
+holds.
+
+The backpressure run reads status with results flowing, after a hold of four
+pairs, after an ``rst_n`` (at the first ring edge and again settled) and after
+a second hold, and expects bit 34 as 0, 1, 1, 0, 0 and 1. Every other run
+expects bit 34 as 0 at every read, and every read of every run expects bit 35
+as 1 and bits 47:36 as 0. The r133b bench still expects bits 47:34 as 0, which
+is the test that r133b reads bit 35 as 0.
+
+The status unit bench of the copy checks ``st_waited`` in every cycle against
+a reference built from the rules of specification 2.3 on the signals that it
+drives, including boundaries that are held for room, for an incomplete bank
+set, for missing start values and with the pair still running, and its
+reset value. The control and ring unit benches carry the bit as well.
+
+The runs below were made on 2026-12-26 on this machine.
+
+==========================  ========================================================
+Command                     Verdict
+==========================  ========================================================
+``make r133m-bench``        12 of 12 runs pass at 7.5188 ns, 18.9 s
+``make r133m-unit``         Model tests (43), status, control and ring unit benches
+                            pass
+``make r133m-mutants``      23 of 23 mutants of the changed lines caught
+``make r133m-mutants-bad``  The do-nothing mutant survives, the runner exits 1
+``make r133m-function``     lock, design, bench, coverage and mutants pass
+==========================  ========================================================
+
+Two mutants of the hold condition were left out of the list because they
+change nothing: without ``!prev_a_run`` or without ``set_full[next_set]`` the
+bit is the same, since ``a_ready`` implies both, and both were run and
+survived. The list gives the reason.
+
+The weaknesses below are known. The exact cycle of the set and its terms for
+a boundary held for another reason are seen only by the unit benches. No
+bench can tell the bit taken into the image straight from taken through the
+snapshot, because no count changes near a hold in any run, so "read in the
+same snapshot" is not verified and that mutant is not in the list. The
+snapshot's own reset value of bit 33 is overwritten before it can be read.
+No run holds results with warm start. In the sign-off's mutant draw of
+``make r133m-function``, one control mutant survived (the loader's
+``set_b_empty[1]`` stuck at 0), whose equivalence proof did not finish in its
+time where r133b's run proved it, and the check passed at 19 of 20.

@@ -7,7 +7,10 @@ It is a packaged part in IHP SG13G2 with a pad ring, twelve SRAMs and one
 evaluation lane. The base revision runs at 128 MHz, r133 is its 133 MHz
 stepping made by a timing ECO, and r133b is r133 with a functional ECO that
 adds the pass count to the fifth result word and a failed-fit count to the
-status image. The specification is doc/plan.rst, doc/interface.rst gives
+status image. r133s is r133b with 70 clusters of tied spare cells, the
+stepping whose base layers are made, and r133m is a change made on it in
+metal and via layers alone, from those spares, that adds a result
+backpressure bit and a revision mark to the status image. The specification is doc/plan.rst, doc/interface.rst gives
 what a host sees at the ports, and doc/integration.rst gives what chip
 integration needs, by revision.
 
@@ -35,6 +38,15 @@ switching of the 18 east outputs into 5 pF. The falling clk_core insertion
 meets its 3.5 ns limit by only 8 ps at the slow corner in the base and by
 17 ps in r133b, since the clock pad alone falls 0.65 ns later than it
 rises (plan 11.1).
+
+Revisions r133s and r133m are built and checked but not yet released
+(their records are runs/r133s_1.rst and runs/r133m_1.rst). The second
+sign-off of r133s failed only its own goal on the spare count, whose bound
+was wrong and is now a recorded figure, besides the routing tool row, and
+the checks that the goal reads passed again after the fix. The verdict of
+r133m is given in its run record. Neither has been through a release run.
+
+<img src="doc/images/spares.png" width="360" alt="Spare clusters of r133s over the placed core, the spares used by r133m in red">
 
 ## Releases
 
@@ -93,6 +105,21 @@ recorded in runs/ (runs.csv and one record per run).
 | Size | plan: 50,691 cells (plan 2.1) | 50,689 logic cells (sign-off size; limit 96,000) | same | 50,728 logic cells (sign-off size) |
 | Mutants caught, coverage | signoff bars | pass | pass | pass (27 of 30, 20 of 20; 99.7% lines); 20 of 20 mutants of the changed lines (make r133b-mutants) |
 
+The figures of the two revisions after release 1.1 are given below, from
+runs r133s_1 and r133m_1 on the build of run closure_6. Release 1.2, the
+run of `make signoff` over all five revisions, has not been made.
+
+| Target | Limit | r133s, 7.5188 ns | r133m, 7.5188 ns |
+|---|---|---|---|
+| Change | r133s: spares in free sites, nothing of r133b moved; r133m: metal only | 70 clusters, 1,330 cells, 15,622 um2 (0.444% of the core, budget 0.5 point); 0 moved, resized or removed | 22 spares and 2 spare diodes used, 61 nets; no cell added, removed, resized or moved |
+| Setup, hold (plain STA, own extraction) | >= 0 | +0.084 ns, +0.043 ns | +0.073 ns, +0.043 ns |
+| clk_core insertion, slow | <= 3.5 ns both edges | 2.794 / 3.484 ns | 2.794 / 3.484 ns |
+| clk_core skew | <= 0.6 ns every corner | 0.421 / 0.525 ns slow | 0.421 / 0.525 ns slow |
+| Core utilization | 54% +/- 1 | 54.75% (sign-off 54.83%) | same cells |
+| Static IR drop, own check | <= 3% | 2.433% VDD, 2.333% VSS | 2.433% VDD, 2.328% VSS |
+| Scan chains | 4 chains, shift through each | r133b's, spares left off, pass | 2,493 / 2,492 / 2,491 / 467, pass |
+| Layers changed | r133m: none below Metal1 | all | Metal1 to Metal5 and vias (make r133m, masks.txt) |
+
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (version 1.6),
@@ -112,9 +139,9 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs `signoff run signoff/bsf_chip.toml --only lock,design,bench,coverage,mutants`,
-the same checks of revision r133b (`make r133b-function` on
-signoff/bsf_chip_133b.toml), r133b's unit benches and its mutants of the
-changed lines with their do-nothing mutant, the flow through global
+the same checks of revisions r133b and r133m (`make r133b-function` and
+`make r133m-function`), their unit benches and their mutants of the changed
+lines with their do-nothing mutants, the flow through global
 placement (which stops on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, the floorplan check and the chain check,
@@ -129,12 +156,16 @@ each with its planted faults. Other targets:
 | `make units` | cells by unit at one and two lanes, from a synthesis that keeps the units |
 | `make flow` | synthesis, floorplan, grid, placement with scan stitching and shared ties, clock trees, global and detailed routing, the routed ECO, two closing rounds on the sign-off's extraction, the final database and the GDS, each stage in build/flow |
 | `make views` | Liberty views at slow, typical and fast; `make final` also writes the netlist, DEF, LEF, SPEF and SDC |
-| `make images` | doc/images/placed.png, routed.png, congestion.png and clock_tree.png |
-| `make signoff` | the flow, the views, the ECO rounds, the r133b ECO, whole `signoff run --record` runs of the three configurations side by side, and every own check with its bad-input target on the three revisions (`REV=build/r133` points a check at a revision) |
+| `make images` | doc/images/placed.png, routed.png, congestion.png, clock_tree.png and spares.png |
+| `make signoff` | the flow, the views, the ECO rounds and the r133b, r133s and r133m ECOs, whole `signoff run --record` runs of the five configurations, and every own check with its bad-input target on the five revisions (`REV=build/r133` points a check at a revision); each revision's sign-off and own checks start when its database is ready |
 | `make r133` | the ECO rounds of the 133 MHz revision on the base's final database (eco/eco.mk) |
 | `make r133b` | revision r133b on r133's final database (eco/r133b.mk): the patched copy of the sources, its synthesis, the derived patch, its edits, repair and routing, and the timing before and after |
 | `make r133b-bench`, `r133b-unit`, `r133b-mutants` | r133b's chip bench, unit benches and mutants of the changed lines, on the patched copy |
 | `make check-release-1-0` | the base's and r133's netlists and DEFs against the hashes of release 1.0 |
+| `make r133s` | revision r133s on r133b's final database (eco/r133s.mk): the spare clusters, the tie routing, the timing before and after |
+| `make r133m` | revision r133m on r133s's final database (eco/r133m.mk): the changed RTL's synthesis, the cone derived against r133s's netlist and mapped onto spare types, the edits on spares, the routing of the changed nets and the mask list |
+| `make r133m-bench`, `r133m-unit`, `r133m-mutants` | r133m's chip bench, unit benches and mutants of the changed lines |
+| `make check-release-1-1`, `check-r133s-hashes` | the earlier revisions' netlists and DEFs against release 1.1's hashes, and r133s's against its committed ones |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of the three revisions, with a manifest, in build/handoff |
 
 Each stage reruns only when the content of its inputs changes, and the ECO
