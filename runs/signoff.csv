@@ -55,6 +55,24 @@ bsf_chip_133b,setup_slack_ns,0.083792
 bsf_chip_133b,synth_cells,50785
 bsf_chip_133b,timed_endpoints,35099
 bsf_chip_133b,wire_length_um,4.49963e+06
+bsf_chip_133m,bench_cycles_per_position,9216
+bsf_chip_133m,bench_lanes,1
+bsf_chip_133m,bench_steady_end_ns,1.12696e+06
+bsf_chip_133m,bench_steady_start_ns,295443
+bsf_chip_133m,cell_area_um2,1.06937e+06
+bsf_chip_133m,core_area_um2,3.51518e+06
+bsf_chip_133m,cycles_per_position_two_lanes,4608
+bsf_chip_133m,die_area_um2,6.94322e+06
+bsf_chip_133m,excepted_endpoints,3164
+bsf_chip_133m,exceptions,26
+bsf_chip_133m,hold_slack_ns,0.0434
+bsf_chip_133m,max_delays_ns,47.5188
+bsf_chip_133m,period_ns,7.5188
+bsf_chip_133m,power_mw,49.4714
+bsf_chip_133m,setup_slack_ns,0.072851
+bsf_chip_133m,synth_cells,50855
+bsf_chip_133m,timed_endpoints,35117
+bsf_chip_133m,wire_length_um,4.51516e+06
 bsf_chip_133s,bench_cycles_per_position,9216
 bsf_chip_133s,bench_lanes,1
 bsf_chip_133s,bench_steady_end_ns,1.12696e+06
