@@ -659,18 +659,20 @@ pad is driven by an AND of ``scan_en`` and the chain's last register, so the
 scan outputs stay low in mode ``func`` as in the RTL.
 
 The table below gives the chain lengths, which the scan-shift simulation
-reads from the chain report of the flow (base and r133) or of the r133b
-patch. Revision r133b stitches its new registers into the chains of their
-domains, eight a chain (section 11.4).
+reads from the chain report of the flow (base and r133), of the r133b patch
+(r133b and r133s) or of the r133m patch. Revision r133b stitches its new
+registers into the chains of their domains, eight a chain (section 11.4).
+r133s's tied spare flip-flops are on no chain, and r133m stitches its three
+spare registers into chains 0, 2 and 3 (section 11.6).
 
-=====  ======================  =============  ======
-Chain  Clock                   Base and r133  r133b
-=====  ======================  =============  ======
-0      clk_core                2,484          2,492
-1      clk_core                2,484          2,492
-2      clk_core                2,482          2,490
-3      clk_if, then clk_ring   458            466
-=====  ======================  =============  ======
+=====  ======================  =============  ============  ======
+Chain  Clock                   Base and r133  r133b, r133s  r133m
+=====  ======================  =============  ============  ======
+0      clk_core                2,484          2,492         2,493
+1      clk_core                2,484          2,492         2,492
+2      clk_core                2,482          2,490         2,491
+3      clk_if, then clk_ring   458            466           467
+=====  ======================  =============  ============  ======
 
 Scan shifting replaces the contents of every register, so a fit, a transfer
 or a ring access that is under way when ``test_mode`` rises has no defined
