@@ -161,7 +161,13 @@ Sign-off
 
 The routing item is the tool row of every revision. Its pending row for
 bsf_chip_133m was added while the run was going, so the run read FAIL and
-not OPEN. The frozen item passed on ports, pins, pin order, outline,
+not OPEN. A second whole run on the same database, with the row in place,
+gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bsf_chip_133m (not signed off): 29 passed; open: routing;
+         not applicable: rebuilt, levels, faults, record The frozen item passed on ports, pins, pin order, outline,
 placement, base layers and the clock tree with the three spare flops under
 except, equiv proved the final netlist against the changed RTL's synthesis,
 and the goals passed with cells added, removed, resized and moved all 0. The
