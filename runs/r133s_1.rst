@@ -70,9 +70,13 @@ cells, which alone connect to no net. The goal now records the count
 without a bound. ``signoff run --only frozen,placement,goals`` on the same
 database then passed the frozen and placement checks and every goal that
 its figures reach (spare_cells 1,120, spare_area_um2 15,622, spare_share_pct
-0.444, cells moved, removed and resized 0). The whole sign-off has not been
-run again with the changed goal, so the verdict of r133s stays to be given
-by the release run.
+0.444, cells moved, removed and resized 0). A third whole run on the same
+database with the changed goal gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bsf_chip_133s (not signed off): 29 passed; open: routing;
+         not applicable: rebuilt, levels, faults, record
 
 Result
 ------

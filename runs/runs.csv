@@ -53,3 +53,4 @@ r133b_4,2026-12-26,8fb5419,bench r133b,1,7.5188,,,,,,,,chip bench with 370 statu
 r133s_1,2026-12-26,8aabef9,signoff r133s,1,7.5188,0.084,0.000,0.043,0,0,,1069366,70 spare clusters (1330 cells; 15622 um2; 0.444% of the core) in r133b's free sites; nothing of r133b moved; first sign-off failed frozen (spare flops counted; except added); second failed only goals (spare_cells bound wrong; now recorded) and routing (tool row)
 r133m_1,2026-12-26,2f03c69,signoff r133m,1,7.5188,0.073,0.000,0.043,0,0,,1069366,metal-only change on r133s: 22 spares and 2 spare diodes used; 61 nets; no cell added removed resized or moved; no layer below Metal1 changed; SIGNOFF FAIL with only routing failed (tool row; its pending row came during the run); every own check passes
 r133m_1,2026-12-26,2f03c69,signoff r133m,1,7.5188,0.073,0.000,0.043,0,0,,1069366,second whole sign-off on the same database with the pending row in place: SIGNOFF OPEN (routing tool row only; 29 passed)
+r133s_1,2026-12-26,b69ca2d,signoff r133s,1,7.5188,0.084,0.000,0.043,0,0,,1069366,third whole sign-off on the same database with the spare-count goal recorded: SIGNOFF OPEN (routing tool row only; 29 passed)

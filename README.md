@@ -40,12 +40,11 @@ meets its 3.5 ns limit by only 8 ps at the slow corner in the base and by
 rises (plan 11.1).
 
 Revisions r133s and r133m are built and checked but not yet released
-(their records are runs/r133s_1.rst and runs/r133m_1.rst). The second
-sign-off of r133s failed only its own goal on the spare count, whose bound
-was wrong and is now a recorded figure, besides the routing tool row, and
-the checks that the goal reads passed again after the fix. The sign-off
-of r133m gives SIGNOFF OPEN: 29 checks passed and only the routing tool row
-is open (run r133m_1). Neither has been through a release run.
+(their records are runs/r133s_1.rst and runs/r133m_1.rst). The sign-offs
+of both give SIGNOFF OPEN: 29 checks passed and only the routing tool row is
+open. r133s reached it on its third run, after the spare flops were listed
+under the frozen item's except and a wrong bound of its own spare-count goal
+became a recorded figure. Neither has been through a release run.
 
 <img src="doc/images/spares.png" width="360" alt="Spare clusters of r133s over the placed core, the spares used by r133m in red">
 
@@ -112,7 +111,7 @@ run of `make signoff` over all five revisions, has not been made.
 
 | Target | Limit | r133s, 7.5188 ns | r133m, 7.5188 ns |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL: the spare-count goal (own bound, since made a recorded figure) and routing (tool row); 28 passed | SIGNOFF OPEN: routing (tool row) only; 29 passed, frozen with base layers, equiv and goals included |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing (tool row) only; 29 passed, frozen (logic and placement included) and goals | SIGNOFF OPEN: routing (tool row) only; 29 passed, frozen with base layers, equiv and goals included |
 | Change | r133s: spares in free sites, nothing of r133b moved; r133m: metal only | 70 clusters, 1,330 cells, 15,622 um2 (0.444% of the core, budget 0.5 point); 0 moved, resized or removed | 22 spares and 2 spare diodes used, 61 nets; no cell added, removed, resized or moved |
 | Setup, hold (plain STA, own extraction) | >= 0 | +0.084 ns, +0.043 ns | +0.073 ns, +0.043 ns |
 | clk_core insertion, slow | <= 3.5 ns both edges | 2.794 / 3.484 ns | 2.794 / 3.484 ns |
