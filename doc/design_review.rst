@@ -171,6 +171,9 @@ P30   medium    The first spare placement tied only the inputs of signal    eco/
 P31   low       The chain check's broken-chain fault takes the middle       The fault is planted on flops outside the spare pattern         make check-chains-bad on r133s
                 flop of the database, which with spares can be a spare
                 with an open output
+P32   high      The release run of 1.2, with four whole sign-offs, r133m's  None in release 1.2, whose run went through on a swap file       Run closure_7 (memory sampled every 30 s)
+                ECO and the own checks side by side, needs 67 GB of         added while it ran
+                memory and swap, and the machine has 47 GB of memory
 ====  ========  ==========================================================  ==============================================================  ==================================================
 
 The cases of the reading of revision r133b are listed in the table below.
@@ -229,8 +232,8 @@ S3    medium    A host cannot tell whether status bit 34 exists, since      Bit 
 S4    medium    Spares at 2% of the cells with r133b's mix put r133s at     The budget is by area, half a point of utilization              eco/r133s/place.py stops above the budget;
                 about 55.1% utilization, outside 54% +/- 1                  (17,500 um2) with ties. The 70 clusters take 15,622 um2,        make utilization and the spare goals of
                                                                             0.444% of the core (plan 10.4)                                  bsf_chip_133s, run r133s_1
-S5    medium    The release run, with two more ECOs on its serial path      Each revision's sign-off and own checks start when its          Open until the release run of 1.2
-                and r133m's sign-off after them, takes about 270 minutes    database is ready, and the serial path gets its cores first
+S5    medium    The release run, with two more ECOs on its serial path      Each revision's sign-off and own checks start when its          Run closure_7 (release 1.2): 3 h 41 min, serial
+                and r133m's sign-off after them, takes about 270 minutes    database is ready, and the serial path gets its cores first     path 221 min against the estimate of 270
                 and leaves no room for a rerun
 ====  ========  ==========================================================  ==============================================================  ==================================================
 

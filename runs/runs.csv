@@ -39,7 +39,7 @@ placed_4,2026-12-25,(working tree),place_detail,1,7.5188,0.078,0.000,,,,50772,76
 clock_split_1,2026-12-25,84b06ff,close round (experiment),1,7.8125,0.112,0.000,0.043,,,,,far clock leaves split on closing_1: typical clock pin slew 482 -> 199 ps; 12 new clock nets left unrouted; not adopted
 closure_4,2026-12-25,99b67bf,signoff,1,7.8125,0.248,0.000,0.043,0,0,50746,1049607,clean clone (second pass from the closing rounds); SIGNOFF OPEN (routing tool row); every own check passes; insertion 2.803/3.492 ns; skew 0.427/0.531 ns; utilization 54.22%
 closure_4,2026-12-25,99b67bf,signoff,1,7.5188,-0.046,-0.291,0.043,0,0,50746,1049607,base at the raised period: sign-off extraction and OCV (eco round 1 start); 12 endpoints in iteration control
-r133_2,2026-12-25,41f5e77,eco round 1,1,7.5188,0.065,0.000,0.043,,,50746,,ECO on closure_4 base: 4 resized, 1 added, 3 moved (4 of 64876, 0.006%)
+r133_2,2026-12-25,41f5e77,eco round 1,1,7.5188,0.065,0.000,0.043,,,50746,,ECO on closure_4 base: 4 resized; 1 added; 3 moved (4 of 64876; 0.006%)
 r133_2,2026-12-25,41f5e77,eco round 2,1,7.5188,0.065,0.000,0.043,,,50746,,round 2 found no miss and changed nothing
 closure_5,2026-12-25,18f4967,signoff,1,7.8125,0.248,0.000,0.043,0,0,50746,1049607,release run: make signoff in one piece from a clean clone; SIGNOFF OPEN (routing tool row); every own check passes; files and figures equal to closure_4
 closure_5,2026-12-25,18f4967,signoff r133,1,7.5188,0.065,0.000,0.043,0,0,50746,1049607,rounds as r133_2 (4 of 64876 added or moved); SIGNOFF OPEN (routing tool row); every own check passes
@@ -54,3 +54,8 @@ r133s_1,2026-12-26,8aabef9,signoff r133s,1,7.5188,0.084,0.000,0.043,0,0,,1069366
 r133m_1,2026-12-26,2f03c69,signoff r133m,1,7.5188,0.073,0.000,0.043,0,0,,1069366,metal-only change on r133s: 22 spares and 2 spare diodes used; 61 nets; no cell added removed resized or moved; no layer below Metal1 changed; SIGNOFF FAIL with only routing failed (tool row; its pending row came during the run); every own check passes
 r133m_1,2026-12-26,2f03c69,signoff r133m,1,7.5188,0.073,0.000,0.043,0,0,,1069366,second whole sign-off on the same database with the pending row in place: SIGNOFF OPEN (routing tool row only; 29 passed)
 r133s_1,2026-12-26,b69ca2d,signoff r133s,1,7.5188,0.084,0.000,0.043,0,0,,1069366,third whole sign-off on the same database with the spare-count goal recorded: SIGNOFF OPEN (routing tool row only; 29 passed)
+closure_7,2026-12-26,21a4c11,signoff,1,7.8125,0.248,0.000,0.043,0,0,50746,1049607,release run of 1.2: make signoff of five revisions from a clean clone in 13256 s; SIGNOFF OPEN (routing tool row); files equal to release 1.1 by hash
+closure_7,2026-12-26,21a4c11,signoff r133,1,7.5188,0.065,0.000,0.043,0,0,50746,1049607,rounds as r133_2; SIGNOFF OPEN (routing tool row); files equal to release 1.1 by hash
+closure_7,2026-12-26,21a4c11,signoff r133b,1,7.5188,0.084,0.000,0.043,0,0,50785,1053744,as r133b_3; SIGNOFF OPEN (routing tool row); files equal to release 1.1 by hash
+closure_7,2026-12-26,21a4c11,signoff r133s,1,7.5188,0.084,0.000,0.043,0,0,50785,1069366,as r133s_1 (1330 spares; 0.444%); SIGNOFF OPEN (routing tool row); files equal to the committed hashes
+closure_7,2026-12-26,21a4c11,signoff r133m,1,7.5188,0.073,0.000,0.043,0,0,50855,1069366,as r133m_1 (22 spares and 2 diodes; 61 nets; metal only); SIGNOFF OPEN (routing tool row); netlist and DEF equal to r133m_1; swap needed (67 GB peak)

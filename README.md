@@ -17,12 +17,12 @@ integration needs, by revision.
 <img src="doc/images/routed.png" width="360" alt="Routed bsf_chip: pad ring, TopMetal grid, state-bank column on the east, spectrum banks on the west">
 
 The design is **not signed off**: the sign-off verdict of each revision is
-SIGNOFF OPEN, not SIGNOFF PASS. In run closure_6, the release run of
-release 1.1 (record runs/closure_6.rst), every check of the three
+SIGNOFF OPEN, not SIGNOFF PASS. In run closure_7, the release run of
+release 1.2 (record runs/closure_7.rst), every check of the five
 sign-off configurations passed except the routing item, which stands open
 as a tool row: the sign-off counts the ports' pins on the bond pads'
 TopMetal2 as signal wiring above Metal5. Every own check passed on the
-three revisions, clock insertion and skew at every corner on both edges
+five revisions, clock insertion and skew at every corner on both edges
 and utilization included. r133 is made by two ECO rounds on the base (one
 cell added and three moved of 64,876; runs/r133_2.rst). r133b is made by a
 functional ECO on r133's routed database: the changed RTL's cone, derived
@@ -39,12 +39,14 @@ meets its 3.5 ns limit by only 8 ps at the slow corner in the base and by
 17 ps in r133b, since the clock pad alone falls 0.65 ns later than it
 rises (plan 11.1).
 
-Revisions r133s and r133m are built and checked but not yet released
-(their records are runs/r133s_1.rst and runs/r133m_1.rst). The sign-offs
-of both give SIGNOFF OPEN: 29 checks passed and only the routing tool row is
-open. r133s reached it on its third run, after the spare flops were listed
-under the frozen item's except and a wrong bound of its own spare-count goal
-became a recorded figure. Neither has been through a release run.
+Revisions r133s and r133m are released in 1.2 (their records are
+runs/r133s_1.rst and runs/r133m_1.rst). r133s adds 1,330 spare cells in
+70 clusters (15,622 um2, 0.444% of the core) with nothing of r133b moved.
+r133m uses 22 of them and 2 spare diodes, changes 61 nets and the masks
+Metal1 to Metal5 with their vias and no layer below, and adds, removes,
+resizes and moves no cell. Setup goes from +0.084 to +0.073 ns and hold
+stays at +0.043 ns. The sign-offs of both give SIGNOFF OPEN: 29 checks
+passed and only the routing tool row is open.
 
 <img src="doc/images/spares.png" width="360" alt="Spare clusters of r133s over the placed core, the spares used by r133m in red">
 
@@ -59,6 +61,7 @@ every own check.
 |---|---|---|---|---|
 | 1.0 | 18f4967 | closure_5 (runs/closure_5.rst) | base, r133 | SIGNOFF OPEN, SIGNOFF OPEN (routing tool row) |
 | 1.1 | 40cafe8 | closure_6 (runs/closure_6.rst) | base, r133, r133b | SIGNOFF OPEN, SIGNOFF OPEN, SIGNOFF OPEN (routing tool row) |
+| 1.2 | 21a4c11 | closure_7 (runs/closure_7.rst) | base, r133, r133b, r133s, r133m | SIGNOFF OPEN for all five (routing tool row) |
 
 Release 1.1's run started from commit 820bbda and was moved on to 40cafe8,
 which changes only r133b's power table, before any step had read that
@@ -73,6 +76,15 @@ tool row included, and they leave out the kit's extra DRC rules for a
 release of over 10,000 cells. `make handoff` and `make pin-timing` ran on
 the databases of runs closure_5 and r133b_3, whose files the release run
 repeats.
+
+Release 1.2's run rebuilt the five revisions from a clean clone of
+commit 21a4c11 in 3 h 41 min on 15 cores (run closure_7). The base's, r133's and r133b's netlists and
+DEFs equal release 1.1's by hash (`make check-release-1-1`), and r133s's
+equal the hashes committed before r133m was specified (`make
+check-r133s-hashes`). The five sign-offs, r133m's ECO and the own checks
+side by side used up to 67 GB of memory and swap together, against the
+machine's 47 GB of memory, and the run went through on a swap file added
+while it ran.
 
 ## Targets and measured results
 
@@ -105,9 +117,9 @@ recorded in runs/ (runs.csv and one record per run).
 | Size | plan: 50,691 cells (plan 2.1) | 50,689 logic cells (sign-off size; limit 96,000) | same | 50,728 logic cells (sign-off size) |
 | Mutants caught, coverage | signoff bars | pass | pass | pass (27 of 30, 20 of 20; 99.7% lines); 20 of 20 mutants of the changed lines (make r133b-mutants) |
 
-The figures of the two revisions after release 1.1 are given below, from
-runs r133s_1 and r133m_1 on the build of run closure_6. Release 1.2, the
-run of `make signoff` over all five revisions, has not been made.
+The figures of the two revisions added in release 1.2 are given below, from
+runs r133s_1 and r133m_1. The release run closure_7 gave the same files
+and sign-off figures.
 
 | Target | Limit | r133s, 7.5188 ns | r133m, 7.5188 ns |
 |---|---|---|---|
