@@ -718,15 +718,28 @@ drives, including boundaries that are held for room, for an incomplete bank
 set, for missing start values and with the pair still running, and its
 reset value. The control and ring unit benches carry the bit as well.
 
+The same bench reads one status image between a count change and the set of
+the bit. The host lets the held pair's A result into the result FIFO about
+40 core cycles before the boundary that sets ``waited``, and the ring clock,
+stopped since the boundary before, restarts 32.5 core cycles ahead of it.
+Only one snapshot can wait for the ring, so one of the first three ring edges
+copies it into the image, and the next snapshot follows within four core
+cycles. Whichever edge that is, the snapshot falls between the result and the
+bit, and the load on the seventh edge returns it. The bench expects the new
+results count with bit 34 at 0. ``waited`` is then already set at the ring
+edge that copies that snapshot into the image, so taking the bit into the
+image straight would read 1. With ring periods that make each of the three
+edges the first, the case passed on the r133m RTL and failed on that mutant.
+
 The runs below were made on 2026-12-26 on this machine.
 
 ==========================  ========================================================
 Command                     Verdict
 ==========================  ========================================================
-``make r133m-bench``        12 of 12 runs pass at 7.5188 ns, 18.9 s
-``make r133m-unit``         Model tests (43), status, control and ring unit benches
+``make r133m-bench``        12 of 12 runs pass at 7.5188 ns, 18.3 s
+``make r133m-unit``         Model tests (45), status, control and ring unit benches
                             pass
-``make r133m-mutants``      23 of 23 mutants of the changed lines caught
+``make r133m-mutants``      24 of 24 mutants of the changed lines caught
 ``make r133m-mutants-bad``  The do-nothing mutant survives, the runner exits 1
 ``make r133m-function``     lock, design, bench, coverage and mutants pass
 ==========================  ========================================================
@@ -738,10 +751,10 @@ survived. The list gives the reason.
 
 The weaknesses below are known. The exact cycle of the set and its terms for
 a boundary held for another reason are seen only by the unit benches. No
-bench can tell the bit taken into the image straight from taken through the
-snapshot, because no count changes near a hold in any run, so "read in the
-same snapshot" is not verified and that mutant is not in the list. The
-snapshot's own reset value of bit 33 is overwritten before it can be read.
+chip run changes a count near a hold, so only the status unit bench tells the
+bit taken into the image straight from taken through the snapshot, and the
+chip runs pass with that mutant. The snapshot's own reset value of bit 33 is
+overwritten before it can be read.
 No run holds results with warm start. In the sign-off's mutant draw of
 ``make r133m-function``, one control mutant survived (the loader's
 ``set_b_empty[1]`` stuck at 0), whose equivalence proof did not finish in its

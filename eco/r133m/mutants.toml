@@ -191,6 +191,13 @@ replace = "status_image <= {1'b0, snapshot[32:0]};"
 why     = "status image bit 33 stuck low"
 
 [[mutant]]
+name    = "image_waited_straight"
+file    = "config_ring.sv"
+find    = "status_image <= snapshot;"
+replace = "status_image <= {st_waited, snapshot[32:0]};"
+why     = "waited copied into the image straight from fit_control, not through the snapshot with the counts"
+
+[[mutant]]
 name    = "image_reset_waited"
 file    = "config_ring.sv"
 find    = "status_image <= 34'd0;"
