@@ -707,9 +707,22 @@ holds.
 
 The backpressure run reads status with results flowing, after a hold of four
 pairs, after an ``rst_n`` (at the first ring edge and again settled) and after
-a second hold, and expects bit 34 as 0, 1, 1, 0, 0 and 1. Every other run
-expects bit 34 as 0 at every read, and every read of every run expects bit 35
-as 1 and bits 47:36 as 0. The r133b bench still expects bits 47:34 as 0, which
+a second hold, and expects bit 34 as 0, 1, 1, 0, 0 and 1. Three more steps
+hold results with warm start enabled in profiles of two positions (pass limit
+5), each after a reset that clears the bit and the state banks. The first
+fits one profile to store state. The second holds the host across profiles 1
+to 3: profile 2's B result finds no room, so the change to profile 3 waits
+for room and sets the bit, and profile 3's B start values are read only after
+the release has written profile 2's B result, the held pair following itself.
+One fit of profile 3 starts warm and the other cold, since the fit before it
+at that position failed and stored zero width. The third holds the host after
+an A result, so the next pair's A start values wait for that result and the
+change waits without setting the bit (specification section 7). Each of
+these holds is read once while it lasts, with its exact results count. The
+case generator checks the warm flags and that each held pair's start values
+differ from those that stale state would give. The run now expects bit 34 as
+0, 1, 1, 0, 0, 1, 0, 1, 1 and 0. Every other run expects bit 34 as 0 at every
+read, and every read of every run expects bit 35 as 1 and bits 47:36 as 0. The r133b bench still expects bits 47:34 as 0, which
 is the test that r133b reads bit 35 as 0.
 
 The status unit bench of the copy checks ``st_waited`` in every cycle against
@@ -755,7 +768,10 @@ chip run changes a count near a hold, so only the status unit bench tells the
 bit taken into the image straight from taken through the snapshot, and the
 chip runs pass with that mutant. The snapshot's own reset value of bit 33 is
 overwritten before it can be read.
-No run holds results with warm start. In the sign-off's mutant draw of
+After the release of the third warm step nothing reads status, since the
+release writes the held A result and frees room for the B result a few
+hundred ns apart, and a slot boundary between the two would set the bit. The
+model takes no boundary to fall there. In the sign-off's mutant draw of
 ``make r133m-function``, one control mutant survived (the loader's
 ``set_b_empty[1]`` stuck at 0), whose equivalence proof did not finish in its
 time where r133b's run proved it, and the check passed at 19 of 20.
