@@ -22,7 +22,7 @@ export QT_QPA_PLATFORM := offscreen
 .PHONY: all ci ci-flow flow bench unit model-test cases-check function early \
         check-floorplan check-floorplan-bad check-chains check-chains-bad \
         scan-shift scan-shift-bad utilization utilization-bad ir ir-bad final-clock-check views lanes units signoff \
-        signoff-base signoff-r133 signoff-r133b own-checks-base own-checks-r133 own-checks-r133b clean FORCE \
+        signoff-base signoff-r133 signoff-r133b own-checks-base own-checks-r133 own-checks-r133b release-memory release-memory-bad clean FORCE \
         synth floorplan pdn place_global place_detail cts groute route eco routed close_1 final gds check-tm2 check-tm2-bad top-layer top-layer-bad views images
 
 all: flow
@@ -525,7 +525,21 @@ RELEASE_JOBS := signoff-base own-checks-base signoff-r133 own-checks-r133 signof
                 signoff-r133s own-checks-r133s r133m-function-release signoff-r133m own-checks-r133m
 CHECK_NICE   := nice -n 10
 
-signoff: flow views
+# The five sign-offs, r133m's ECO and the own checks side by side peaked at
+# 47 GB of memory and 21 GB of swap (run closure_7), so the run stops at once
+# on a machine with less memory and swap than that.
+RELEASE_MEMORY_GB := 72
+
+release-memory:
+	awk '/^(MemTotal|SwapTotal):/ { kb += $$2 } END { gb = kb / 1048576; \
+	  printf "memory and swap %.0f GB, release run needs %d GB\n", gb, $(RELEASE_MEMORY_GB); \
+	  exit (gb < $(RELEASE_MEMORY_GB)) }' /proc/meminfo
+
+release-memory-bad:
+	! $(MAKE) --no-print-directory release-memory RELEASE_MEMORY_GB=100000 > /dev/null
+	@echo "release-memory-bad: a machine short of memory failed the check"
+
+signoff: release-memory flow views
 	$(MAKE) --no-print-directory -k -j 6 $(RELEASE_JOBS)
 
 clean:
