@@ -171,9 +171,9 @@ P30   medium    The first spare placement tied only the inputs of signal    eco/
 P31   low       The chain check's broken-chain fault takes the middle       The fault is planted on flops outside the spare pattern         make check-chains-bad on r133s
                 flop of the database, which with spares can be a spare
                 with an open output
-P32   high      The release run of 1.2, with four whole sign-offs, r133m's  None in release 1.2, whose run went through on a swap file       Run closure_7 (memory sampled every 30 s)
-                ECO and the own checks side by side, needs 67 GB of         added while it ran
-                memory and swap, and the machine has 47 GB of memory
+P32   high      The release run of 1.2, with four whole sign-offs, r133m's  Release 1.2's run went through on a swap file added while it    Run closure_7 (memory sampled every 30 s); make
+                ECO and the own checks side by side, needs 67 GB of         ran. make signoff now stops at once where memory and swap       release-memory-bad; not yet through a release run
+                memory and swap, and the machine has 47 GB of memory        together are under 72 GB (make release-memory)
 ====  ========  ==========================================================  ==============================================================  ==================================================
 
 The cases of the reading of revision r133b are listed in the table below.
@@ -248,10 +248,10 @@ M1    high      waited was written to need both fits ended, while a pair    wait
                 changes once the running fit is known to end, so a hold     change by the rules of 2.3 but for the FIFO's room (plan 7).    bench of r133m
                 after B's last pass set nothing, or set the bit a slot      2.3 now states that a pair never changes at the end of an A
                 late                                                        slot that read bins, which the design has always done
-M2    medium    A one-position profile with warm start under a stalled      Stated as the design's behavior (plan 7). The bench of          none; no run holds results with warm start
-                host never loads the next start values, so waited stays     r133m found that the design applies the start-value rule
-                0 although the host holds the chip back                     of 2.4 at every profile length with warm start, which 2.4
-                                                                            now says
+M2    medium    A one-position profile with warm start under a stalled      Stated as the design's behavior (plan 7). The bench of          r133m chip bench, backpressure run: a hold after
+                host never loads the next start values, so waited stays     r133m found that the design applies the start-value rule        an A result with warm start in profiles of two
+                0 although the host holds the chip back                     of 2.4 at every profile length with warm start, which 2.4       (the change waits, bit 34 stays 0); no run of a
+                                                                            now says                                                        one-position profile
 M3    medium    The clk_core reset row named the result FIFO's read side,   The row names the spectrum FIFO's read side, the result         r133m chip bench, reset after a hold
                 which is in clk_if, and left out the write side and         FIFO's write side and, in r133m, waited (plan 6.2)
                 waited

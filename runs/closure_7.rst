@@ -90,6 +90,11 @@ side by side, the run itself used up to 67 GB of memory and swap together
 have been killed on this machine without swap. No step of the run failed or
 was restarted.
 
+After the run, ``make signoff`` was given a first step that checks that
+memory and swap together reach 72 GB and stops at once otherwise (``make
+release-memory``). Its bad-input target, with a bound of 100,000 GB, failed
+the check. The step has not been through a release run.
+
 Verdicts
 --------
 

@@ -84,7 +84,8 @@ equal the hashes committed before r133m was specified (`make
 check-r133s-hashes`). The five sign-offs, r133m's ECO and the own checks
 side by side used up to 67 GB of memory and swap together, against the
 machine's 47 GB of memory, and the run went through on a swap file added
-while it ran.
+while it ran. `make signoff` now stops at once where memory and swap
+together are under 72 GB (`make release-memory`, added after the run).
 
 ## Targets and measured results
 
@@ -170,7 +171,7 @@ each with its planted faults. Other targets:
 | `make flow` | synthesis, floorplan, grid, placement with scan stitching and shared ties, clock trees, global and detailed routing, the routed ECO, two closing rounds on the sign-off's extraction, the final database and the GDS, each stage in build/flow |
 | `make views` | Liberty views at slow, typical and fast; `make final` also writes the netlist, DEF, LEF, SPEF and SDC |
 | `make images` | doc/images/placed.png, routed.png, congestion.png, clock_tree.png and spares.png |
-| `make signoff` | the flow, the views, the ECO rounds and the r133b, r133s and r133m ECOs, whole `signoff run --record` runs of the five configurations, and every own check with its bad-input target on the five revisions (`REV=build/r133` points a check at a revision); each revision's sign-off and own checks start when its database is ready |
+| `make signoff` | a check that memory and swap reach 72 GB, the flow, the views, the ECO rounds and the r133b, r133s and r133m ECOs, whole `signoff run --record` runs of the five configurations, and every own check with its bad-input target on the five revisions (`REV=build/r133` points a check at a revision); each revision's sign-off and own checks start when its database is ready |
 | `make r133` | the ECO rounds of the 133 MHz revision on the base's final database (eco/eco.mk) |
 | `make r133b` | revision r133b on r133's final database (eco/r133b.mk): the patched copy of the sources, its synthesis, the derived patch, its edits, repair and routing, and the timing before and after |
 | `make r133b-bench`, `r133b-unit`, `r133b-mutants` | r133b's chip bench, unit benches and mutants of the changed lines, on the patched copy |
