@@ -213,26 +213,37 @@ def main():
         stop("the reference RTL fails a bench, so no mutant can be judged")
 
     # mutants
-    caught = 0
-    survivors = []
-    for mutant in mutants:
+    # Each mutant's build and unit bench are mostly serial, so mutants run
+    # side by side, two threads each, and are reported in list order.
+    def one(mutant):
         start = time.time()
         folder = os.path.join(args.out, mutant["name"])
         rtl = os.path.join(folder, "rtl")
         os.makedirs(folder, exist_ok=True)
         apply_mutant(mutant, source_rtl, rtl)
-        chip, unit = check_folder(design, args.source, rtl, folder, args)
-        if chip is None or unit == "build failed":
-            stop("mutant %s does not build, see %s" % (mutant["name"], folder))
-        seconds = time.time() - start
-        if unit != "pass" or any(result != "pass" for result in chip.values()):
-            caught += 1
-            word = "CAUGHT"
-        else:
-            survivors.append(mutant["name"])
-            word = "SURVIVED"
-        print("%-8s %-26s %6.1f s  %s" % (word, mutant["name"], seconds, describe(chip, unit)))
-        sys.stdout.flush()
+        chip, unit = check_folder(design, args.source, rtl, folder, mutant_args)
+        return chip, unit, time.time() - start
+
+    mutant_args = argparse.Namespace(**vars(args))
+    mutant_args.threads = min(2, args.threads)
+    workers = max(1, args.threads // mutant_args.threads)
+    caught = 0
+    survivors = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        results = pool.map(one, mutants)
+        for mutant in mutants:
+            chip, unit, seconds = next(results)
+            if chip is None or unit == "build failed":
+                stop("mutant %s does not build, see %s" % (mutant["name"],
+                                                           os.path.join(args.out, mutant["name"])))
+            if unit != "pass" or any(result != "pass" for result in chip.values()):
+                caught += 1
+                word = "CAUGHT"
+            else:
+                survivors.append(mutant["name"])
+                word = "SURVIVED"
+            print("%-8s %-26s %6.1f s  %s" % (word, mutant["name"], seconds, describe(chip, unit)))
+            sys.stdout.flush()
 
     print("MUTANTS %d of %d caught%s" % (caught, len(mutants),
                                          ", survivors " + " ".join(survivors) if survivors else ""))
