@@ -631,7 +631,8 @@ with the command below.
 ``make r133b-mutants`` builds each mutant of the changed lines into a copy of
 the patched RTL and runs the twelve chip runs and the status unit bench on it
 (``eco/r133b/mutants.py``). The list, eco/r133b/mutants.toml, gives the
-reason for each mutant. All 20 were caught. ``make r133b-mutants-bad`` runs a
+reason for each mutant. Mutants are built and run three at a time, two threads
+each, and reported in the list's order. All 20 were caught. ``make r133b-mutants-bad`` runs a
 mutant that changes nothing, which survives, and the runner exits 1, as the
 target requires.
 

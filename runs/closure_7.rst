@@ -165,3 +165,39 @@ Masks                       not run         not run         not run         not 
                                                                                             below Metal1
 r133m function checks       not run         not run         not run         not run         pass, 23 of 23
 ==========================  ==============  ==============  ==============  ==============  ==============
+
+Release check
+-------------
+
+``signoff run signoff/bsf_chip_133m.toml --release -j 8`` ran on this
+run's database after the run ended, with runs/signoff.csv as committed at
+21a4c11, and took 1,125 s. It gave SIGNOFF FAIL with 30 checks passed and
+routing, the tool row, as the only failed check, since the release bars take
+no open row. The record check compared 20 figures with runs/signoff.csv and
+passed. The kit's extra DRC rules were left out, as for any release of over
+10,000 cells.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 458 s
+           fail top_layer: 55 nets above Metal5: clk_core on TopMetal2 at
+           375.000 105.000 um, clk_if on TopMetal2 at 469.000 105.000 um, ...
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL bsf_chip_133m (not signed off): 30 passed; failed: routing;
+     not applicable: rebuilt, levels, faults
+
+An earlier ``--release`` of r133m, started at 18:49 on the build of run
+r133m_1 while this run was in its sign-off phase, was killed by the kernel
+for want of memory at 19:11 (section "Memory") and gave no verdict.
+
+CI
+--
+
+``.ci/run`` with an empty HOME passed from clean clones, each with build/
+linked to an empty folder. With the build files of commit 2d6cac1 (after
+release 1.2, with the new r133m bench steps and the memory check), it passed
+in 1,434 s beside the release check and in 1,446 s on an idle machine. The load stayed near four of the 15 cores, since the mutant
+runner built and ran one mutant at a time, and r133b's and r133m's mutants
+of the changed lines took 14 and 16 min. With mutants three at a time, two
+threads each (commit 08aef96), CI passed in 978 s (16 min 18 s) on an idle
+machine, with 20 of 20 and 24 of 24 mutants caught as before.

@@ -85,7 +85,9 @@ check-r133s-hashes`). The five sign-offs, r133m's ECO and the own checks
 side by side used up to 67 GB of memory and swap together, against the
 machine's 47 GB of memory, and the run went through on a swap file added
 while it ran. `make signoff` now stops at once where memory and swap
-together are under 72 GB (`make release-memory`, added after the run).
+together are under 72 GB (`make release-memory`, added after the run). `signoff run --release` on r133m
+gave SIGNOFF FAIL with 30 checks passed and routing, the tool row, the only
+failed check (run closure_7).
 
 ## Targets and measured results
 
@@ -190,9 +192,9 @@ closing rounds 22 min), and each sign-off run about 47 min, most of it in
 the kit's DRC deck. Stage times are in the run records. CI
 (`.ci/run` with an empty HOME, from a clean clone of commit 40cafe8) passed
 in 16 min 6 s on seven cores, beside the release run on the same machine.
-With r133m's function checks added, it passed in 27 min 39 s from a clean
-clone of commit 2f03c69, beside r133m's sign-off and own checks, which is
-over its aim of 20 minutes; it has not been timed on an idle machine.
+With r133m's function checks added and the mutants of the changed lines
+run three at a time, it passed in 16 min 18 s on an idle machine from a
+clean clone of commit 08aef96 (run closure_7).
 
 ## RTL freeze
 
