@@ -59,3 +59,4 @@ closure_7,2026-12-26,21a4c11,signoff r133,1,7.5188,0.065,0.000,0.043,0,0,50746,1
 closure_7,2026-12-26,21a4c11,signoff r133b,1,7.5188,0.084,0.000,0.043,0,0,50785,1053744,as r133b_3; SIGNOFF OPEN (routing tool row); files equal to release 1.1 by hash
 closure_7,2026-12-26,21a4c11,signoff r133s,1,7.5188,0.084,0.000,0.043,0,0,50785,1069366,as r133s_1 (1330 spares; 0.444%); SIGNOFF OPEN (routing tool row); files equal to the committed hashes
 closure_7,2026-12-26,21a4c11,signoff r133m,1,7.5188,0.073,0.000,0.043,0,0,50855,1069366,as r133m_1 (22 spares and 2 diodes; 61 nets; metal only); SIGNOFF OPEN (routing tool row); netlist and DEF equal to r133m_1; swap needed (67 GB peak)
+closure_7,2026-12-26,21a4c11,release r133m,1,7.5188,0.073,0.000,0.043,0,0,50855,1069366,signoff run --release on the release database: SIGNOFF FAIL with 30 passed; routing (tool row) the only failed check; record 20 of 20
