@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# release_job.py    Runs a release job in a slot, recording its memory
+# ==============================================================================
+
+import argparse
+import fcntl
+import os
+import subprocess
+import sys
+import time
+
+SAMPLE_SECONDS = 5
+
+
+def descendants(root):
+    """Process ids below root, from each process's parent field."""
+    children = {}
+    for entry in os.listdir("/proc"):
+        if not entry.isdigit():
+            continue
+        try:
+            with open("/proc/%s/stat" % entry) as handle:
+                fields = handle.read().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        children.setdefault(int(fields[1]), []).append(int(entry))
+    found, queue = [], [root]
+    while queue:
+        pid = queue.pop()
+        found.append(pid)
+        queue.extend(children.get(pid, []))
+    return found
+
+
+def resident_kb(pids):
+    """Proportional resident and swapped memory of the processes, in kB, so
+    that pages that several processes share count once."""
+    total = 0
+    for pid in pids:
+        try:
+            with open("/proc/%d/smaps_rollup" % pid) as handle:
+                for line in handle:
+                    if line.startswith(("Pss:", "SwapPss:")):
+                        total += int(line.split()[1])
+        except OSError:
+            continue
+    return total
+
+
+def take_slot(folder, slots, name):
+    """Blocks until one of the slot locks is free, and holds it."""
+    os.makedirs(folder, exist_ok=True)
+    handles = [open(os.path.join(folder, "slot_%d" % index), "w") for index in range(slots)]
+    waited = time.time()
+    while True:
+        for index, handle in enumerate(handles):
+            try:
+                fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+            except BlockingIOError:
+                continue
+            print("release_job %s: slot %d of %d after %.0f s" % (name, index, slots, time.time() - waited),
+                  flush=True)
+            return handle
+        time.sleep(SAMPLE_SECONDS)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--log", required=True, help="memory record, one line a job")
+    parser.add_argument("--slots", type=int, default=0, help="0: run at once")
+    parser.add_argument("--slot-dir", default="build/slots")
+    parser.add_argument("command", nargs=argparse.REMAINDER)
+    arguments = parser.parse_args()
+    command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
+    if not command:
+        print("release_job: no command", file=sys.stderr)
+        return 2
+
+    slot = take_slot(arguments.slot_dir, arguments.slots, arguments.name) if arguments.slots > 0 else None
+
+    start = time.time()
+    process = subprocess.Popen(command)
+    peak, peak_at = 0, 0.0
+    while process.poll() is None:
+        used = resident_kb(descendants(process.pid))
+        if used > peak:
+            peak, peak_at = used, time.time() - start
+        time.sleep(SAMPLE_SECONDS)
+    status = process.returncode
+    if slot is not None:
+        slot.close()
+
+    line = "MEMORY %-26s peak %6.1f GB at %6.0f s of %6.0f s, status %d" % (
+        arguments.name, peak / 1048576.0, peak_at, time.time() - start, status)
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.log)), exist_ok=True)
+    with open(arguments.log, "a") as handle:
+        handle.write(line + "\n")
+    print(line, flush=True)
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
