@@ -2,7 +2,7 @@
 # close.tcl    Last repair of the routed base on sign-off parasitics
 # ==============================================================================
 
-source [file join [file dirname [info script]] .. eco eco_lib.tcl]
+source [file join [file dirname [info script]] .. l2 eco_lib.tcl]
 
 set out_dir $::env(OUT_DIR)
 set mode    $::env(ECO_MODE)

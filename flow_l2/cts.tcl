@@ -38,6 +38,87 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------------------
+
+# Without balance delay the latest sinks of the tree were those of clock
+# gates whose registers spread over up to 2.6 mm of half perimeter (the
+# state-bank write data along the whole column at 3.15 ns on placement
+# estimates, against 2.93 ns for the farthest ungated register), so the
+# balance delayed every other branch to them. Each gate whose registers
+# spread over more than the limit below is copied, and its registers are
+# split between the copies by halving the longer side of their box, so that
+# each copy drives one compact group from its centre. A copy has the gate's
+# own enable and test inputs, so the gated clock is unchanged.
+set gate_group_span 500.0
+
+proc gate_groups {loads limit} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $limit || [llength $loads] < 2} { return [list $loads] }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [gate_groups [lrange $sorted $half end] $limit]]
+}
+
+set dbu_gate [$block getDbUnitsPerMicron]
+set gate_copies 0
+set split_gates 0
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} { continue }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} { continue }
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm [expr {$x / double($dbu_gate)}] [expr {$y / double($dbu_gate)}]]
+    }
+    if {[llength $loads] < 2} { continue }
+    set groups [gate_groups $loads $gate_group_span]
+    if {[llength $groups] < 2} { continue }
+    incr split_gates
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$gate getMaster] "clock_gate_copy_$gate_copies"]
+        set net  [odb::dbNet_create $block "clock_gate_copy_${gate_copies}_gclk"]
+        $net setSigType CLOCK
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        if {[$gate getGroup] ne "NULL"} { [$gate getGroup] addInst $copy }
+        set x 0.0
+        set y 0.0
+        foreach load $group {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $net
+            set x [expr {$x + [lindex $load 1] / [llength $group]}]
+            set y [expr {$y + [lindex $load 2] / [llength $group]}]
+        }
+        $copy setLocation [expr {round($x * $dbu_gate)}] [expr {round($y * $dbu_gate)}]
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+
+    # The gate itself moves to the centre of the group it keeps
+    set x 0.0
+    set y 0.0
+    set kept [lindex $groups 0]
+    foreach load $kept {
+        set x [expr {$x + [lindex $load 1] / [llength $kept]}]
+        set y [expr {$y + [lindex $load 2] / [llength $kept]}]
+    }
+    $gate setLocation [expr {round($x * $dbu_gate)}] [expr {round($y * $dbu_gate)}]
+}
+puts "clock gates: $split_gates split, $gate_copies copies added"
+global_connect
+detailed_placement -max_displacement $max_displacement
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 

@@ -59,7 +59,8 @@ l2_floorplan_inputs    := $(L2_FLOW)/synth/bsf_chip.v flow_l2/floorplan.tcl flow
 l2_pdn_inputs          := $(L2_FLOW)/floorplan/bsf_chip.odb flow_l2/pdn.tcl flow_l2/settings.tcl
 l2_place_global_inputs := $(L2_FLOW)/pdn/bsf_chip.odb flow_l2/place_global.tcl flow_l2/scan.tcl $(L2_COMMON)
 l2_place_detail_inputs := $(L2_FLOW)/place_global/bsf_chip.odb flow_l2/place_detail.tcl $(L2_COMMON)
-l2_cts_inputs          := $(L2_FLOW)/place_detail/bsf_chip.odb flow_l2/cts.tcl flow_l2/clock_balance.tcl $(L2_COMMON)
+l2_spares_inputs       := $(L2_FLOW)/place_detail/bsf_chip.odb l2/spares.py
+l2_cts_inputs          := $(L2_FLOW)/spares/bsf_chip.odb flow_l2/cts.tcl flow_l2/clock_balance.tcl $(L2_COMMON)
 l2_groute_inputs       := $(L2_FLOW)/cts/bsf_chip.odb flow_l2/groute.tcl $(L2_COMMON)
 l2_route_inputs        := $(L2_FLOW)/groute/bsf_chip.odb flow_l2/route.tcl $(L2_COMMON)
 
@@ -95,7 +96,23 @@ $(eval $(call l2_stage,floorplan,))
 $(eval $(call l2_stage,pdn,$(L2_FLOW)/floorplan/bsf_chip.odb))
 $(eval $(call l2_stage,place_global,$(L2_FLOW)/pdn/bsf_chip.odb))
 $(eval $(call l2_stage,place_detail,$(L2_FLOW)/place_global/bsf_chip.odb))
-$(eval $(call l2_stage,cts,$(L2_FLOW)/place_detail/bsf_chip.odb))
+# Spare clusters go into the free sites of the legal placement, before the
+# clock tree, as in revision r133s but on a grid of eleven
+$(L2_FLOW)/spares/inputs.sha: $(l2_spares_inputs) FORCE
+	@mkdir -p $(L2_FLOW)/spares
+	@$(HASH) $@ $(l2_spares_inputs)
+
+$(L2_FLOW)/spares/bsf_chip.odb: $(L2_FLOW)/spares/inputs.sha
+	rm -f $@
+	openroad -python -exit l2/spares.py $(L2_FLOW)/place_detail/bsf_chip.odb --out $@ \
+	  --list $(L2_FLOW)/spares/spares.txt --report $(L2_FLOW)/spares/spares.rpt \
+	  > $(L2_FLOW)/spares/spares.log 2>&1 || (tail -5 $(L2_FLOW)/spares/spares.log; rm -f $@; exit 1)
+	test -f $@
+	cat $(L2_FLOW)/spares/spares.rpt
+
+l2-spares: $(L2_FLOW)/spares/bsf_chip.odb
+
+$(eval $(call l2_stage,cts,$(L2_FLOW)/spares/bsf_chip.odb))
 $(eval $(call l2_stage,groute,$(L2_FLOW)/cts/bsf_chip.odb))
 $(eval $(call l2_stage,route,$(L2_FLOW)/groute/bsf_chip.odb))
 
@@ -107,4 +124,182 @@ l2-units: $(L2_SRC)/ready
 	mkdir -p $(L2)/units
 	STAGE_DIR=$(L2)/units RTL_FILES="$(L2_RTL)" yosys -c flow_l2/synth_units.tcl > $(L2)/units/synth.log 2>&1 \
 	  || (tail -20 $(L2)/units/synth.log; exit 1)
-	python3 scripts/count_units.py $(L2)/units/stat.json --label "bsf_chip_l2"
+	python3 l2/unit_table.py $(L2)/units/stat.json
+
+# The repair on the routed design reads parasitics extracted in a session of
+# its own, from a copy with SPEF-safe net names
+l2_eco_inputs    := $(L2_FLOW)/route/bsf_chip.odb flow_l2/eco_prep.tcl flow_l2/eco.tcl flow_l2/eco_route.tcl \
+                    flow_l2/clock_slew.tcl flow_l2/clock_balance.tcl $(L2_COMMON) constraints/shift.sdc
+l2_routed_inputs := $(L2_FLOW)/eco/bsf_chip.odb flow_l2/routed.tcl $(L2_COMMON)
+
+$(L2_FLOW)/eco/inputs.sha: $(l2_eco_inputs) FORCE
+	@mkdir -p $(L2_FLOW)/eco
+	@$(HASH) $@ $(l2_eco_inputs)
+
+$(L2_FLOW)/eco/bsf_chip.odb: $(L2_FLOW)/eco/inputs.sha
+	rm -f $@
+	IN_DB=$(L2_FLOW)/route/bsf_chip.odb OUT_DB=$(L2_FLOW)/eco/prepared.odb OUT_SPEF=$(L2_FLOW)/eco/prepared.spef \
+	  openroad -exit -no_init -threads $(L2_THREADS) flow_l2/eco_prep.tcl > $(L2_FLOW)/eco/eco_prep.log 2>&1 \
+	  || (tail -30 $(L2_FLOW)/eco/eco_prep.log; exit 1)
+	STAGE_DIR=$(L2_FLOW)/eco IN_DB=$(L2_FLOW)/eco/prepared.odb IN_SPEF=$(L2_FLOW)/eco/prepared.spef \
+	  openroad -exit -no_init -threads $(L2_THREADS) flow_l2/eco.tcl > $(L2_FLOW)/eco/eco.log 2>&1 \
+	  || (tail -30 $(L2_FLOW)/eco/eco.log; exit 1)
+	STAGE_DIR=$(L2_FLOW)/eco openroad -exit -no_init -threads $(L2_THREADS) flow_l2/eco_route.tcl \
+	  > $(L2_FLOW)/eco/eco_route.log 2>&1 || (tail -30 $(L2_FLOW)/eco/eco_route.log; rm -f $@; exit 1)
+	test -f $@
+	! grep -E 'WARNING STA-[0-9]+\] .* not found' $(L2_FLOW)/eco/eco.log $(L2_FLOW)/eco/eco_route.log \
+	  || (echo "eco: a constraint or parasitic matches nothing"; rm -f $@; exit 1)
+
+l2-eco: $(L2_FLOW)/eco/bsf_chip.odb
+
+$(eval $(call l2_stage,routed,$(L2_FLOW)/eco/bsf_chip.odb))
+
+# Last repair on the sign-off's own extraction, in two rounds, as for the
+# base: $(1) round, $(2) its folder, $(3) the folder it repairs, $(4) the
+# earlier rounds' touched lists
+l2_close_inputs := flow_l2/close.tcl l2/eco_lib.tcl l2/finish.tcl eco/base_cells.py \
+                   $(L2_COMMON) constraints/shift.sdc
+
+define l2_close_round
+$(2)/inputs.sha: $(3)/bsf_chip.odb $(l2_close_inputs) FORCE
+	@mkdir -p $(2)
+	@$(HASH) $$@ $(3)/bsf_chip.odb $(l2_close_inputs)
+
+$(2)/bsf_chip.odb: $(2)/inputs.sha
+	rm -f $$@
+	signoff run $(L2_CONFIG) --only parasitics -D revision=$(3) -j $(L2_THREADS) --out $(2)/so_parasitics \
+	  > $(2)/so_parasitics.log 2>&1 || (tail -5 $(2)/so_parasitics.log; exit 1)
+	grep -q '^PASS  parasitics' $(2)/so_parasitics.log
+	for mode in func shift; do \
+	  ECO_MODE=$$$$mode ECO_PERIOD=7.5188 IN_DB=$(3)/bsf_chip.odb OUT_DIR=$(2) \
+	    SPEF_DIR=$(2)/so_parasitics/parasitics \
+	    openroad -exit -no_init -threads $(L2_THREADS) flow_l2/close.tcl > $(2)/close_$$$$mode.log 2>&1 \
+	    || { tail -20 $(2)/close_$$$$mode.log; exit 1; }; \
+	done
+	! grep -E 'WARNING STA-[0-9]+\] .* not found' $(2)/close_*.log
+	openroad -python -exit eco/base_cells.py $(L2_FLOW)/routed/bsf_chip.odb > $(2)/base_cells.log 2>&1 \
+	  || (tail -5 $(2)/base_cells.log; exit 1)
+	ECO_ROUND=close_$(1) IN_DB=$(2)/repaired_shift.odb OUT_DIR=$(2) \
+	  BASE_CELLS=$$$$(tail -1 $(2)/base_cells.log) PRIOR_LISTS="$(4)" \
+	  openroad -exit -no_init -threads $(L2_THREADS) l2/finish.tcl > $(2)/finish.log 2>&1 \
+	  || (tail -20 $(2)/finish.log; exit 1)
+	test -f $$@
+	cat $(2)/repair_func.rpt $(2)/repair_shift.rpt $(2)/count.rpt
+endef
+
+$(eval $(call l2_close_round,1,$(L2_FLOW)/close_1,$(L2_FLOW)/routed,))
+$(eval $(call l2_close_round,2,$(L2_FLOW)/final,$(L2_FLOW)/close_1,$(L2_FLOW)/close_1/touched.txt))
+
+l2-close_1: $(L2_FLOW)/close_1/bsf_chip.odb
+l2-final:   $(L2_FLOW)/final/bsf_chip.odb
+
+# ------------------------------------------------------------------------------
+# GDS and views
+# ------------------------------------------------------------------------------
+
+$(L2_FLOW)/final/bsf_chip.gds: $(L2_FLOW)/final/bsf_chip.odb flow/gds.py
+	rm -f $@
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds.py -rd def=$(L2_FLOW)/final/bsf_chip.def -rd out=$@ \
+	  > $(L2_FLOW)/final/gds.log 2>&1 || (grep ERROR $(L2_FLOW)/final/gds.log; exit 1)
+	test -f $@
+
+l2-gds: $(L2_FLOW)/final/bsf_chip.gds
+
+l2-views: $(L2_FLOW)/final/bsf_chip.odb
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner STAGE_DIR=$(L2_FLOW)/final openroad -exit -no_init -threads $(L2_THREADS) \
+	    flow_l2/views.tcl > $(L2_FLOW)/final/views_$$corner.log 2>&1 \
+	    || (tail -5 $(L2_FLOW)/final/views_$$corner.log; exit 1); \
+	  test -s $(L2_FLOW)/final/bsf_chip_$$corner.lib || exit 1; \
+	done
+
+l2-flow: l2-gds
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# The floorplan check of the derivative, with its spectrum pairs at both
+# ends of the west edge, and the same check on two planted faults
+L2_FLOORPLAN := openroad -python -exit l2/check_floorplan.py
+
+l2-check-floorplan: $(L2_FLOW)/pdn/bsf_chip.odb
+	mkdir -p $(L2_CHECKS)
+	$(L2_FLOORPLAN) $< > $(L2_CHECKS)/check_floorplan.log 2>&1 \
+	  || (grep -E '^(MISS|ERROR)' $(L2_CHECKS)/check_floorplan.log; exit 1)
+	tail -1 $(L2_CHECKS)/check_floorplan.log
+
+l2-check-floorplan-bad: $(L2_FLOW)/pdn/bsf_chip.odb
+	mkdir -p $(L2_CHECKS)
+	$(L2_FLOORPLAN) --fault flip_macro $< > $(L2_CHECKS)/check_floorplan_flip.log 2>&1; test $$? -eq 1
+	grep -q '^MISS state pair 1: lower bank MX, upper R0' $(L2_CHECKS)/check_floorplan_flip.log
+	$(L2_FLOORPLAN) --fault swap_pads $< > $(L2_CHECKS)/check_floorplan_swap.log 2>&1; test $$? -eq 1
+	grep -q '^MISS south pads in order' $(L2_CHECKS)/check_floorplan_swap.log
+	@echo "l2-check-floorplan-bad: both planted faults failed the check"
+
+l2-early: $(L2_FLOW)/place_global/bsf_chip.odb
+	signoff run $(L2_CONFIG) --early $< -j $(L2_THREADS) --out $(L2)/early
+
+# The checks of one revision in the main Makefile, pointed at the
+# derivative's final database. The four-state reset check has its own
+# targets, since the main one first makes the base's synthesis.
+L2_REV        := $(L2_FLOW)/final
+L2_CHECK_VARS  = REV=$(L2_REV) REV_NETLIST=$(L2_REV)/bsf_chip.v CHECKS=$(L2_CHECKS) \
+                 IR_ENV="IR_PERIOD=7.5188 IR_LIMIT=3" \
+                 SCAN_ARGS="--chains $(L2_FLOW)/place_global/scan_chains.rpt --spares 'spare_*'" \
+                 CHAINS_DB=$(L2_REV)/bsf_chip.odb CHAINS_LOGS=$(L2_CHECKS) CHAINS_SPARES='spare_*'
+L2_REV_CHECKS := scan-shift scan-shift-bad utilization utilization-bad ir ir-bad \
+                 check-tm2 check-tm2-bad top-layer top-layer-bad final-clock-check check-chains check-chains-bad
+L2_RESET_X    := python3 $(L2_SRC)/tests/reset_x/run_reset_x.py
+
+l2-reset-x: $(L2_SRC)/ready $(L2_REV)/bsf_chip.odb
+	$(L2_RESET_X) --target rtl --build $(L2_CHECKS)/reset_x
+	$(L2_RESET_X) --target netlist --netlist $(L2_REV)/bsf_chip.v --build $(L2_CHECKS)/reset_x
+
+l2-reset-x-bad: $(L2_SRC)/ready $(L2_REV)/bsf_chip.odb
+	mkdir -p $(L2_CHECKS)/reset_x
+	$(L2_RESET_X) --target netlist --netlist $(L2_REV)/bsf_chip.v --build $(L2_CHECKS)/reset_x \
+	  --fault > $(L2_CHECKS)/reset_x/fault.log 2>&1; test $$? -eq 1 || (cat $(L2_CHECKS)/reset_x/fault.log; exit 1)
+	grep '^RESET_X FAIL res_data\[0\] = x' $(L2_CHECKS)/reset_x/fault.log
+	@echo "l2-reset-x-bad: the planted fault failed the check"
+
+l2-own-checks: $(L2_FLOW)/final/bsf_chip.gds
+	status=0; \
+	for check in l2-check-floorplan l2-check-floorplan-bad l2-reset-x l2-reset-x-bad; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: l2 $$check"; status=1; }; \
+	done; \
+	for check in $(L2_REV_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(L2_CHECK_VARS) || { echo "own check failed: l2 $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The derivative alone, from a clean checkout: the flow to GDS, the whole
+# sign-off run and every own check, with the memory of each recorded
+L2_MEMORY_LOG := $(L2)/memory.log
+
+signoff-l2:
+	mkdir -p $(L2)
+	rm -f $(L2_MEMORY_LOG)
+	python3 scripts/release_job.py --name l2-flow --log $(L2_MEMORY_LOG) -- $(MAKE) --no-print-directory l2-flow l2-views
+	python3 scripts/release_job.py --name l2-signoff --log $(L2_MEMORY_LOG) -- \
+	  signoff run $(L2_CONFIG) -j $(L2_THREADS) --record --out $(L2)/signoff > $(L2)/signoff.log 2>&1; \
+	  status=$$?; tail -4 $(L2)/signoff.log; \
+	python3 scripts/release_job.py --name l2-own-checks --log $(L2_MEMORY_LOG) -- $(MAKE) --no-print-directory l2-own-checks \
+	  || status=1; \
+	cat $(L2_MEMORY_LOG); exit $$status
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The derivative's function checks, and its flow through global placement
+# with the early sign-off, the floorplan check and the chain check
+l2-ci-chains: $(L2_FLOW)/place_global/bsf_chip.odb
+	$(MAKE) --no-print-directory check-chains check-chains-bad \
+	  CHAINS_DB=$(L2_FLOW)/place_global/bsf_chip.odb CHAINS_LOGS=$(L2_CHECKS)
+
+l2-ci: l2-function l2-early l2-check-floorplan l2-check-floorplan-bad l2-ci-chains

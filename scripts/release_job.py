@@ -34,18 +34,18 @@ def descendants(root):
 
 
 def resident_kb(pids):
-    """Proportional resident and swapped memory of the processes, in kB, so
+    """Proportional resident and swapped memory of each process, in kB, so
     that pages that several processes share count once."""
-    total = 0
+    used = {}
     for pid in pids:
         try:
             with open("/proc/%d/smaps_rollup" % pid) as handle:
-                for line in handle:
-                    if line.startswith(("Pss:", "SwapPss:")):
-                        total += int(line.split()[1])
+                kb = sum(int(line.split()[1]) for line in handle if line.startswith(("Pss:", "SwapPss:")))
+            with open("/proc/%d/comm" % pid) as handle:
+                used[pid] = (kb, handle.read().strip())
         except OSError:
             continue
-    return total
+    return used
 
 
 def take_slot(folder, slots, name):
@@ -82,18 +82,21 @@ def main():
 
     start = time.time()
     process = subprocess.Popen(command)
-    peak, peak_at = 0, 0.0
+    peak, peak_at, peak_tools = 0, 0.0, ""
     while process.poll() is None:
         used = resident_kb(descendants(process.pid))
-        if used > peak:
-            peak, peak_at = used, time.time() - start
+        total = sum(kb for kb, _ in used.values())
+        if total > peak:
+            peak, peak_at = total, time.time() - start
+            largest = sorted(used.values(), reverse=True)[:3]
+            peak_tools = ", ".join("%s %.1f" % (name, kb / 1048576.0) for kb, name in largest)
         time.sleep(SAMPLE_SECONDS)
     status = process.returncode
     if slot is not None:
         slot.close()
 
-    line = "MEMORY %-26s peak %6.1f GB at %6.0f s of %6.0f s, status %d" % (
-        arguments.name, peak / 1048576.0, peak_at, time.time() - start, status)
+    line = "MEMORY %-26s peak %6.1f GB at %6.0f s of %6.0f s, status %d (largest: %s)" % (
+        arguments.name, peak / 1048576.0, peak_at, time.time() - start, status, peak_tools)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.log)), exist_ok=True)
     with open(arguments.log, "a") as handle:
         handle.write(line + "\n")
