@@ -174,6 +174,24 @@ P31   low       The chain check's broken-chain fault takes the middle       The 
 P32   high      The release run of 1.2, with four whole sign-offs, r133m's  Release 1.2's run went through on a swap file added while it    Run closure_7 (memory sampled every 30 s); make
                 ECO and the own checks side by side, needs 67 GB of         ran. make signoff now stops at once where memory and swap       release-memory-bad; not yet through a release run
                 memory and swap, and the machine has 47 GB of memory        together are under 72 GB (make release-memory)
+P33   high      The derivative's first tree balanced every branch to the    Clock gates whose registers spread over more than 500 um of     Run l2_clock_1: falling insertion estimated at
+                slowest gated ones, whose registers spread over up to       half perimeter are copied and their registers split between     4.004 ns on the first tree, 3.721 ns with the
+                2.6 mm of half perimeter (the state-bank write data along   the copies (plan 12.7)                                          three changes; routed figures in run l2_route_1
+                the column), at 4.004 ns falling on placement estimates
+P34   medium    Each balance pass aimed at its own latest sink, which       Every pass aims at the latest sink of the first (plan 12.7)     Run l2_clock_1: 298 delay buffers and a latest
+                crept up by 0.17 ns over eight passes as the delay                                                                          sink of 3.603 ns before, 174 and 3.460 ns after
+                buffers loaded the nets that they split                                                                                     (late, derated)
+P35   medium    The first legalization left state pair 2's select gates     After the first legalization every select gate on a bank       Run l2_route_1: overflow 234 at the first global
+                and capture flops in two bunches at the channel's ends,     output and the flop behind it go to the x of that pin, and      route, 0 after the change
+                and the first global route overflowed there by 234          are legalized again (plan 12.5)
+P36   medium    r133m's sign-off survivor 95 was reported as "set_b_empty   The mutant clears set 1's flag when slot A is stored without a  make extra-proof (both proofs pass) and
+                [1] stuck at 0", while the mutant clears the flag when      profile end. Two proofs show it unseen: the flags agree         extra-proof-bad; the port bench's odd_set0 and
+                slot A is stored without a profile end, which no port       whenever the set is full, and iteration control ignores the     odd_set1 runs catch the flags stuck at 0 (make
+                can see, so no bench can catch it                           flag of a set that is not full (verification 7.3)               extra-mutants)
+P37   low       The port bench's files in tests/extra land in every         None: the copies are remade by content, and their results do    None
+                revision copy, since the copy list holds tests, so a        not change
+                change there remakes the copies of r133b, r133m and the
+                derivative
 ====  ========  ==========================================================  ==============================================================  ==================================================
 
 The cases of the reading of revision r133b are listed in the table below.
@@ -266,4 +284,34 @@ M7    low       The interface guide says that a chip's result port gives    The 
                 its revision, which cannot tell r133m from r133b            (interface guide 4)
 M8    low       The integration notes still speak of three revisions and    Five revisions, with r133s and r133m in section 13              text only, no test
                 give figures for three
+====  ========  ==========================================================  ==============================================================  ==================================================
+
+5. Two-lane derivative
+======================
+
+The plan of the two-lane derivative ``bsf_chip_l2`` was read once before
+design work, for faults against the budgets and at limits and mode changes.
+Its cases are given in the table below and cited as derivative review D1 to
+D6.
+
+====  ========  ==========================================================  ==============================================================  ==================================================
+ID    Severity  Failing case                                                Fix                                                             Test or run
+====  ========  ==========================================================  ==============================================================  ==================================================
+D1    high      The falling clk_core insertion cannot meet 3.5 ns on the    The budget is taken from r133m's extracted stage delays and     Tree estimate at first placement (run
+                larger die: the one-lane tree reaches 3.484 ns, and the     names the changes that recover it: clock gate copies, tree      l2_clock_1); own clock check of the routed
+                far state banks lie further from the pad                    sizing before the balance and a fixed balance target (plan      database at every corner and edge (run
+                                                                            12.7)                                                           l2_route_1)
+D2    high      A grid scaled to the core reads above 3% IR: about 1.4      Strap pitch 90 um against 120, core ring 20 um, pad straps      Own IR check of the routed database (run
+                times the current through the same pads gives about 3.4%    30 um, derived from r133m's measured drop (plan 12.6)           l2_route_1)
+D3    high      make signoff needed 67 GB of memory and swap in run         The release jobs run in slots from their measured peaks         make release-schedule and its bad target; the
+                closure_7 and stops at a 72 GB gate, so it cannot run on    within 40 GB, and make signoff-l2 runs alone and records its    memory record of the next release run (not run
+                the machine's 47 GB                                         peak (integration notes 14)                                     yet)
+D4    medium    Four chains of about 2,650 flops need clk_core flops        Three chains of about 3,400 clk_core flops and one of about     Chain check and scan shift of the derivative
+                behind a second lockup latch, which the chain check         470 (plan 12.8)                                                 (run l2_signoff_1)
+                forbids
+D5    medium    Status bit 34 follows the part's timing: held low for       The plan claims equality for the result words only, and the     Locked chip bench on the derivative, backpressure
+                200 us from reset over six spectra, r133m reads 0 and the   interface guide gives the hold bound (interface guide 7.1)      run; port bench held_single on both parts
+                derivative 1
+D6    low       The window was given as half the one-lane window            516 cycles is PASS + 4; the solver's worst case, counted from   Chip bench on the derivative, window and held-
+                                                                            the RTL, ends in cycle 303 (plan 12.2)                          pass assertions at both periods
 ====  ========  ==========================================================  ==============================================================  ==================================================

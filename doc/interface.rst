@@ -165,3 +165,60 @@ After reset the configuration holds its reset values, the state banks are
 cleared, and the next spectrum received is position 0 of a new profile. A
 host that resets the chip in the middle of a profile sends that profile
 again from its first position.
+
+7. Two-lane derivative
+======================
+
+The two-lane derivative ``bsf_chip_l2`` (section 12 of the specification)
+has the ports, pads, configuration fields and status image of r133m, and
+every section above holds for it as for r133m. It returns the same five
+result words as r133m for the same spectra, configuration and reset
+history, and only the times at which they are offered differ. With fits
+that run to the pass limit of 9, a pair takes 9,216 core cycles (69.29 us)
+against 18,432 (138.59 us) on r133m. The fifth word of the first result of
+a pair enters the result FIFO ``17 * PASS + 54`` cycles after the pair
+starts, 65.85 us against 131.29 us, and bank sets are freed and waiting
+spectra accepted sooner in the same proportion.
+
+The status image is r133m's bit for bit, and bit 35 reads 1 at every load,
+so a status read does not tell the two parts apart. The counts and bit 34
+follow the part's own timing.
+
+7.1 Hold bound of bit 34
+------------------------
+
+The result FIFO and its output register hold at most three results that the
+host has not taken (section 3). A pair starts only if the FIFO has room for
+every result of the ending pair not yet written. With nine-pass fits one
+result of the ending pair is still owed at the change, so a pair change
+waits for room, and sets bit 34, when more than two results are waiting.
+The first result of a pair has the least time to be taken: it must be taken
+before the second pair change after it, ``19 * PASS - 54`` cycles after its
+fifth word is written.
+
+The longest hold of ``res_ready`` that keeps bit 34 clear is given in the
+table below, for fits that run to the pass limit L. A pair then takes
+``T_pair = 2 * L * PASS`` core cycles, and the times are for L = 9 at
+7.5188 ns.
+
+==========================================  ========================  ===========  ===========
+Hold of ``res_ready`` counted from          Bound (core cycles)       bsf_chip_l2  r133m
+==========================================  ========================  ===========  ===========
+The first pair start, low from reset        ``2 * T_pair``            138.59 us    277.17 us
+The cycle in which a result is written      ``T_pair + PASS - 54``    72.74 us     145.88 us
+==========================================  ========================  ===========  ===========
+
+The first pair starts only once two spectra are stored, at least 10.24 us
+after reset at one beat per interface cycle, so a hold from reset shorter
+than ``2 * T_pair`` never sets bit 34 with nine-pass fits. Fits that end
+before the pass limit make shorter pairs and shorter bounds, while the rule
+in results holds for any pass count. A host that keeps to r133m's bound can
+set bit 34 on the derivative, because the same hold spans twice as many
+pairs.
+
+In an RTL simulation of both parts at 7.5188 ns with the reset
+configuration, six spectra whose fits run nine passes and ``res_ready`` held
+low, a status load at 200.01 us read ``48'h000C0E000003`` on the derivative
+(three results, bit 34 set, bit 35 set), whose third pair start had been
+held for room at 152.49 us, and ``48'h00080A000002`` on r133m (two results,
+bit 34 clear), which was still fitting its second pair.

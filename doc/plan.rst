@@ -1151,3 +1151,237 @@ in metal and via layers alone, under the rules below.
   The changed metal and via layers are the masks of the change.
 * The timing, electrical, clock and static IR limits are those of r133s.
 
+
+12. Two-lane derivative
+=======================
+
+The derivative ``bsf_chip_l2`` is revision r133m built with two lanes
+(``LANES = 2`` in ``bsf_pkg``). It reaches the statement of work's rate of
+4,608 core cycles per position, 70.96 ms for a profile of 2,048 positions at
+7.5188 ns, where the one-lane revisions take 9,216 cycles and 142 ms. It keeps
+the package, the pinout and the twelve SRAMs of the one-lane part, and it is a
+new set of masks made by the flow from RTL at 7.5188 ns, not an ECO. Its
+sign-off configuration is signoff/bsf_chip_l2.toml with the limits of
+signoff/bsf_chip_l2.limits.toml, for the top ``bsf_chip`` in modes ``func``
+and ``shift`` at the corners, clocks and port budgets of the one-lane part.
+The five one-lane revisions stay as released in 1.2.
+
+12.1 Function
+-------------
+
+The function is r133m's: the fifth result word ``{4'h0, passes, status}``,
+status bits 33:26 (``failed``), 34 (``waited``) and 35 (the revision mark,
+1). Lane 0 evaluates bins 0 to 127 and lane 1 bins 128 to 255 (section 2.3),
+and the solver adds the two lanes' 40-bit sums into the 41-bit sums of
+section 3.3, which one lane forms alone. The addition is exact, and the peak
+search does not depend on the lane count, so the result words equal r133m's
+for the same spectra, configuration and reset history. Only the times at
+which they are offered differ.
+
+The status image is r133m's bit for bit, bit 35 included, so a status read
+does not tell the derivative from r133m, and the package marking does. The
+counts and bit 34 follow the derivative's own timing. A host that holds
+``res_ready`` low for a fixed time can see bit 34 set on the derivative where
+r133m leaves it clear, since the same hold spans twice as many pairs. The
+bound on the hold under which bit 34 stays clear is given in section 7 of
+*Brillouin Spectrum Fitter: Interface Guide*.
+
+12.2 Schedule
+-------------
+
+With two lanes ``PASS`` is 512 cycles and the window of section 2.3 is
+``PASS + 4`` = 516 cycles, against 1,028 with one lane. A pair of nine-pass
+fits takes 9,216 cycles (69.29 us). The solver's work in the window has a
+fixed length, and only the decision changes it. The longest case is an
+accepted candidate, whose 13 sums are stored as the slot's best sums before
+the solve. Its phases, counted from the position's last bin read (cycle 0),
+are given in the table below.
+
+===============================  ======  ======  ==================================================
+Phase                            Ends    Cycles  Set by
+===============================  ======  ======  ==================================================
+Last bins through the lane       44      44      Read, sideband and bin registers (3), wait for lane
+                                                 phase 0 (3), hold load after the lane's 10 stages
+                                                 and ``hold_valid`` (38)
+Reduction of ``rr``              48      4       ``red_start``, hold select, ``sse_valid``
+Decision                         51      3       ``dec_diff``, ``dec_go``, ``cmd_valid``
+Store of the accepted sums       69      18      13 hold reads and their conversion in
+                                                 ``solver_fma``
+Damped solve                     284     215     43 program words with fixed gaps (205), the last
+                                                 multiply-add (7), start and ``done`` (3)
+Step and candidate               285     1       ``sol_load``, clamp into the candidate
+Width reciprocal                 302     17      ``width_divider``
+Broadcast                        303     1       ``par_*`` and ``par_we``
+===============================  ======  ======  ==================================================
+
+The lanes take the new parameters at the end of cycle 303, and iteration
+control tests the candidate at the slot boundary in cycle 515, so 212 cycles
+of the window remain. A rejected candidate is broadcast in cycle 285. The
+count does not depend on ``LANES``. It was derived from the RTL and then
+measured in an RTL simulation of the chip testbench's twelve runs, in which
+every broadcast after an accepted candidate came in cycle 303 and every one
+after a rejected candidate in cycle 285, on both parts. The RTL's assertions
+that no pass is held and that every window is ``PASS + 4`` cycles long run in
+every chip bench run, at 7.8125 ns and at 7.5188 ns.
+
+12.3 Sources
+------------
+
+The derivative's sources are r133m's, that is the base RTL with the r133b
+and r133m patches, and one more patch, l2/rtl.patch, which make applies to a
+copy (``make l2-source``, design file design_l2.json). The patch sets
+``LANES = 2`` and nothing else, since the placed timing of section 12.4 met
+the gate without an RTL change. rtl/ and every file that a released revision
+reads stay as they are, and ``make check-release-sources`` holds them to
+release 1.2 by hash. The flow is flow_l2/, a copy of flow/ in which the
+settings, the floorplan, the grid, the placement and the clock tree differ
+(sections 12.4 to 12.7), and the own checks that need the derivative's
+settings are in l2/.
+
+The chip testbench, its cases and the model are those of r133m, unchanged,
+and run on the derivative's RTL in all twelve runs.
+
+12.4 Size and outline
+---------------------
+
+The first synthesis at two lanes (run l2_synth_1) gives 75,535 cells and
+1.10 mm2 of standard cells, with 10,695 flip-flops and 61 clock gates. The
+units are given in the table below, from the synthesis that keeps them.
+
+===================  ======  =======  =====  ==========
+Unit                 Cells   Flops    Gates  Area (mm2)
+===================  ======  =======  =====  ==========
+Lane 0               24,285  2,761    12     0.331
+Lane 1               24,229  2,761    12     0.331
+Solver               17,832  2,543    20     0.252
+Iteration control    6,843   1,167    11     0.106
+Loader               3,286   589      0      0.051
+Result port          1,609   330      0      0.027
+Ring                 539     212      2      0.013
+Rest of the core     783     337      4      0.023
+===================  ======  =======  =====  ==========
+
+The floorplan sizes the core as in section 10.1 (run l2_floorplan_1). With
+the scan twins the standard cells take 1.257 mm2, the 20% allowance and the
+macros give 2.366 mm2, and 54% needs 69 core steps, a core of 2,086.56 um and
+a planned utilization of 54.35%. The die adds 380 um on every side and is
+2,847 um square (8,105,409 um2). Its longest side needs only 2,528 um for 23
+pads, so the core sets the die. The die area joins the derivative's limits
+at its RTL freeze.
+
+Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
+the 0.25 ns uncertainty in, must come within 5% of 7.5188 ns, a worst setup
+slack of at least -0.376 ns in ``func``, and meet ``shift``, before the RTL is
+frozen. The placed database of run l2_place_1 reads +0.131 ns in ``func``
+and +17.18 ns in ``shift``.
+
+12.5 Floorplan
+--------------
+
+The floorplan follows the data flow as in section 10.2, drawn for two
+lanes. The regions and the reason for each are given in the table below.
+
+=================================  ==============================================  ==============================================
+Region (core coordinates)          Content                                         Reason
+=================================  ==============================================  ==============================================
+East column, x from 1,301.76 um,   Eight state banks in four facing pairs with     The banks are the widest macros and are read
+y from 320 um                      90 um channels opening west, as in section      only by iteration control, which sits at the
+                                   10.2                                            centre against them
+West edge, 300 um from the south   Lane 0's spectrum pair (banks 0 and 1)          Next to the west pads, with lane 0 settling
+edge                                                                               east of it
+West edge, 300 um from the north   Lane 1's spectrum pair (banks 2 and 3)          The same for lane 1, so that both lanes' paths
+edge                                                                               to the solver are alike
+West edge between the pairs        Loader                                          Spectrum input pads and both pairs' write ports
+West half, south and north         Lane 0 south, lane 1 north                      Each lane reads only its own pair
+Centre, against the state column   Solver and iteration control                    Equal distance from both lanes and the banks
+South and southeast                Configuration ring, reset synchronizers,        South pads and the clock pads' corner
+                                   solver pipelines
+=================================  ==============================================  ==============================================
+
+The lanes, the solver and control are not fenced. Global placement puts
+them where the table says from the macros and pads alone (run l2_place_1,
+doc/images/l2_units.png). The result port settles in the northeast above
+the state column, next to the north half of the east pads, as on the
+one-lane part. Rows under 14 um beside a macro are blocked, each state
+channel is an exclusive fence with a soft blockage over its mouth, and
+after the first legalization every select gate and capture flop of a
+channel goes back to the x of its bank pin, which cured the overflow of the
+first global route in state pair 2's channel (run l2_route_1).
+
+12.6 Power grid
+---------------
+
+The derivative draws about 1.4 times r133m's current through the same
+supply pads. The one-lane grid's drop follows total current, not core size,
+for an edge-fed grid (r133's 4% more current took 2.337% to 2.425%), so
+r133m's own check of 2.433% on VDD would become about 3.4%. The grid is made
+1.33 times denser by taking the strap pitch from 120 um to 90 um on both
+TopMetal layers, which gives about 2.55%, and the core ring from 15 um to
+20 um and the pad straps from 20 um to 30 um, which shorten the feed from
+the pads. The TopMetal2 straps are 10 um wide at 45 um centres, 35 um apart,
+and the rings keep 5 um between their lines, so every wide TopMetal2 line
+keeps the 5 um of section 10.3. The static drop is at most 3% per rail by
+the own check at the workload.
+
+12.7 Clock tree
+---------------
+
+The tree is built as in section 11.1, with three changes that the budget
+below called for. The falling insertion binds: the kit's input pad falls
+0.78 ns after its input, against 0.14 ns for the rising edge, and the limit
+is 3.5 ns.
+
+The budget was taken from r133m's extracted tree, stage by stage from the
+pad to the farthest SRAM clock pin (state bank 7), with
+scripts/clock_stages.tcl at the slow corner and nominal delays. The trunk's
+wire costs only 30 ps/mm at single width and double spacing, so the larger
+core adds little there. The delay buffers of the balance, however, make up
+0.86 ns of bank 7's 3.368 ns and 1.21 ns of the latest register's 3.484 ns,
+and without them the slowest path of r133m's tree is 2.926 ns. The
+insertion is therefore set by the slowest branch that the balance follows,
+not by the distance to the far banks. Scaled to the derivative's core the
+same tree gives about 3.53 ns at its latest register, over the limit.
+
+The slowest branches of the derivative's first tree were those of clock
+gates whose registers spread over up to 2.6 mm of half perimeter, the
+state-bank write data along the whole column first. The changes are:
+
+* Every clock gate whose registers spread over more than 500 um of half
+  perimeter is copied, and its registers are split between the copies by
+  halving the longer side of their box (56 gates, 270 copies). A copy has
+  the gate's own enable and test inputs.
+* The builder's buffers are sized before the balance, not on the routed
+  tree: every buffer that drives tree cells, clock gates included, becomes
+  a buf_16 and every leaf a buf_8.
+* Every balance pass aims at the latest sink of the first pass, since each
+  pass's own latest crept up by 0.17 ns over eight passes as the delay
+  buffers loaded the nets that they split.
+
+On the first placement these took the estimated falling insertion from
+4.004 ns to 3.721 ns (run l2_clock_1). The routed figures are given in run
+l2_route_1. Skew is at most 0.6 ns at every corner on both edges.
+
+12.8 Scan and spares
+--------------------
+
+The chains are stitched as in section 6.3: three chains of clk_core
+registers of 3,410, 3,410 and 3,408 flops and chain 3 of 467 clk_if and
+clk_ring flops behind its lockup latch. A load takes 3,410 shifts, 136.4 us
+at 40 ns.
+
+Spare clusters follow section 10.4, on a grid of 11 x 11 points at a pitch
+of 189.7 um, which keeps the one-lane part's pitch on the larger core. They
+go into the free sites of the legal placement before the clock tree
+(l2/spares.py). Ninety-one points hold a cluster, 1,729 cells and
+20,309 um2, 0.466% of the core, within the budget of half a point
+(21,700 um2). Every site outside the channels lies within 155 um of a
+cluster's point.
+
+12.9 Goals
+----------
+
+The derivative's limits add three goals: the bench's ``FIGURE lanes`` is 2,
+its cycles per position in the sustained workload are at most 4,608, and a
+profile of 2,048 positions takes ``cycles * 2048 * 7.5188 ns`` of at most
+71.0 ms. The chip testbench on the derivative's RTL prints 4,608 cycles per
+position and 2 lanes, which gives 70.96 ms.

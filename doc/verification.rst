@@ -776,3 +776,101 @@ model takes no boundary to fall there. In the sign-off's mutant draw of
 ``make r133m-function``, one control mutant survived (the loader's
 ``set_b_empty[1]`` stuck at 0), whose equivalence proof did not finish in its
 time where r133b's run proved it, and the check passed at 19 of 20.
+Section 7.3 shows that this survivor cannot be seen.
+
+7.3 Port bench and proofs
+-------------------------
+
+A second chip bench, ``port_tb`` (tests/extra), was written from the
+interface guide alone. It drives ``bsf_chip`` at its ports, reads its own
+case files, which tests/extra/gen_port_cases.py writes from the model of the
+revision's copy, and checks every result word and ``res_last`` bit-exact and
+in order, that no word arrives when none is owed, that an offered word holds
+until it is taken, the ports' reset values, and all 48 bits of every status
+read. It runs on r133m's copy and on the derivative's, at 7.5188 ns, in
+three runs.
+
+==============  ======================================================================
+Run             Case
+==============  ======================================================================
+odd_set0        After reset, profiles of 2, 3, 3 and 7 positions, so that every
+                half-empty pair falls in bank set 0, then a status read
+odd_set1        The same after a profile of 4, so that they fall in bank set 1
+held_single     Three steps, each after its own reset: a one-position profile with
+                the host held for three pair times (results 1, waited 0 inside the
+                hold and after it); eight one-position profiles held until a pair
+                start must wait for room (results 3 and waited 1 inside, results 8
+                and waited 1 after); the same with warm start (waited 0, as
+                specification 7 gives)
+==============  ======================================================================
+
+The held_single run is the one-position profile under a held host that
+section 7.2 lacked. Two mutants of the loader, each set's empty-B flag
+stuck at 0, are each caught by the run that ends odd profiles in its own
+set and missed by the other, which shows that each run ends them in one set
+only (``make extra-mutants``). The bench's waited check fails when the case
+expects the opposite bit (``make extra-bench-bad``).
+
+Survivor 95 of the sign-off's draw is not the flag stuck at 0 that its
+report names. In the mutated netlist the mutant clears set 1's flag when
+slot A of the set is stored without a profile end. Two proofs in
+tests/extra/proof (SymbiYosys, k-induction on smtbmc with z3) show that it
+cannot be seen. The first runs the original loader and a copy with the
+mutation side by side from reset with free inputs, and proves that their
+flags are equal whenever set 1 is full and that every other output is
+always equal. The second proves that iteration control's next state and
+outputs do not depend on the flag of a set that is not full. A directed run
+shows the mutant's flag does come apart from the original's 1,028 steps
+after reset. The bad target plants a flag cleared at the set's completion,
+and a control that reads the current set's flag, and both proofs fail on
+them (``make extra-proof-bad``). Their weaknesses are known: the two proofs
+are joined by an argument, not by one proof, the loader proof assumes the
+release rule that the RTL asserts but that was not proved in fit_control,
+and the bad loader run ends undecided at its depth while its directed run
+fails.
+
+The runs below were made on 2026-12-27 on this machine.
+
+=========================  ===========================================================
+Command                    Verdict
+=========================  ===========================================================
+``make extra-r133m``       3 of 3 runs pass on r133m
+``make extra-l2``          3 of 3 runs pass on the derivative
+``make extra-mutants``     2 of 2 caught, each by its own set's run
+``make extra-bench-bad``   both reads inside the holds fail on the opposite bit
+``make extra-proof``       both proofs pass on r133m's copy (1 min 54 s with the bad
+                           target)
+``make extra-proof-bad``   both planted faults fail the proofs
+``make extra-proof-l2``    both proofs and both planted faults on the derivative's copy,
+                           with the same failing steps (1 min 48 s)
+=========================  ===========================================================
+
+8. Two-lane derivative
+======================
+
+The derivative's sources are r133m's with l2/rtl.patch (``LANES = 2``) in a
+copy, build/l2/src, named by design_l2.json. The chip testbench, its cases,
+the model and the test patches are r133m's, unchanged. ``make l2-function``
+runs ``signoff run signoff/bsf_chip_l2.toml --only
+lock,design,bench,coverage,mutants``. Its results on 2026-12-27 are given
+below.
+
+=========================  ===========================================================
+Check                      Result
+=========================  ===========================================================
+bench                      12 of 12 runs pass, ``FIGURE lanes 2``, 4,608 cycles per
+                           position; the window and held-pass assertions hold at
+                           7.8125 and 7.5188 ns
+coverage                   99.68% of lines, 99.37% of branches
+mutants                    27 of 30 caught in the whole draw, 18 of 20 in control
+=========================  ===========================================================
+
+Survivors 6, 20 and 28 of the whole draw are the base's known ones (section
+4.2, where the lane hold bit is survivor 23). Survivor 97 is the loader
+mutant of section 7.3. Survivor 92 is new: lane 1's sum clock enable
+without ``stage_valid[8]``, so that its sums also add while the lane is
+idle. Read from the RTL, the sums are copied to the hold register only on a
+valid last bin and cleared by the first bin of the next pass, so the extra
+terms never reach the hold register. No proof or test of that was made, and
+it stays listed as a survivor.
+

@@ -60,3 +60,7 @@ closure_7,2026-12-26,21a4c11,signoff r133b,1,7.5188,0.084,0.000,0.043,0,0,50785,
 closure_7,2026-12-26,21a4c11,signoff r133s,1,7.5188,0.084,0.000,0.043,0,0,50785,1069366,as r133s_1 (1330 spares; 0.444%); SIGNOFF OPEN (routing tool row); files equal to the committed hashes
 closure_7,2026-12-26,21a4c11,signoff r133m,1,7.5188,0.073,0.000,0.043,0,0,50855,1069366,as r133m_1 (22 spares and 2 diodes; 61 nets; metal only); SIGNOFF OPEN (routing tool row); netlist and DEF equal to r133m_1; swap needed (67 GB peak)
 closure_7,2026-12-26,21a4c11,release r133m,1,7.5188,0.073,0.000,0.043,0,0,50855,1069366,signoff run --release on the release database: SIGNOFF FAIL with 30 passed; routing (tool row) the only failed check; record 20 of 20
+l2_synth_1,2026-12-27,ad79872,synth,2,7.5188,,,,,,75535,1101502,first synthesis of the two-lane derivative: 10695 flops and 61 clock gates; 79406 cells by unit
+l2_floorplan_1,2026-12-27,ad79872,floorplan,2,7.5188,,,,,,75535,1256835,core 69 steps (2086.56 um) at a planned 54.35%; die 2847 um; grid pitch 90 um; floorplan check pass
+l2_place_1,2026-12-27,c45e0ed,place_global,2,7.5188,-1.395,-38.374,,,,,,global placement before setup repair: 60 endpoints (state-bank write data) miss; four chains 3410 3410 3408 467
+l2_place_1,2026-12-27,c45e0ed,place_detail,2,7.5188,0.131,0.000,-0.296,,,,,placed and repaired: func +0.131 ns and shift +17.18 ns at slow with OCV and uncertainty; early sign-off 4 passed

@@ -183,6 +183,11 @@ each with its planted faults. Other targets:
 | `make r133m-bench`, `r133m-unit`, `r133m-mutants` | r133m's chip bench, unit benches and mutants of the changed lines |
 | `make check-release-1-1`, `check-r133s-hashes` | the earlier revisions' netlists and DEFs against release 1.1's hashes, and r133s's against its committed ones |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of the three revisions, with a manifest, in build/handoff |
+| `make check-release-sources` | every file of release 1.2 that `make signoff` reads for the five one-lane revisions against its committed hash (eco/release_1_2_sources.sha256, written by scripts/release_sources.py); its bad target changes a copy of one script |
+| `make release-schedule` | the release run's memory schedule against its budget of 40 GB; its bad target is run closure_7's schedule |
+| `make l2-source`, `l2-function`, `l2-flow` | the two-lane derivative: its patched copy of the sources, its function checks, and its flow to GDS in build/l2/flow (l2/l2.mk, flow_l2/) |
+| `make signoff-l2` | the derivative alone: flow, views, the whole sign-off run and every own check, with the memory of each recorded in build/l2/memory.log |
+| `make extra-checks`, `extra-proof` | the port bench of odd profiles and a held host on r133m and the derivative, its mutants, and the proofs that the loader mutant of verification 7.3 cannot be seen |
 
 Each stage reruns only when the content of its inputs changes, and the ECO
 rounds rerun when the base's database changes. `build/` may be a link to a
