@@ -338,6 +338,9 @@ detailed_placement -max_displacement $max_displacement
 # below the latest one.
 source $root/flow_l2/clock_balance.tcl
 
+# Every pass balances to the latest sink of the first. Each pass's own
+# latest crept up by 0.17 ns over eight passes, since the delay buffers load
+# the nets that they split, and the insertion grew with it.
 set clock_root_net [[$pad findITerm p2c] getNet]
 set balance_buffers 0
 for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
@@ -345,7 +348,8 @@ for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
     sta::find_requireds
     array unset span_of
     lassign [clock_span $clock_root_net] early latest
-    set added [add_delay $clock_root_net $latest $cts_balance_window]
+    if {$pass == 1} { set balance_target $latest }
+    set added [add_delay $clock_root_net $balance_target $cts_balance_window]
     incr balance_buffers $added
     puts [format "balance pass %d: sinks from %.3f to %.3f ns, %d buffers added" $pass $early $latest $added]
     if {$added == 0} { break }

@@ -8,7 +8,7 @@ L2_RTL      := $(subst rtl/,$(L2_SRC)/rtl/,$(RTL))
 L2_PATCH    := $(R133M_PATCH) l2/rtl.patch
 L2_DESIGN   := design_l2.json
 L2_CONFIG   := signoff/bsf_chip_l2.toml
-L2_THREADS  := 8
+L2_THREADS  := 12
 L2_FLOW     := $(L2)/flow
 L2_CHECKS   := build/checks_l2
 
