@@ -22,7 +22,8 @@ export QT_QPA_PLATFORM := offscreen
 .PHONY: all ci ci-flow flow bench unit model-test cases-check function early \
         check-floorplan check-floorplan-bad check-chains check-chains-bad \
         scan-shift scan-shift-bad utilization utilization-bad ir ir-bad final-clock-check views lanes units signoff \
-        signoff-base signoff-r133 signoff-r133b own-checks-base own-checks-r133 own-checks-r133b release-memory release-memory-bad clean FORCE \
+        signoff-base signoff-r133 signoff-r133b own-checks-base own-checks-r133 own-checks-r133b release-schedule release-schedule-bad \
+        release-jobs check-release-sources check-release-sources-bad clean FORCE \
         synth floorplan pdn place_global place_detail cts groute route eco routed close_1 final gds check-tm2 check-tm2-bad top-layer top-layer-bad views images
 
 all: flow
@@ -31,9 +32,10 @@ all: flow
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: function ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad \
+ci: check-release-sources check-release-sources-bad function ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad \
     r133b-function r133b-unit r133b-mutants r133b-mutants-bad \
-    r133m-function r133m-unit r133m-mutants r133m-mutants-bad
+    r133m-function r133m-unit r133m-mutants r133m-mutants-bad \
+    l2-ci extra-checks extra-proof extra-proof-bad
 
 # ------------------------------------------------------------------------------
 # Function
@@ -233,7 +235,7 @@ ci-flow: place_global
 flow: gds
 
 # Pictures committed under doc/images, made from the stage databases
-images: groute final $(R133S)/bsf_chip.odb $(R133M)/bsf_chip.odb
+images: groute final $(R133S)/bsf_chip.odb $(R133M)/bsf_chip.odb l2-images
 	IN_DB=$(FLOW)/place_detail/bsf_chip.odb PICTURE=$(abspath doc/images/placed.png) \
 	  openroad -exit -no_init flow/images.tcl > $(FLOW)/images.log 2>&1
 	IN_DB=$(FLOW)/final/bsf_chip.odb PICTURE=$(abspath doc/images/routed.png) ROUTED=1 \
@@ -462,10 +464,8 @@ final-clock-check: $(REV)/bsf_chip.odb
 	  --spef slow=$(REV)/bsf_chip.spef --spef typ=$(REV)/bsf_chip.spef --spef fast=$(REV)/bsf_chip.spef \
 	  --out $(CHECKS)/clock_check
 
-# The three sign-off runs side by side, each on its own threads, since the
-# ECO rounds need only the base's database and r133b only r133's. The own
-# checks of the three revisions follow, also side by side.
-SO_THREADS := 5
+# Sign-off runs of each revision and the variables of its own checks. The
+# release run's schedule (below) sets the sign-offs' threads.
 R133_CHECK_VARS  = REV=$(R133) REV_NETLIST=$(R133)/bsf_chip.v CHECKS=build/checks_r133 \
                    IR_ENV="IR_PERIOD=7.5188 IR_LIMIT=3"
 R133B_CHECK_VARS = REV=$(R133B) REV_NETLIST=$(R133B)/bsf_chip.v CHECKS=build/checks_r133b \
@@ -517,33 +517,115 @@ own-checks-r133b: r133b-source r133b
 	done; \
 	exit $$status
 
+# ------------------------------------------------------------------------------
+# Release run schedule
+# ------------------------------------------------------------------------------
+
 # Each revision's sign-off and own checks start as soon as its database is
-# ready and run beside the ECO steps of the later revisions, and r133m's
-# function checks run beside the base's sign-off. The ECO steps are the
-# serial path, so the checks run at a lower priority.
-RELEASE_JOBS := signoff-base own-checks-base signoff-r133 own-checks-r133 signoff-r133b own-checks-r133b \
-                signoff-r133s own-checks-r133s r133m-function-release signoff-r133m own-checks-r133m
-CHECK_NICE   := nice -n 10
+# ready and its share of memory is free, beside the ECO steps of the later
+# revisions, and r133m's function checks start once its synthesis is made.
+# The ECO steps are the serial path, so they take no share and the checks run
+# at a lower priority. Every other job holds one token of a shared pool for
+# each GB of its measured peak until it ends (scripts/release_job.py).
+RELEASE_SIGNOFFS := signoff-base signoff-r133 signoff-r133b signoff-r133s signoff-r133m
+RELEASE_CHECKS   := own-checks-base own-checks-r133 own-checks-r133b own-checks-r133s own-checks-r133m
+RELEASE_JOBS     := $(RELEASE_SIGNOFFS) $(RELEASE_CHECKS) r133m-function-release
+CHECK_NICE       := nice -n 10
+MEMORY_LOG       := build/memory.log
+MEMORY_POOL      := build/memory_pool
 
-# The five sign-offs, r133m's ECO and the own checks side by side peaked at
-# 47 GB of memory and 21 GB of swap (run closure_7), so the run stops at once
-# on a machine with less memory and swap than that.
-RELEASE_MEMORY_GB := 72
+# Peaks in GB: proportional resident and swapped memory of the job's
+# process tree, sampled every 5 s, alone on the machine (run memory_1). A
+# whole sign-off at three threads peaked at 16.5 GB, 7.4 of them in the
+# sign-off's own process, and at five threads at 20.8 GB. The own checks of
+# r133m peaked at 1.9 GB and an ECO or routing session of the one-lane part at
+# 5.1 GB (the router's own peak). r133m's function checks were not measured
+# and are given the share of a small sign-off.
+PEAK_SIGNOFF_GB  := 16.5
+PEAK_CHECKS_GB   := 1.9
+PEAK_SERIAL_GB   := 5.1
+SO_THREADS       := 3
+SIGNOFF_TOKENS   := 17
+CHECK_TOKENS     := 2
+FUNCTION_TOKENS  := 8
+SERIAL_GB        := 6
+MEMORY_BUDGET_GB := 40
+POOL_GB          := $(shell echo $$(( $(MEMORY_BUDGET_GB) - $(SERIAL_GB) )))
 
-release-memory:
-	awk '/^(MemTotal|SwapTotal):/ { kb += $$2 } END { gb = kb / 1048576; \
-	  printf "memory and swap %.0f GB, release run needs %d GB\n", gb, $(RELEASE_MEMORY_GB); \
-	  exit (gb < $(RELEASE_MEMORY_GB)) }' /proc/meminfo
+# The pool and the serial path's reserve stay within the budget, every share
+# covers its job's peak, and two sign-offs fit the pool at once
+release-schedule:
+	@awk 'BEGIN { \
+	  printf "release schedule: pool %d GB for two sign-offs of %d, checks of %d and function checks of %d, serial path %d GB, budget %d GB\n", \
+	    $(POOL_GB), $(SIGNOFF_TOKENS), $(CHECK_TOKENS), $(FUNCTION_TOKENS), $(SERIAL_GB), $(MEMORY_BUDGET_GB); \
+	  bad = ($(POOL_GB) + $(SERIAL_GB) > $(MEMORY_BUDGET_GB)) || ($(SIGNOFF_TOKENS) < $(PEAK_SIGNOFF_GB)) \
+	     || ($(CHECK_TOKENS) < $(PEAK_CHECKS_GB)) || ($(SERIAL_GB) < $(PEAK_SERIAL_GB)) \
+	     || (2 * $(SIGNOFF_TOKENS) > $(POOL_GB)); \
+	  if (bad) print "MISS release schedule over its budget or under a measured peak"; exit bad }'
 
-release-memory-bad:
-	! $(MAKE) --no-print-directory release-memory RELEASE_MEMORY_GB=100000 > /dev/null
-	@echo "release-memory-bad: a machine short of memory failed the check"
+# Run closure_7's schedule, the five sign-offs at five threads at once,
+# must fail
+release-schedule-bad:
+	! $(MAKE) --no-print-directory release-schedule POOL_GB=105 SIGNOFF_TOKENS=21
+	! $(MAKE) --no-print-directory release-schedule SIGNOFF_TOKENS=16
+	@echo "release-schedule-bad: five sign-offs at once and a share under the measured peak failed the check"
 
-signoff: release-memory flow views
-	$(MAKE) --no-print-directory -k -j 6 $(RELEASE_JOBS)
+# release-JOB waits here for its database, then for its share, and makes JOB
+release-signoff-base:           flow views
+release-signoff-r133:           r133
+release-signoff-r133b:          r133b
+release-signoff-r133s:          r133s
+release-signoff-r133m:          r133m
+release-own-checks-base:        flow views
+release-own-checks-r133:        r133
+release-own-checks-r133b:       r133b-source r133b
+release-own-checks-r133s:       r133b-source r133s
+release-r133m-function-release: r133m-synth
+release-own-checks-r133m:       r133m-source r133m
+
+RELEASE_JOB = python3 scripts/release_job.py --name $(@:release-%=%) --log $(MEMORY_LOG) --pool $(POOL_GB) \
+              --pool-dir $(MEMORY_POOL)
+
+$(RELEASE_SIGNOFFS:%=release-%):
+	$(RELEASE_JOB) --tokens $(SIGNOFF_TOKENS) -- $(MAKE) --no-print-directory $(@:release-%=%)
+
+$(RELEASE_CHECKS:%=release-%):
+	$(RELEASE_JOB) --tokens $(CHECK_TOKENS) -- $(MAKE) --no-print-directory $(@:release-%=%)
+
+release-r133m-function-release:
+	$(RELEASE_JOB) --tokens $(FUNCTION_TOKENS) -- $(MAKE) --no-print-directory r133m-function-release
+
+.PHONY: $(RELEASE_JOBS:%=release-%)
+
+release-jobs: $(RELEASE_JOBS:%=release-%)
+
+# A job waiting for its share holds one of make's, so make gets a job for
+# each of the eleven and more for the serial path. The whole run is sampled
+# too, and its peak closes the memory record.
+signoff: release-schedule
+	mkdir -p build; rm -f $(MEMORY_LOG)
+	python3 scripts/release_job.py --name release-run --log $(MEMORY_LOG) -- \
+	  $(MAKE) --no-print-directory -k -j 16 release-jobs
+	cat $(MEMORY_LOG)
 
 clean:
 	rm -rf $(FLOW) $(SIGNOFF)
+
+# Every file that make signoff reads for the five one-lane revisions equals
+# release 1.2's, and a copy with one changed script fails the same check
+check-release-sources:
+	sha256sum --strict --quiet -c eco/release_1_2_sources.sha256
+	@echo "check-release-sources: $$(grep -vc '^#' eco/release_1_2_sources.sha256) files equal release 1.2"
+
+check-release-sources-bad:
+	rm -rf build/release_sources_bad; mkdir -p build/release_sources_bad
+	grep -v '^#' eco/release_1_2_sources.sha256 | cut -c67- | xargs -I{} cp --parents {} build/release_sources_bad/
+	echo '# changed' >> build/release_sources_bad/flow/cts.tcl
+	! (cd build/release_sources_bad && sha256sum --strict --quiet -c $(abspath eco/release_1_2_sources.sha256)) \
+	  > build/release_sources_bad.log 2>&1
+	grep -q '^flow/cts.tcl: FAILED$$' build/release_sources_bad.log
+	test $$(grep -c FAILED build/release_sources_bad.log) -eq 1
+	@echo "check-release-sources-bad: the changed copy of flow/cts.tcl failed the check"
 
 # ------------------------------------------------------------------------------
 # 133 MHz revision and hand-off
@@ -557,3 +639,9 @@ include eco/r133b_function.mk
 include eco/r133s.mk
 include eco/r133m.mk
 include eco/r133m_function.mk
+include l2/l2.mk
+include tests/extra/extra.mk
+include tests/extra/proof/proof.mk
+
+# The proofs read r133m's patched copy, which its ready file stands for
+$(R133M_SRC)/rtl/%.sv: $(R133M_SRC)/ready ;

@@ -171,9 +171,9 @@ P30   medium    The first spare placement tied only the inputs of signal    eco/
 P31   low       The chain check's broken-chain fault takes the middle       The fault is planted on flops outside the spare pattern         make check-chains-bad on r133s
                 flop of the database, which with spares can be a spare
                 with an open output
-P32   high      The release run of 1.2, with four whole sign-offs, r133m's  Release 1.2's run went through on a swap file added while it    Run closure_7 (memory sampled every 30 s); make
-                ECO and the own checks side by side, needs 67 GB of         ran. make signoff now stops at once where memory and swap       release-memory-bad; not yet through a release run
-                memory and swap, and the machine has 47 GB of memory        together are under 72 GB (make release-memory)
+P32   high      The release run of 1.2, with four whole sign-offs, r133m's  Release 1.2's run went through on a swap file added while it    Run closure_7 (memory sampled every 30 s); the
+                ECO and the own checks side by side, needs 67 GB of         ran. The 72 GB gate that followed gave way to the memory        schedule's own check (run memory_1); not yet
+                memory and swap, and the machine has 47 GB of memory        schedule of derivative review D3                                through a release run
 P33   high      The derivative's first tree balanced every branch to the    Clock gates whose registers spread over more than 500 um of     Run l2_clock_1: falling insertion estimated at
                 slowest gated ones, whose registers spread over up to       half perimeter are copied and their registers split between     4.004 ns on the first tree, 3.721 ns with the
                 2.6 mm of half perimeter (the state-bank write data along   the copies (plan 12.7)                                          three changes; routed figures in run l2_route_1
@@ -303,9 +303,10 @@ D1    high      The falling clk_core insertion cannot meet 3.5 ns on the    The 
                                                                             12.7)                                                           l2_route_1)
 D2    high      A grid scaled to the core reads above 3% IR: about 1.4      Strap pitch 90 um against 120, core ring 20 um, pad straps      Own IR check of the routed database (run
                 times the current through the same pads gives about 3.4%    30 um, derived from r133m's measured drop (plan 12.6)           l2_route_1)
-D3    high      make signoff needed 67 GB of memory and swap in run         The release jobs run in slots from their measured peaks         make release-schedule and its bad target; the
-                closure_7 and stops at a 72 GB gate, so it cannot run on    within 40 GB, and make signoff-l2 runs alone and records its    memory record of the next release run (not run
-                the machine's 47 GB                                         peak (integration notes 14)                                     yet)
+D3    high      make signoff needed 67 GB of memory and swap in run         Each release job holds a share of a 34 GB pool from its         Run memory_1; make release-schedule and its bad
+                closure_7 and stops at a 72 GB gate, so it cannot run on    measured peak, with 6 GB for the serial path, and make          target; the memory record of the next release
+                the machine's 47 GB                                         signoff-l2 runs alone and records its peak (run memory_1).      run (not run yet). Wall time estimated at 5.5 h,
+                                                                            Two sign-offs at three threads fill the pool                    over the aim of five (signoff/pending)
 D4    medium    Four chains of about 2,650 flops need clk_core flops        Three chains of about 3,400 clk_core flops and one of about     Chain check and scan shift of the derivative
                 behind a second lockup latch, which the chain check         470 (plan 12.8)                                                 (run l2_signoff_1)
                 forbids

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# release_job.py    Runs a release job in a slot, recording its memory
+# release_job.py    Runs a release job in its memory share, recording its peak
 # ==============================================================================
 
 import argparse
@@ -48,20 +48,29 @@ def resident_kb(pids):
     return used
 
 
-def take_slot(folder, slots, name):
-    """Blocks until one of the slot locks is free, and holds it."""
+def take_tokens(folder, pool, tokens, name):
+    """Blocks until the job holds `tokens` of the pool's lock files, one a
+    GB of its measured peak, and returns their handles."""
     os.makedirs(folder, exist_ok=True)
-    handles = [open(os.path.join(folder, "slot_%d" % index), "w") for index in range(slots)]
+    if tokens > pool:
+        raise SystemExit("release_job %s: %d tokens asked of a pool of %d" % (name, tokens, pool))
     waited = time.time()
     while True:
-        for index, handle in enumerate(handles):
+        held = []
+        for index in range(pool):
+            handle = open(os.path.join(folder, "token_%02d" % index), "w")
             try:
                 fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
             except BlockingIOError:
+                handle.close()
                 continue
-            print("release_job %s: slot %d of %d after %.0f s" % (name, index, slots, time.time() - waited),
-                  flush=True)
-            return handle
+            held.append(handle)
+            if len(held) == tokens:
+                print("release_job %s: %d of %d tokens after %.0f s" % (name, tokens, pool, time.time() - waited),
+                      flush=True)
+                return held
+        for handle in held:
+            handle.close()
         time.sleep(SAMPLE_SECONDS)
 
 
@@ -69,8 +78,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--name", required=True)
     parser.add_argument("--log", required=True, help="memory record, one line a job")
-    parser.add_argument("--slots", type=int, default=0, help="0: run at once")
-    parser.add_argument("--slot-dir", default="build/slots")
+    parser.add_argument("--tokens", type=int, default=0, help="GB of the pool the job holds; 0: run at once")
+    parser.add_argument("--pool", type=int, default=0, help="GB that the jobs in the pool share")
+    parser.add_argument("--pool-dir", default="build/memory_pool")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     arguments = parser.parse_args()
     command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
@@ -78,7 +88,8 @@ def main():
         print("release_job: no command", file=sys.stderr)
         return 2
 
-    slot = take_slot(arguments.slot_dir, arguments.slots, arguments.name) if arguments.slots > 0 else None
+    held = take_tokens(arguments.pool_dir, arguments.pool, arguments.tokens, arguments.name) \
+        if arguments.tokens > 0 else []
 
     start = time.time()
     process = subprocess.Popen(command)
@@ -92,8 +103,8 @@ def main():
             peak_tools = ", ".join("%s %.1f" % (name, kb / 1048576.0) for kb, name in largest)
         time.sleep(SAMPLE_SECONDS)
     status = process.returncode
-    if slot is not None:
-        slot.close()
+    for handle in held:
+        handle.close()
 
     line = "MEMORY %-26s peak %6.1f GB at %6.0f s of %6.0f s, status %d (largest: %s)" % (
         arguments.name, peak / 1048576.0, peak_at, time.time() - start, status, peak_tools)

@@ -173,7 +173,7 @@ each with its planted faults. Other targets:
 | `make flow` | synthesis, floorplan, grid, placement with scan stitching and shared ties, clock trees, global and detailed routing, the routed ECO, two closing rounds on the sign-off's extraction, the final database and the GDS, each stage in build/flow |
 | `make views` | Liberty views at slow, typical and fast; `make final` also writes the netlist, DEF, LEF, SPEF and SDC |
 | `make images` | doc/images/placed.png, routed.png, congestion.png, clock_tree.png and spares.png |
-| `make signoff` | a check that memory and swap reach 72 GB, the flow, the views, the ECO rounds and the r133b, r133s and r133m ECOs, whole `signoff run --record` runs of the five configurations, and every own check with its bad-input target on the five revisions (`REV=build/r133` points a check at a revision); each revision's sign-off and own checks start when its database is ready |
+| `make signoff` | the memory schedule's check, then the flow, the views, the ECO rounds and the r133b, r133s and r133m ECOs, whole `signoff run --record` runs of the five configurations, and every own check with its bad-input target on the five revisions (`REV=build/r133` points a check at a revision); each sign-off and check starts when its database is ready and its share of a 34 GB memory pool is free (run memory_1), and build/memory.log records each job's peak |
 | `make r133` | the ECO rounds of the 133 MHz revision on the base's final database (eco/eco.mk) |
 | `make r133b` | revision r133b on r133's final database (eco/r133b.mk): the patched copy of the sources, its synthesis, the derived patch, its edits, repair and routing, and the timing before and after |
 | `make r133b-bench`, `r133b-unit`, `r133b-mutants` | r133b's chip bench, unit benches and mutants of the changed lines, on the patched copy |
