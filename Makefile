@@ -643,5 +643,7 @@ include l2/l2.mk
 include tests/extra/extra.mk
 include tests/extra/proof/proof.mk
 
-# The proofs read r133m's patched copy, which its ready file stands for
+# The proofs read r133m's and the derivative's patched copies, which their
+# ready files stand for
 $(R133M_SRC)/rtl/%.sv: $(R133M_SRC)/ready ;
+extra-proof-l2: $(L2_SRC)/ready

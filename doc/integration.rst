@@ -534,3 +534,44 @@ res_ready                         in    5.909       2.427      7.843      1.443 
 ring_din, ring_load               in    55.810      0.646      57.366     0.359     58.247      0.186
 ring_dout                         out   53.985      4.880      56.258     2.751     57.361      1.773
 ================================  ====  ==========  =========  =========  ========  ==========  =========
+
+14. Two-lane derivative
+=======================
+
+The two-lane derivative ``bsf_chip_l2`` (section 12 of the specification)
+is a separate part with its own masks, built by the flow from RTL at
+7.5188 ns. It has the pads of the one-lane part in the same order on the
+same sides, the same package pinout and the same twelve SRAMs, so sections
+2 to 9 hold for it, with the figures given below. The five one-lane
+revisions stay as released in 1.2.
+
+The outline is given in the table below, from run l2_floorplan_1.
+
+========================  ==========================  ==========================
+Figure                    One lane                    bsf_chip_l2
+========================  ==========================  ==========================
+Die                       2,635 um square             2,847 um square
+Core                      1,874.88 um square          2,086.56 um square
+Pad gaps (south, west;    14 and 5 um                 22 and 15 um
+east)
+Scan chains               2,493 / 2,492 / 2,491 /     3,410 / 3,410 / 3,408 /
+                          467 (r133m)                 467
+Full load at 40 ns        99.7 us                     136.4 us
+Spares                    70 clusters, 1,330 cells    91 clusters, 1,729 cells
+========================  ==========================  ==========================
+
+The chains are stitched as in section 7, chain 3 through its lockup latch,
+and the tester shifts 3,410 cycles for a full load. The spare list is
+build/l2/flow/spares/spares.txt.
+
+14.1 Building
+-------------
+
+``make signoff-l2`` builds the derivative alone from a clean checkout and
+runs its whole sign-off beside every own check. ``make signoff`` stays the
+release run of the five one-lane revisions. It runs each sign-off and
+check when its database is ready and its share of a 34 GB memory pool is
+free (run memory_1), so that it fits the machine's 47 GB without swap: two
+sign-offs at three threads fill the pool, and 6 GB are kept for the serial
+ECO path. Its wall time is estimated at about 5.5 hours, and no release run
+has been made with the schedule.

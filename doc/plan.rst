@@ -1358,8 +1358,12 @@ state-bank write data along the whole column first. The changes are:
   buffers loaded the nets that they split.
 
 On the first placement these took the estimated falling insertion from
-4.004 ns to 3.721 ns (run l2_clock_1). The routed figures are given in run
-l2_route_1. Skew is at most 0.6 ns at every corner on both edges.
+4.004 ns to 3.721 ns (run l2_clock_1). The placement estimate reads the
+trunk about 0.4 ns slower than its extraction, and the routed database's
+extraction gives 2.748 ns rising and 3.387 ns falling at the slow corner,
+0.113 ns under the limit, with a skew of 0.654 and 0.663 ns before the
+routed stage's trim (run l2_route_1). Skew must be at most 0.6 ns at every
+corner on both edges.
 
 12.8 Scan and spares
 --------------------

@@ -12,7 +12,7 @@ L2_THREADS  := 12
 L2_FLOW     := $(L2)/flow
 L2_CHECKS   := build/checks_l2
 
-.PHONY: l2-source l2-function l2-bench-only l2-units l2-synth
+.PHONY: l2-source l2-function l2-bench-only l2-units l2-synth l2-signoff-run l2-own-checks-run signoff-l2 l2-own-checks l2-ci
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -205,6 +205,24 @@ $(L2_FLOW)/final/bsf_chip.gds: $(L2_FLOW)/final/bsf_chip.odb flow/gds.py
 
 l2-gds: $(L2_FLOW)/final/bsf_chip.gds
 
+# The routed database before the repair stages, with its netlist, extraction
+# and GDS, so that a whole sign-off can judge it (-D revision=FOLDER)
+# Nets named as an instance are renamed first, as for the repair stage,
+# since a netlist reader takes a cell and a wire of one name for a clash.
+$(L2_FLOW)/route_views/bsf_chip.gds: $(L2_FLOW)/route/bsf_chip.odb flow_l2/eco_prep.tcl flow_l2/routed.tcl flow/gds.py
+	mkdir -p $(L2_FLOW)/route_views
+	IN_DB=$(L2_FLOW)/route/bsf_chip.odb OUT_DB=$(L2_FLOW)/route_views/prepared.odb \
+	  OUT_SPEF=$(L2_FLOW)/route_views/prepared.spef openroad -exit -no_init -threads $(L2_THREADS) \
+	  flow_l2/eco_prep.tcl > $(L2_FLOW)/route_views/prepare.log 2>&1 || (tail -20 $(L2_FLOW)/route_views/prepare.log; exit 1)
+	STAGE_DIR=$(L2_FLOW)/route_views IN_DB=$(L2_FLOW)/route_views/prepared.odb \
+	  openroad -exit -no_init -threads $(L2_THREADS) flow_l2/routed.tcl > $(L2_FLOW)/route_views/views.log 2>&1 \
+	  || (tail -20 $(L2_FLOW)/route_views/views.log; exit 1)
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds.py -rd def=$(L2_FLOW)/route_views/bsf_chip.def -rd out=$@ \
+	  > $(L2_FLOW)/route_views/gds.log 2>&1 || (grep ERROR $(L2_FLOW)/route_views/gds.log; exit 1)
+	test -f $@
+
+l2-route-views: $(L2_FLOW)/route_views/bsf_chip.gds
+
 l2-views: $(L2_FLOW)/final/bsf_chip.odb
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner STAGE_DIR=$(L2_FLOW)/final openroad -exit -no_init -threads $(L2_THREADS) \
@@ -277,20 +295,26 @@ l2-own-checks: $(L2_FLOW)/final/bsf_chip.gds
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The derivative alone, from a clean checkout: the flow to GDS, the whole
-# sign-off run and every own check, with the memory of each recorded
+# The derivative alone, from a clean checkout: the flow to GDS, then the
+# whole sign-off run beside every own check, with the memory of each job and
+# of the two together recorded
 L2_MEMORY_LOG := $(L2)/memory.log
+L2_JOB        := python3 scripts/release_job.py --log $(L2_MEMORY_LOG)
+
+l2-signoff-run: $(L2_FLOW)/final/bsf_chip.gds
+	$(L2_JOB) --name l2-signoff -- signoff run $(L2_CONFIG) -j $(L2_THREADS) --record --out $(L2)/signoff \
+	  > $(L2)/signoff.log 2>&1; status=$$?; tail -4 $(L2)/signoff.log; exit $$status
+
+l2-own-checks-run: $(L2_FLOW)/final/bsf_chip.gds
+	$(L2_JOB) --name l2-own-checks -- $(MAKE) --no-print-directory l2-own-checks > $(L2)/own_checks.log 2>&1; \
+	  status=$$?; grep -E '^(own check failed|[A-Z_]+ (PASS|FAIL))' $(L2)/own_checks.log; exit $$status
 
 signoff-l2:
 	mkdir -p $(L2)
 	rm -f $(L2_MEMORY_LOG)
-	python3 scripts/release_job.py --name l2-flow --log $(L2_MEMORY_LOG) -- $(MAKE) --no-print-directory l2-flow l2-views
-	python3 scripts/release_job.py --name l2-signoff --log $(L2_MEMORY_LOG) -- \
-	  signoff run $(L2_CONFIG) -j $(L2_THREADS) --record --out $(L2)/signoff > $(L2)/signoff.log 2>&1; \
-	  status=$$?; tail -4 $(L2)/signoff.log; \
-	python3 scripts/release_job.py --name l2-own-checks --log $(L2_MEMORY_LOG) -- $(MAKE) --no-print-directory l2-own-checks \
-	  || status=1; \
-	cat $(L2_MEMORY_LOG); exit $$status
+	$(L2_JOB) --name l2-flow -- $(MAKE) --no-print-directory l2-flow l2-views
+	$(L2_JOB) --name l2-signoff-and-checks -- $(MAKE) --no-print-directory -k -j 2 l2-signoff-run l2-own-checks-run; \
+	  status=$$?; cat $(L2_MEMORY_LOG); exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
