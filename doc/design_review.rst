@@ -316,3 +316,39 @@ D5    medium    Status bit 34 follows the part's timing: held low for       The 
 D6    low       The window was given as half the one-lane window            516 cycles is PASS + 4; the solver's worst case, counted from   Chip bench on the derivative, window and held-
                                                                             the RTL, ends in cycle 303 (plan 12.2)                          pass assertions at both periods
 ====  ========  ==========================================================  ==============================================================  ==================================================
+
+A fresh reading of the derivative's new sections against the unchanged
+ones, by a reader who saw neither the flow nor the RTL, gave the cases
+below.
+
+====  ========  ==========================================================  ==============================================================  ==================================================
+ID    Severity  Failing case                                                Fix                                                             Test or run
+====  ========  ==========================================================  ==============================================================  ==================================================
+L1    high      Integration notes 14 said that sections 2 to 9 hold for     Section 14 names the sections that hold (5 to 8) and those     Open: the derivative's pad table is not written
+                the derivative, but every pad stands elsewhere on the       that do not; the pad table, pin margins, power and views are
+                2,847 um die (east column near x 2,617 um, south pitch      not written yet
+                102 um against 94)
+L2    medium    The one-lane clock, pin margin and power figures of         As L1; the derivative's figures are those of run l2_signoff_1  Run l2_signoff_1
+                sections 4, 9 and 10 read as the derivative's
+L3    medium    The bit 34 bound is a deadline, not a hold length: three    The guide states that the bounds are times to the waiting      Text only, no test
+                words must be taken and the read pointer reach the core     change and keeps 0.1 us below them (interface guide 7.1)
+                before the change
+L4    medium    The bound from a result's write holds only with at most     The precondition is stated, with the 3.44 us case              Text only, no test
+                one earlier result waiting; with the previous pair's two    (interface guide 7.1)
+                untaken the next change waits after PASS - 54 cycles
+L5    medium    The limits' 64,000 cells are below the synthesis's 75,535   Plan 12.4 states that the sign-off's bar of 1.5 times the      Sign-off size item (run l2_signoff_1)
+                                                                            limit, 96,000, applies
+L6    low       The first whole sign-off would run without an outline       The die-area goal of 8,110,000 um2 is in the derivative's       Sign-off goals item (run l2_signoff_1)
+                limit, since the die area joins the limits only at freeze   configuration (plan 12.4)
+L7    low       54% needs 69.2 steps, and 69 steps give 54.35%              Plan 12.4 says the side is rounded to the nearest step          Text only
+L8    low       Plan 10.2 puts the result port in the southeast, while      Plan 10.2 gives the northeast above the state column           Runs placed_3 and l2_place_1 (unit pictures)
+                both parts place it in the northeast
+L9    low       142 ms holds only for the 133 MHz one-lane revisions        Plan 12 says so                                                 Text only
+L10   low       A one-position pair starts after one spectrum and is not    Interface guide 7.1 limits the table to two-position pairs     Port bench held_single (verification 7.3)
+                covered by the bound's table                                and gives the rule in results for one-position pairs
+L11   low       The result words equal r133m's only with the same           Plan 12.1 and interface guide 7 say that the configuration is  Text only, no test
+                configuration at each pair start, which falls at other      sampled at each pair start
+                times on the two parts
+L12   low       Plan 12.1 cited section 2.3 for the lane split and 3.3 for  References corrected to 2.1, 3.3 and 4.1                       Text only
+                the 41-bit sums
+====  ========  ==========================================================  ==============================================================  ==================================================

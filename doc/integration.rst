@@ -541,9 +541,13 @@ ring_dout                         out   53.985      4.880      56.258     2.751 
 The two-lane derivative ``bsf_chip_l2`` (section 12 of the specification)
 is a separate part with its own masks, built by the flow from RTL at
 7.5188 ns. It has the pads of the one-lane part in the same order on the
-same sides, the same package pinout and the same twelve SRAMs, so sections
-2 to 9 hold for it, with the figures given below. The five one-lane
-revisions stay as released in 1.2.
+same sides, the same package pinout and the same twelve SRAMs. Sections 5
+to 8 hold for it. The pad positions of section 2, the clock, timing and
+power figures of sections 3, 4, 9 and 10 and the views of section 11 are
+the one-lane part's and do not hold: the derivative's pads stand on a die
+212 um larger at wider gaps, and its own pad table, pin margins, power and
+views are not written yet. Its first figures are given below and in run
+l2_signoff_1. The five one-lane revisions stay as released in 1.2.
 
 The outline is given in the table below, from run l2_floorplan_1.
 

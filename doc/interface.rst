@@ -172,8 +172,11 @@ again from its first position.
 The two-lane derivative ``bsf_chip_l2`` (section 12 of the specification)
 has the ports, pads, configuration fields and status image of r133m, and
 every section above holds for it as for r133m. It returns the same five
-result words as r133m for the same spectra, configuration and reset
-history, and only the times at which they are offered differ. With fits
+result words as r133m for the same spectra, reset history and configuration
+at each pair start, and only the times at which they are offered differ.
+The configuration is sampled at each pair start, which falls at other times
+on the two parts, so a ring load during a profile can apply from another
+pair on each. With fits
 that run to the pass limit of 9, a pair takes 9,216 core cycles (69.29 us)
 against 18,432 (138.59 us) on r133m. The fifth word of the first result of
 a pair enters the result FIFO ``17 * PASS + 54`` cycles after the pair
@@ -208,9 +211,19 @@ The first pair start, low from reset        ``2 * T_pair``            138.59 us 
 The cycle in which a result is written      ``T_pair + PASS - 54``    72.74 us     145.88 us
 ==========================================  ========================  ===========  ===========
 
-The first pair starts only once two spectra are stored, at least 10.24 us
-after reset at one beat per interface cycle, so a hold from reset shorter
-than ``2 * T_pair`` never sets bit 34 with nine-pass fits. Fits that end
+The bounds are the times to the pair change that would wait. By then the
+host must have taken the three words that free five entries, and the
+FIFO's read pointer needs a few core cycles to reach the core, so a host
+keeps at least 0.1 us below them. The second row holds only if at most one
+earlier result is waiting when the hold starts: with both results of the
+previous pair untaken, the next change after a write comes ``PASS - 54``
+cycles later (3.44 us). The table covers pairs of two positions. A pair of
+one position (a one-position profile or the odd end of a profile) starts
+after one spectrum and owes one result, and the rule in results holds for
+it (verification 7.3, held_single). The first pair of two positions starts
+only once two spectra are stored, at least 10.24 us after reset at one beat
+per interface cycle, so a hold from reset shorter than ``2 * T_pair`` never
+sets bit 34 with nine-pass fits. Fits that end
 before the pass limit make shorter pairs and shorter bounds, while the rule
 in results holds for any pass count. A host that keeps to r133m's bound can
 set bit 34 on the derivative, because the same hold spans twice as many

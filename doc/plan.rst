@@ -896,7 +896,7 @@ West edge                                 Spectrum banks in two facing pairs, la
                                           loader between them next to the west pads
 West half                                 Lane 0 south, lane 1 north, each beside its banks
 Center, against the state column          Solver and iteration control
-Southeast, below the state column         Result port, next to the east pads
+Northeast, above the state column         Result port, next to the north half of the east pads
 South center                              Configuration ring and reset synchronizers
 ========================================  =============================================================
 
@@ -1158,7 +1158,8 @@ in metal and via layers alone, under the rules below.
 The derivative ``bsf_chip_l2`` is revision r133m built with two lanes
 (``LANES = 2`` in ``bsf_pkg``). It reaches the statement of work's rate of
 4,608 core cycles per position, 70.96 ms for a profile of 2,048 positions at
-7.5188 ns, where the one-lane revisions take 9,216 cycles and 142 ms. It keeps
+7.5188 ns, where the 133 MHz one-lane revisions take 9,216 cycles and
+142 ms. It keeps
 the package, the pinout and the twelve SRAMs of the one-lane part, and it is a
 new set of masks made by the flow from RTL at 7.5188 ns, not an ECO. Its
 sign-off configuration is signoff/bsf_chip_l2.toml with the limits of
@@ -1171,12 +1172,14 @@ The five one-lane revisions stay as released in 1.2.
 
 The function is r133m's: the fifth result word ``{4'h0, passes, status}``,
 status bits 33:26 (``failed``), 34 (``waited``) and 35 (the revision mark,
-1). Lane 0 evaluates bins 0 to 127 and lane 1 bins 128 to 255 (section 2.3),
-and the solver adds the two lanes' 40-bit sums into the 41-bit sums of
-section 3.3, which one lane forms alone. The addition is exact, and the peak
+1). Lane 0 evaluates bins 0 to 127 and lane 1 bins 128 to 255 (section 2.1),
+and the solver adds the two lanes' 40-bit sums (section 3.3) into the 41-bit
+sums of section 4.1, which one lane forms alone. The addition is exact, and the peak
 search does not depend on the lane count, so the result words equal r133m's
-for the same spectra, configuration and reset history. Only the times at
-which they are offered differ.
+for the same spectra, reset history and configuration at each pair start.
+Only the times at which they are offered differ. The configuration is
+sampled at each pair start, and pairs start at other times on the two parts,
+so a ring load during a profile can apply from another pair on each.
 
 The status image is r133m's bit for bit, bit 35 included, so a status read
 does not tell the derivative from r133m, and the package marking does. The
@@ -1231,7 +1234,10 @@ The derivative's sources are r133m's, that is the base RTL with the r133b
 and r133m patches, and one more patch, l2/rtl.patch, which make applies to a
 copy (``make l2-source``, design file design_l2.json). The patch sets
 ``LANES = 2`` and nothing else, since the placed timing of section 12.4 met
-the gate without an RTL change. rtl/ and every file that a released revision
+the gate without an RTL change. The derivative's RTL is frozen with the
+patch of commit ad79872 from its first whole sign-off (run l2_signoff_1),
+and a later change needs a reason from a report, a review or a failing
+test. rtl/ and every file that a released revision
 reads stay as they are, and ``make check-release-sources`` holds them to
 release 1.2 by hash. The flow is flow_l2/, a copy of flow/ in which the
 settings, the floorplan, the grid, the placement and the clock tree differ
@@ -1263,11 +1269,15 @@ Rest of the core     783     337      4      0.023
 
 The floorplan sizes the core as in section 10.1 (run l2_floorplan_1). With
 the scan twins the standard cells take 1.257 mm2, the 20% allowance and the
-macros give 2.366 mm2, and 54% needs 69 core steps, a core of 2,086.56 um and
-a planned utilization of 54.35%. The die adds 380 um on every side and is
+macros give 2.366 mm2. At 54% the side is 69.2 core steps, rounded to the
+nearest step, so 69 steps give a core of 2,086.56 um and a planned
+utilization of 54.35%. The die adds 380 um on every side and is
 2,847 um square (8,105,409 um2). Its longest side needs only 2,528 um for 23
-pads, so the core sets the die. The die area joins the derivative's limits
-at its RTL freeze.
+pads, so the core sets the die. The die area of 8,110,000 um2 at most is a
+goal of the derivative's sign-off configuration from its first whole
+sign-off, and its limits take it at the RTL freeze. The synthesis's 75,535
+cells are above the limits' 64,000 and within the sign-off's bar of 1.5
+times that, 96,000.
 
 Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
 the 0.25 ns uncertainty in, must come within 5% of 7.5188 ns, a worst setup

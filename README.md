@@ -136,6 +136,34 @@ and sign-off figures.
 | Scan chains | 4 chains, shift through each | r133b's, spares left off, pass | 2,493 / 2,492 / 2,491 / 467, pass |
 | Layers changed | r133m: none below Metal1 | all | Metal1 to Metal5 and vias (make r133m, masks.txt) |
 
+## Two-lane derivative
+
+`bsf_chip_l2` is the fitter with both evaluation lanes, at 7.5188 ns from
+its first run: 4,608 core cycles per position and 70.96 ms for a profile of
+2,048 positions, against 9,216 cycles and 142 ms on the one-lane
+revisions. It keeps the package, pinout and twelve SRAMs and has its own
+outline (specification section 12). Its sources are r133m's with one patch,
+l2/rtl.patch (`LANES = 2`), and its flow is flow_l2/. The five one-lane
+revisions stay as released in 1.2, and `make check-release-sources` holds
+every file that their release run reads to release 1.2 by hash.
+
+The derivative is **open**. Its first whole sign-off ran on the routed
+database, before the routed stage's trim and the closing rounds (run
+l2_signoff_1), and its RTL is frozen at the commit given below.
+
+| Target | Limit | bsf_chip_l2 | Run |
+|---|---|---|---|
+| Bench, locked testbench | 12 runs pass | 12 of 12, `FIGURE lanes 2`, 4,608 cycles per position, 70.96 ms a profile | l2-function |
+| Coverage, mutants | signoff bars | 99.68% lines, 99.37% branches; 27 of 30 and 18 of 20 caught | l2-function |
+| Synthesis | at most 96,000 cells | 75,535 cells, 1.10 mm2, 10,695 flops, 61 clock gates | l2_synth_1 |
+| Outline | square core at 54% +/- 1 | core 2,086.56 um, die 2,847 um (8,105,409 um2), planned 54.35% | l2_floorplan_1 |
+| Placed setup, slow, OCV and uncertainty | func >= -0.376 ns, shift met | +0.131 ns func, +17.18 ns shift, TNS 0 | l2_place_1 |
+| Global route | no overflow | 0 (234 before the channel fix) | l2_route_1 |
+| Detailed route | clean | 0 DRC violations, 7 antenna nets left | l2_route_1 |
+| clk_core insertion, slow, extracted | <= 3.5 ns both edges | 2.748 ns rising, 3.387 ns falling | l2_route_1 |
+| Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467 | l2_place_1 |
+| Spares | half a point of the core | 91 clusters, 1,729 cells, 20,309 um2 (0.466%) | l2_floorplan_1, spec 12.8 |
+
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (version 1.6),
@@ -206,3 +234,9 @@ clean clone of commit 08aef96 (run closure_7).
 The RTL is frozen at commit 04d5656, whose placed timing at 7.5188 ns met
 the freeze gate (+0.328 ns, run cts_3). After freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+
+The derivative's RTL, r133m's sources with l2/rtl.patch as committed in
+ad79872, is frozen from its first whole sign-off (run l2_signoff_1). Its
+placed timing met the gate of specification 12.4 without an RTL change,
+and none of the sign-off's failing items calls for one. A later change of
+l2/rtl.patch needs a reason from a report, a review or a failing test.
