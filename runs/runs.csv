@@ -64,3 +64,8 @@ l2_synth_1,2026-12-27,ad79872,synth,2,7.5188,,,,,,75535,1101502,first synthesis 
 l2_floorplan_1,2026-12-27,ad79872,floorplan,2,7.5188,,,,,,75535,1256835,core 69 steps (2086.56 um) at a planned 54.35%; die 2847 um; grid pitch 90 um; floorplan check pass
 l2_place_1,2026-12-27,c45e0ed,place_global,2,7.5188,-1.395,-38.374,,,,,,global placement before setup repair: 60 endpoints (state-bank write data) miss; four chains 3410 3410 3408 467
 l2_place_1,2026-12-27,c45e0ed,place_detail,2,7.5188,0.131,0.000,-0.296,,,,,placed and repaired: func +0.131 ns and shift +17.18 ns at slow with OCV and uncertainty; early sign-off 4 passed
+l2_clock_1,2026-12-27,73ae207,cts,2,7.5188,0.081,0.000,0.027,,,,,tree estimate on placement: 3.033 / 3.721 ns rising / falling at slow with gate copies, sizing before the balance and a fixed target (4.004 ns falling with the one-lane method)
+l2_route_1,2026-12-27,73ae207,groute,2,7.5188,-0.437,-0.437,,0,,,,global route: 0 overflow after the channel fix (234 before)
+l2_route_1,2026-12-27,73ae207,route,2,7.5188,-0.233,-1.819,-0.214,0,0,,,detailed route on 12 threads in 64 min: 0 DRC, 7 antenna nets; extracted insertion 2.748 / 3.387 ns, skew 0.654 / 0.663 ns at slow
+l2_route_1,2026-12-27,a35d992,eco,2,7.5188,0.068,0.000,0.100,1,,,,routed repair on extraction: setup +0.068 and hold +0.100 ns before rerouting; the reroute's global route stopped on 1 overflow (GRT-0116)
+l2_signoff_1,2026-12-27,9833750,signoff routed,2,7.5188,-0.716,,-0.173,0,0,75535,,first whole sign-off on the routed database: failing antenna (7 nets); electrical (test input of gate copies); slack; routing tool row; own IR 2.192 / 2.336%; utilization 54.66%

@@ -163,6 +163,16 @@ l2_signoff_1), and its RTL is frozen at the commit given below.
 | clk_core insertion, slow, extracted | <= 3.5 ns both edges | 2.748 ns rising, 3.387 ns falling | l2_route_1 |
 | Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467 | l2_place_1 |
 | Spares | half a point of the core | 91 clusters, 1,729 cells, 20,309 um2 (0.466%) | l2_floorplan_1, spec 12.8 |
+| Core utilization, own check | 54% +/- 1 | 54.66% | l2_signoff_1 |
+| Static IR drop, own check | <= 3% | 2.192% VDD, 2.336% VSS | l2_signoff_1 |
+| clk_core skew, extracted | <= 0.6 ns every corner | 0.654 / 0.663 ns slow (over, before the trim), 0.565 typical, 0.502 / 0.495 fast | l2_signoff_1 |
+| Setup, hold (sign-off, routed database) | >= 0 | -0.716 ns setup at slow, -0.173 ns hold at fast; +0.068 and +0.100 ns after the routed stage's repair, not rerouted | l2_signoff_1, l2_route_1 |
+| First whole sign-off | SIGNOFF PASS | failing: antenna (7 nets), electrical (test input of the gate copies), slack, routing (tool row); see signoff/pending | l2_signoff_1 |
+
+The repair stages after routing stopped at the routed stage's reroute, on
+one overflowing global-route tile, so the derivative has no final database
+yet (signoff/pending). The release run's memory schedule is in run
+memory_1.
 
 ## Tools
 
