@@ -147,6 +147,8 @@ l2/rtl.patch (`LANES = 2`), and its flow is flow_l2/. The five one-lane
 revisions stay as released in 1.2, and `make check-release-sources` holds
 every file that their release run reads to release 1.2 by hash.
 
+<img src="doc/images/l2_routed.png" width="360" alt="Routed bsf_chip_l2 before its repair stages: state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
+
 The derivative is **open**. Its first whole sign-off ran on the routed
 database, before the routed stage's trim and the closing rounds (run
 l2_signoff_1), and its RTL is frozen at the commit given below.
@@ -210,7 +212,7 @@ each with its planted faults. Other targets:
 | `make units` | cells by unit at one and two lanes, from a synthesis that keeps the units |
 | `make flow` | synthesis, floorplan, grid, placement with scan stitching and shared ties, clock trees, global and detailed routing, the routed ECO, two closing rounds on the sign-off's extraction, the final database and the GDS, each stage in build/flow |
 | `make views` | Liberty views at slow, typical and fast; `make final` also writes the netlist, DEF, LEF, SPEF and SDC |
-| `make images` | doc/images/placed.png, routed.png, congestion.png, clock_tree.png and spares.png |
+| `make images` | doc/images/placed.png, routed.png, congestion.png, clock_tree.png and spares.png, and the derivative's l2_placed.png, l2_routed.png, l2_units.png and l2_congestion.png |
 | `make signoff` | the memory schedule's check, then the flow, the views, the ECO rounds and the r133b, r133s and r133m ECOs, whole `signoff run --record` runs of the five configurations, and every own check with its bad-input target on the five revisions (`REV=build/r133` points a check at a revision); each sign-off and check starts when its database is ready and its share of a 34 GB memory pool is free (run memory_1), and build/memory.log records each job's peak |
 | `make r133` | the ECO rounds of the 133 MHz revision on the base's final database (eco/eco.mk) |
 | `make r133b` | revision r133b on r133's final database (eco/r133b.mk): the patched copy of the sources, its synthesis, the derived patch, its edits, repair and routing, and the timing before and after |
