@@ -4,7 +4,9 @@ Brillouin Spectrum Fitter: Chip Verification
 
 Sections 1 to 4 record the verification of the frozen RTL, which the base
 and r133 (release 1.0) share. Section 6 records revision r133b (release 1.1),
-and section 5 gives the misses and limits of all three revisions.
+and section 5 gives the misses and limits of all three revisions. Section 7
+records r133s and r133m (release 1.2) with the port bench and the proofs,
+and section 8 the two-lane derivative.
 
 1. Testbench
 ============
