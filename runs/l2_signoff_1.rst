@@ -25,7 +25,8 @@ The items as they ended:
 
    PASS  lock, design, size, bench, placement, structure, crossings, equiv,
          grid, coverage, parasitics, corners, macros, constrained, sdc,
-         clocks, exceptions, power, rtl, ir, mutants, gatesim
+         clocks, exceptions, power, rtl, ir, mutants, gatesim, lvs
+   PASS  lvs          24 of 24 items passed, 2532 s
    FAIL  antenna      0 of 1 items passed, 98 s
          fail nets: 7 nets break an antenna rule: ... net24646 on Metal4 at state_pair_0_input_34/A (ratio 265.61, at most 200.00)
    FAIL  electrical   7 of 19 items passed, 218 s
@@ -54,8 +55,10 @@ Hold           -0.052, -0.150 and -0.173 ns at slow, typical and fast, the      
                state-bank address
 =============  ==================================================================  =================================================
 
-None of them calls for an RTL change, so the derivative's RTL is frozen
-with the patch of commit ad79872.
+The kit's DRC deck was still running 73 minutes into the run, when the run
+was left, so the drc item, the goals and the record, and with them the
+verdict, were not reached. None of the failing items calls for an RTL
+change, so the derivative's RTL is frozen with the patch of commit ad79872.
 
 Own checks
 ----------
@@ -108,4 +111,5 @@ their scripts directly on the same files.
 Memory
 ------
 
-The sign-off's record and the checks' peaks are in build/l2/memory.log.
+The checks run directly recorded a peak of 1.0 GB. The sign-off's own peak
+is recorded only when it ends, and it had not ended.

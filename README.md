@@ -169,7 +169,7 @@ l2_signoff_1), and its RTL is frozen at the commit given below.
 | Static IR drop, own check | <= 3% | 2.192% VDD, 2.336% VSS | l2_signoff_1 |
 | clk_core skew, extracted | <= 0.6 ns every corner | 0.654 / 0.663 ns slow (over, before the trim), 0.565 typical, 0.502 / 0.495 fast | l2_signoff_1 |
 | Setup, hold (sign-off, routed database) | >= 0 | -0.716 ns setup at slow, -0.173 ns hold at fast; +0.068 and +0.100 ns after the routed stage's repair, not rerouted | l2_signoff_1, l2_route_1 |
-| First whole sign-off | SIGNOFF PASS | failing: antenna (7 nets), electrical (test input of the gate copies), slack, routing (tool row); see signoff/pending | l2_signoff_1 |
+| First whole sign-off | SIGNOFF PASS | no verdict: 23 checks passed, LVS included; failing antenna (7 nets), electrical (test input of the gate copies), slack, routing (tool row); DRC still running when the run was left; see signoff/pending | l2_signoff_1 |
 
 The repair stages after routing stopped at the routed stage's reroute, on
 one overflowing global-route tile, so the derivative has no final database
