@@ -111,7 +111,17 @@ if {[llength $rerouted] > 0} {
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt
+    # Overflow left to the detailed router, as at the routed stage
+    file delete -force $out_dir/congestion.rpt
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+    set overflow_tiles 0
+    if {[file exists $out_dir/congestion.rpt]} {
+        set handle [open $out_dir/congestion.rpt]
+        set overflow_tiles [regexp -all -line {^violation type:} [read $handle]]
+        close $handle
+    }
+    puts "eco: round $round, $overflow_tiles overflowing tiles after global routing"
+    if {$overflow_tiles > 10} { error "eco: $overflow_tiles overflowing tiles, over the limit of 10" }
 
     proc route_all {tag} {
         detailed_route \
