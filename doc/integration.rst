@@ -545,8 +545,8 @@ same sides, the same package pinout and the same twelve SRAMs. Sections 5
 to 8 hold for it. The pad positions of section 2, the clock, timing and
 power figures of sections 3, 4, 9 and 10 and the views of section 11 are
 the one-lane part's and do not hold: the derivative's pads stand on a die
-212 um larger at wider gaps, and its own pad table, pin margins, power and
-views are not written yet. Its first figures are given below and in run
+212 um larger at wider gaps, given in section 14.2, and its own pin
+margins, power and views are not written yet. Its first figures are given below and in run
 l2_signoff_1. The five one-lane revisions stay as released in 1.2.
 
 The outline is given in the table below, from run l2_floorplan_1.
@@ -579,3 +579,88 @@ free (run memory_1), so that it fits the machine's 47 GB without swap: two
 sign-offs at three threads fill the pool, and 6 GB are kept for the serial
 ECO path. Its wall time is estimated at about 5.5 hours, and no release run
 has been made with the schedule.
+
+14.2 Pad table
+--------------
+
+The derivative's pads are given below in the order and on the sides of
+section 2.1, with the same pad cells and bond pads. Positions are the
+centres of the pad cells in die coordinates, read from the derivative's
+floorplan database by ``eco/pad_table.py`` (run l2_floorplan_1). The pad
+pitch is 102 um on the south and west sides, 95 um on the east and 457 um
+between the four north pads, against 94, 85 and 415 um on the one-lane
+part.
+
+=====  =====  ======  ======  ==================  ===================
+Side   Order  x (um)  y (um)  Signal or supply    Pad cell
+=====  =====  ======  ======  ==================  ===================
+South  1      402.0   230.0   clk_core            sg13g2_IOPadIn
+South  2      504.0   230.0   clk_if              sg13g2_IOPadIn
+South  3      606.0   230.0   clk_ring            sg13g2_IOPadIn
+South  4      708.0   230.0   IOVDD (I/O, 3.3 V)  sg13g2_IOPadIOVdd
+South  5      810.0   230.0   IOVSS (I/O ground)  sg13g2_IOPadIOVss
+South  6      912.0   230.0   rst_n               sg13g2_IOPadIn
+South  7      1014.0  230.0   test_mode           sg13g2_IOPadIn
+South  8      1116.0  230.0   scan_en             sg13g2_IOPadIn
+South  9      1218.0  230.0   scan_in[0]          sg13g2_IOPadIn
+South  10     1320.0  230.0   scan_in[1]          sg13g2_IOPadIn
+South  11     1422.0  230.0   scan_in[2]          sg13g2_IOPadIn
+South  12     1524.0  230.0   scan_in[3]          sg13g2_IOPadIn
+South  13     1626.0  230.0   VDD (core, 1.2 V)   sg13g2_IOPadVdd
+South  14     1728.0  230.0   VSS (core ground)   sg13g2_IOPadVss
+South  15     1830.0  230.0   scan_out[0]         sg13g2_IOPadOut16mA
+South  16     1932.0  230.0   scan_out[1]         sg13g2_IOPadOut16mA
+South  17     2034.0  230.0   scan_out[2]         sg13g2_IOPadOut16mA
+South  18     2136.0  230.0   scan_out[3]         sg13g2_IOPadOut16mA
+South  19     2238.0  230.0   ring_din            sg13g2_IOPadIn
+South  20     2340.0  230.0   ring_load           sg13g2_IOPadIn
+South  21     2442.0  230.0   ring_dout           sg13g2_IOPadOut16mA
+East   1      2617.0  377.0   res_data[0]         sg13g2_IOPadOut16mA
+East   2      2617.0  472.0   res_data[1]         sg13g2_IOPadOut16mA
+East   3      2617.0  567.0   res_data[2]         sg13g2_IOPadOut16mA
+East   4      2617.0  662.0   res_data[3]         sg13g2_IOPadOut16mA
+East   5      2617.0  757.0   res_data[4]         sg13g2_IOPadOut16mA
+East   6      2617.0  852.0   res_data[5]         sg13g2_IOPadOut16mA
+East   7      2617.0  947.0   res_data[6]         sg13g2_IOPadOut16mA
+East   8      2617.0  1042.0  res_data[7]         sg13g2_IOPadOut16mA
+East   9      2617.0  1137.0  IOVDD (I/O, 3.3 V)  sg13g2_IOPadIOVdd
+East   10     2617.0  1232.0  IOVSS (I/O ground)  sg13g2_IOPadIOVss
+East   11     2617.0  1327.0  VDD (core, 1.2 V)   sg13g2_IOPadVdd
+East   12     2617.0  1422.0  VSS (core ground)   sg13g2_IOPadVss
+East   13     2617.0  1517.0  res_data[8]         sg13g2_IOPadOut16mA
+East   14     2617.0  1612.0  res_data[9]         sg13g2_IOPadOut16mA
+East   15     2617.0  1707.0  res_data[10]        sg13g2_IOPadOut16mA
+East   16     2617.0  1802.0  res_data[11]        sg13g2_IOPadOut16mA
+East   17     2617.0  1897.0  res_data[12]        sg13g2_IOPadOut16mA
+East   18     2617.0  1992.0  res_data[13]        sg13g2_IOPadOut16mA
+East   19     2617.0  2087.0  res_data[14]        sg13g2_IOPadOut16mA
+East   20     2617.0  2182.0  res_data[15]        sg13g2_IOPadOut16mA
+East   21     2617.0  2277.0  res_valid           sg13g2_IOPadOut16mA
+East   22     2617.0  2372.0  res_last            sg13g2_IOPadOut16mA
+East   23     2617.0  2467.0  res_ready           sg13g2_IOPadIn
+North  1      2108.0  2617.0  VDD (core, 1.2 V)   sg13g2_IOPadVdd
+North  2      1651.0  2617.0  VSS (core ground)   sg13g2_IOPadVss
+North  3      1194.0  2617.0  IOVDD (I/O, 3.3 V)  sg13g2_IOPadIOVdd
+North  4      737.0   2617.0  IOVSS (I/O ground)  sg13g2_IOPadIOVss
+West   1      230.0   2442.0  spec_ready          sg13g2_IOPadOut16mA
+West   2      230.0   2340.0  spec_last           sg13g2_IOPadIn
+West   3      230.0   2238.0  spec_valid          sg13g2_IOPadIn
+West   4      230.0   2136.0  spec_data[15]       sg13g2_IOPadIn
+West   5      230.0   2034.0  spec_data[14]       sg13g2_IOPadIn
+West   6      230.0   1932.0  spec_data[13]       sg13g2_IOPadIn
+West   7      230.0   1830.0  spec_data[12]       sg13g2_IOPadIn
+West   8      230.0   1728.0  spec_data[11]       sg13g2_IOPadIn
+West   9      230.0   1626.0  spec_data[10]       sg13g2_IOPadIn
+West   10     230.0   1524.0  spec_data[9]        sg13g2_IOPadIn
+West   11     230.0   1422.0  spec_data[8]        sg13g2_IOPadIn
+West   12     230.0   1320.0  VDD (core, 1.2 V)   sg13g2_IOPadVdd
+West   13     230.0   1218.0  VSS (core ground)   sg13g2_IOPadVss
+West   14     230.0   1116.0  spec_data[7]        sg13g2_IOPadIn
+West   15     230.0   1014.0  spec_data[6]        sg13g2_IOPadIn
+West   16     230.0   912.0   spec_data[5]        sg13g2_IOPadIn
+West   17     230.0   810.0   spec_data[4]        sg13g2_IOPadIn
+West   18     230.0   708.0   spec_data[3]        sg13g2_IOPadIn
+West   19     230.0   606.0   spec_data[2]        sg13g2_IOPadIn
+West   20     230.0   504.0   spec_data[1]        sg13g2_IOPadIn
+West   21     230.0   402.0   spec_data[0]        sg13g2_IOPadIn
+=====  =====  ======  ======  ==================  ===================

@@ -267,23 +267,37 @@ L2_CHECK_VARS  = REV=$(L2_REV) REV_NETLIST=$(L2_REV)/bsf_chip.v CHECKS=$(L2_CHEC
                  SCAN_ARGS="--chains $(L2_FLOW)/place_global/scan_chains.rpt --spares 'spare_*'" \
                  CHAINS_DB=$(L2_REV)/bsf_chip.odb CHAINS_LOGS=$(L2_CHECKS) CHAINS_SPARES='spare_*'
 L2_REV_CHECKS := scan-shift scan-shift-bad utilization utilization-bad ir ir-bad \
-                 check-tm2 check-tm2-bad top-layer top-layer-bad final-clock-check check-chains check-chains-bad
+                 check-tm2 top-layer top-layer-bad final-clock-check check-chains check-chains-bad
 L2_RESET_X    := python3 $(L2_SRC)/tests/reset_x/run_reset_x.py
 
 l2-reset-x: $(L2_SRC)/ready $(L2_REV)/bsf_chip.odb
 	$(L2_RESET_X) --target rtl --build $(L2_CHECKS)/reset_x
 	$(L2_RESET_X) --target netlist --netlist $(L2_REV)/bsf_chip.v --build $(L2_CHECKS)/reset_x
 
+# The one-lane fault planter follows only buffers whose input comes first,
+# and the derivative's repair writes them either way, so its netlist gets a
+# planter of its own
 l2-reset-x-bad: $(L2_SRC)/ready $(L2_REV)/bsf_chip.odb
 	mkdir -p $(L2_CHECKS)/reset_x
-	$(L2_RESET_X) --target netlist --netlist $(L2_REV)/bsf_chip.v --build $(L2_CHECKS)/reset_x \
-	  --fault > $(L2_CHECKS)/reset_x/fault.log 2>&1; test $$? -eq 1 || (cat $(L2_CHECKS)/reset_x/fault.log; exit 1)
+	python3 l2/reset_x_fault.py $(L2_REV)/bsf_chip.v --out $(L2_CHECKS)/reset_x/bsf_chip_fault.v
+	$(L2_RESET_X) --target netlist --netlist $(L2_CHECKS)/reset_x/bsf_chip_fault.v --build $(L2_CHECKS)/reset_x_fault \
+	  > $(L2_CHECKS)/reset_x/fault.log 2>&1; test $$? -eq 1 || (cat $(L2_CHECKS)/reset_x/fault.log; exit 1)
 	grep '^RESET_X FAIL res_data\[0\] = x' $(L2_CHECKS)/reset_x/fault.log
 	@echo "l2-reset-x-bad: the planted fault failed the check"
 
+# The one-lane planter finds no room between the derivative's denser straps
+l2-check-tm2-bad: $(L2_REV)/bsf_chip.gds
+	mkdir -p $(L2_CHECKS)
+	python3 l2/tm2_fault.py $< --out $(L2_CHECKS)/tm2_fault.gds
+	python3 scripts/check_tm2_spacing.py $(L2_CHECKS)/tm2_fault.gds \
+	  > $(L2_CHECKS)/check_tm2_fault.log 2>&1; test $$? -eq 1
+	grep -q '^MISS TM2.bR space 3.000 um over 100.000 um' $(L2_CHECKS)/check_tm2_fault.log
+	rm -f $(L2_CHECKS)/tm2_fault.gds
+	@echo "l2-check-tm2-bad: the planted lines failed the check"
+
 l2-own-checks: $(L2_FLOW)/final/bsf_chip.gds
 	status=0; \
-	for check in l2-check-floorplan l2-check-floorplan-bad l2-reset-x l2-reset-x-bad; do \
+	for check in l2-check-floorplan l2-check-floorplan-bad l2-reset-x l2-reset-x-bad l2-check-tm2-bad; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: l2 $$check"; status=1; }; \
 	done; \
 	for check in $(L2_REV_CHECKS); do \
