@@ -642,6 +642,7 @@ include eco/r133m_function.mk
 include l2/l2.mk
 include tests/extra/extra.mk
 include tests/extra/proof/proof.mk
+include tests/extra/proof/lane_proof.mk
 
 # The proofs read r133m's and the derivative's patched copies, which their
 # ready files stand for

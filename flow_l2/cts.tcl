@@ -115,17 +115,7 @@ foreach gate [$block getInsts] {
     $gate setLocation [expr {round($x * $dbu_gate)}] [expr {round($y * $dbu_gate)}]
 }
 puts "clock gates: $split_gates split, $gate_copies copies added"
-
-# The copies' enable and test inputs reach them over the new distances. The
-# test input is constant in func, so the resizer leaves it alone unless it
-# is freed, and the routed database of run l2_route_1 read a slew of 5.8 ns
-# on it at the slow corner. Both nets are repaired here with it freed.
-estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
-join_fences
 detailed_placement -max_displacement $max_displacement
 
 # ------------------------------------------------------------------------------

@@ -242,7 +242,15 @@ puts [format "skew trim: sinks from %.3f to %.3f ns after the trim" $early $late
 # Repair
 # ------------------------------------------------------------------------------
 
+# The clock-gate copies' test input is constant in func, so the resizer
+# leaves its net alone unless the input is freed. The routed database of run
+# l2_route_1 read a slew of 5.8 ns there at the slow corner. A repair at the
+# tree stage buffered 556 long wires across the die as well, and global
+# routing then overflowed in 5,093 tiles of the state column (run
+# l2_route_2), so the repair is made here on extracted wires.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 source $root/flow_l2/clock_slew.tcl
 sharpen_clock_pins 0.20
@@ -263,7 +271,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Hold buffers load the nets that they split, so slew and capacitance are
 # repaired once more
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 write_slack "func repaired"
 
 write_db $stage_dir/func.odb
