@@ -873,6 +873,23 @@ mutant of section 7.3. Survivor 92 is new: lane 1's sum clock enable
 without ``stage_valid[8]``, so that its sums also add while the lane is
 idle. Read from the RTL, the sums are copied to the hold register only on a
 valid last bin and cleared by the first bin of the next pass, so the extra
-terms never reach the hold register. No proof or test of that was made, and
-it stays listed as a survivor.
+terms never reach the hold register. An equivalence proof in tests/extra/proof
+(SymbiYosys, k-induction on smtbmc with yices, ``make extra-proof-lane``)
+shows it. It runs lane 1 of the derivative's copy and a copy with the mutation
+side by side from reset, with the seven term registers that the sums read cut
+to free values that both copies share, and proves that ``hold_valid`` is
+always equal and that the hold register, ``hold_slot`` and ``hold_data`` are
+equal from the first load on. The inputs keep to what fit_control issues in
+mode ``func``. Bins are at least four cycles apart, a bin that is not last is
+followed by the next four cycles later, and no bin comes during reset. A cover
+run that starts both copies with equal sums sees the sums come apart at the
+first clock edge after reset, and a pass of two bins reach the hold register
+91 steps (half cycles) after it. ``make extra-proof-lane-bad`` plants sums
+that add in every phase of a bin, and sums that no first bin clears. Both fail
+the proof's base case on a sum, and a run of the port checks alone sees the
+hold register differ at the first pass held. The proof and its cover run took
+69 s, and the bad target 4 min 38 s. Survivor 92 therefore cannot be seen at
+the lane's ports in mode ``func``. The proof rests on the bin spacing, which
+was read from fit_control's slot counter and not proved there, and it leaves
+scan mode out.
 

@@ -21,6 +21,7 @@ module lane_equivalence
   input  logic [3:0]  hold_sel
 );
 
+  // core clock
   logic clk;
 
   lane_clock u_clock (
@@ -108,9 +109,9 @@ module lane_equivalence
   // Driver rules
   // ----------------------------------------------------------------------------
 
-  // Bits j hold the bin of j + 1 cycles ago, and of those the bins not last.
-  // The controller is reset with the lane and then issues no bin, so the
-  // history is reset as well.
+  // Bit j holds the bin of j + 1 cycles ago, and since_open only bins that
+  // are not last. The history is reset with the lane, since fit_control is
+  // reset with it and then owes no bin.
   logic [3:0] since_bin;
   logic [3:0] since_open;
 
@@ -124,6 +125,7 @@ module lane_equivalence
     end
   end
 
+  // first step
   logic first_step = 1'b1;
 
   always_ff @(posedge clk) begin
@@ -131,21 +133,21 @@ module lane_equivalence
   end
 
   always_comb begin
+    // Results are defined only from a reset on, so the run starts in one
     if (first_step) begin
       start_in_reset: assume (!rst_n);
     end
 
-    // Mode func, and plan 6.3 makes a reset follow every mode shift
+    // Mode func, since plan 6.3 requires a reset after every mode shift
     functional: assume (!test_mode);
 
-    // fit_control resets bin_valid with the lane
+    // bin_valid is a register of fit_control, reset with the lane
     quiet_in_reset: assume (rst_n || !bin_valid);
 
-    // One bank read per four cycles (read_now needs slot_cnt[1:0] == 0)
+    // read_now needs slot_cnt[1:0] == 0, so reads are four cycles apart or more
     spacing: assume (since_bin[2:0] == '0 || !bin_valid);
 
-    // slot_cnt counts every cycle of a slot's reads, so bin j + 1 follows
-    // bin j by four cycles up to the last bin
+    // slot_cnt stops only at a slot boundary, so every read before bin 127 has another four cycles on
     next_in_time: assume (!since_open[3] || bin_valid);
   end
 
@@ -165,6 +167,7 @@ module lane_equivalence
     data_taken <= hold_taken;
   end
 
+  // port checks
   always_comb begin
     valid_equal: assert (original_hold_valid == mutated_hold_valid);
 
@@ -247,9 +250,9 @@ module lane_equivalence
     end
   end
 
+  // since_open bits due before phase 0
   logic [3:0] due_window;
 
-  // bins of since_open that arrive in time for the next phase 0
   always_comb begin
     case (u_original.phase)
       2'd1:    due_window = 4'b1110;
@@ -259,9 +262,9 @@ module lane_equivalence
     endcase
   end
 
+  // since_bin bits of this frame
   logic [3:0] frame_window;
 
-  // bins of since_bin since the last phase 0, that one included
   always_comb begin
     case (u_original.phase)
       2'd1:    frame_window = 4'b0001;
@@ -271,6 +274,7 @@ module lane_equivalence
     endcase
   end
 
+  // open pass and bin history
   always_comb begin
     if (!u_original.new_pass) begin
       pass_open: assert (u_original.stage_valid[0] && !u_original.stage_last[0]);
@@ -300,6 +304,7 @@ module lane_equivalence
 
     logic shifted;
 
+    // loaded since reset
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         copy_ready[copy] <= 1'b0;
@@ -308,6 +313,7 @@ module lane_equivalence
       end
     end
 
+    // stage the copy stands for
     assign shifted = (LOAD == 0) || (u_original.phase != 2'd0 && u_original.phase <= 2'(LOAD));
 
     always_comb begin
@@ -318,6 +324,8 @@ module lane_equivalence
     end
   end
 
+  // Proved only with the six cycles of the induction depth, which hold the
+  // loads between a bin's arrival and its start.
   always_comb begin
     if (u_original.stage_valid != '0) begin
       copies_ready: assert (&copy_ready);
@@ -328,6 +336,7 @@ module lane_equivalence
   // adds, the bin that last added it is in stage 9 and the next is in stage
   // 8; after, they are in stages 8 and 7. The copies' sums may differ only
   // when the last add was idle and the next bin to add starts a pass.
+  // place of a phase in the frame
   function automatic logic [1:0] order(input logic [1:0] phase);
     return phase - 2'd1;
   endfunction
@@ -342,6 +351,7 @@ module lane_equivalence
     logic next_valid;
     logic next_first;
 
+    // last and next bin to add
     assign waiting    = order(u_original.phase) <= order(2'(SUM_PHASE[index]));
     assign last_valid = waiting ? u_original.stage_valid[9] : u_original.stage_valid[8];
     assign next_valid = waiting ? u_original.stage_valid[8] : u_original.stage_valid[7];

@@ -18,7 +18,10 @@ LANE_PROOF_SOURCES  := $(LANE_PROOF_SRC)/ready $(LANE_PROOF_CELL) \
 # Mutated copies
 # ------------------------------------------------------------------------------
 
-# The derivative's copy is only read here; make l2-source writes it.
+# The derivative's copy is only read here; make l2-source writes it. Its
+# input hash takes in all of tests/, these files too, so a change here makes
+# the next run rebuild the copy first. Run with -o $(LANE_PROOF_SRC)/ready
+# while another make uses the copy.
 $(LANE_PROOF_MUTANTS)/%.sv: $(LANE_PROOF_DIR)/lane_mutant.py $(LANE_PROOF_SRC)/ready
 	python3 $< --source $(LANE_PROOF_RTL) --mutation $* --out $@
 
