@@ -127,6 +127,10 @@ for {set round 2} {$round <= $antenna_rounds + 2 && $violations > 0} {incr round
     repair_antennas -ratio_margin $antenna_margin -iterations 1
     filler_placement $fill_cells
     global_connect
+    # The repair's own incremental route marks the guides congested where
+    # tiles overflow, and the detailed router then refuses them (DRT-0352),
+    # so the guides are made again with the overflow allowed
+    global_route -congestion_iterations 50 -allow_congestion
     route_all $round
     set violations [check_antennas -report_file $stage_dir/antenna_$round.rpt]
 }

@@ -138,6 +138,10 @@ if {[llength $rerouted] > 0} {
         repair_antennas -ratio_margin $antenna_margin -iterations 1
         filler_placement $fill_cells
         global_connect
+        # The repair's own incremental route marks the guides congested where
+        # tiles overflow, and the detailed router then refuses them (DRT-0352),
+        # so the guides are made again with the overflow allowed
+        global_route -congestion_iterations 50 -allow_congestion
         route_all $pass
         set violations [check_antennas -report_file $out_dir/antenna_$pass.rpt]
     }
