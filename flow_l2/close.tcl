@@ -103,9 +103,12 @@ if {$mode eq "func"} {
 
 set setup_before [sta::worst_slack -max]
 puts $handle [format "$mode setup wns before %7.3f ns" $setup_before]
+# Buffers stay: a removed one takes away a net that the sign-off's SPEF
+# names, which the shift session then reads on this session's netlist
+# (STA-1650 on the net that close_1 removed)
 if {$setup_before < $close_setup_margin} {
     repair_timing -setup -setup_margin $close_setup_margin -max_utilization $max_utilization \
-        -skip_pin_swap -skip_gate_cloning
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
 puts $handle [format "$mode setup wns after  %7.3f ns" [sta::worst_slack -max]]
 
