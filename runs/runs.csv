@@ -69,3 +69,5 @@ l2_route_1,2026-12-27,73ae207,groute,2,7.5188,-0.437,-0.437,,0,,,,global route: 
 l2_route_1,2026-12-27,73ae207,route,2,7.5188,-0.233,-1.819,-0.214,0,0,,,detailed route on 12 threads in 64 min: 0 DRC, 7 antenna nets; extracted insertion 2.748 / 3.387 ns, skew 0.654 / 0.663 ns at slow
 l2_route_1,2026-12-27,a35d992,eco,2,7.5188,0.068,0.000,0.100,1,,,,routed repair on extraction: setup +0.068 and hold +0.100 ns before rerouting; the reroute's global route stopped on 1 overflow (GRT-0116)
 l2_signoff_1,2026-12-27,9833750,signoff routed,2,7.5188,-0.716,,-0.173,0,0,75535,,first whole sign-off on the routed database: failing antenna (7 nets); electrical (test input of gate copies); slack; routing tool row; own IR 2.192 / 2.336%; utilization 54.66%
+l2_route_2,2026-12-27,a35d992,groute,2,7.5188,,,,5093,,,,tree-stage repair of the test input with long-wire buffering (1029 buffers): global route overflow in the state column; repair taken back out
+l2_route_2,2026-12-27,17e869f,eco,2,7.5188,0.068,0.000,0.100,2,0,,,routed repair on extraction with the test input freed; 2 tiles left to the router; 0 DRC and 0 antenna nets after four rounds; skew 0.688 / 0.759 ns and falling insertion 3.551 ns at slow after the trim
