@@ -181,7 +181,7 @@ P33   high      The derivative's first tree balanced every branch to the    Cloc
 P34   medium    Each balance pass aimed at its own latest sink, which       Every pass aims at the latest sink of the first (plan 12.7)     Run l2_clock_1: 298 delay buffers and a latest
                 crept up by 0.17 ns over eight passes as the delay                                                                          sink of 3.603 ns before, 174 and 3.460 ns after
                 buffers loaded the nets that they split                                                                                     (late, derated)
-P35   medium    The first legalization left state pair 2's select gates     After the first legalization every select gate on a bank       Run l2_route_1: overflow 234 at the first global
+P35   medium    The first legalization left state pair 2's select gates     After the first legalization every select gate on a bank        Run l2_route_1: overflow 234 at the first global
                 and capture flops in two bunches at the channel's ends,     output and the flop behind it go to the x of that pin, and      route, 0 after the change
                 and the first global route overflowed there by 234          are legalized again (plan 12.5)
 P36   medium    r133m's sign-off survivor 95 was reported as "set_b_empty   The mutant clears set 1's flag when slot A is stored without a  make extra-proof (both proofs pass) and
@@ -192,6 +192,21 @@ P37   low       The port bench's files in tests/extra land in every         None
                 revision copy, since the copy list holds tests, so a        not change
                 change there remakes the copies of r133b, r133m and the
                 derivative
+P38   high      A repair of the gate copies' test input at the tree stage   The repair runs at the routed stage, on extraction, with        Run l2_route_2: 5,093 overflowing tiles with the
+                also buffered 556 long wires and moved cells up to 830 um,  ``scan_en`` and ``test_mode`` freed for both of its electrical    tree-stage repair, none without it
+                and global routing overflowed in the state column           repairs
+P39   medium    The routed stage's reroute stopped on one or two tiles at   Up to ten overflowing tiles are left to the detailed router,    Run l2_route_2: two tiles, 0 DRC and 0 antenna
+                state bank 2's corner (GRT-0116), and after each antenna    and each antenna round makes the guides again with the          nets after four rounds
+                repair the detailed router refused the guides (DRT-0352)    overflow allowed
+P40   medium    The closing round's setup repair removed a buffer, and      The closing rounds' setup repair keeps every buffer             Run l2_close_1
+                the shift session then read the sign-off's SPEF with that
+                net missing (STA-1650)
+P41   high      The routed stage's skew trim counts 0.10 ns a buffer,       The trim counts 0.14 ns a buffer (commit a60160b, reverted      Not run: the closing rounds of run l2_close_1
+                against 0.138 ns extracted, and left lane 0's branch late   until the closing rounds of this routed database had run)       run on the overshooting trim
+                (skew 0.688 and 0.759 ns, falling insertion 3.551 ns)
+P42   low       Survivor 92 of the derivative's draw (lane 1's sum enable   A proof on the lane and its mutated copy, assuming bins at      make extra-proof-lane (and its bad target with
+                without ``stage_valid[8]``) had neither test nor proof      least four cycles apart in a pass as iteration control sends    two observable mutants); the assumption on
+                                                                            them (verification 8)                                           iteration control is not proved
 ====  ========  ==========================================================  ==============================================================  ==================================================
 
 The cases of the reading of revision r133b are listed in the table below.
@@ -324,31 +339,31 @@ below.
 ====  ========  ==========================================================  ==============================================================  ==================================================
 ID    Severity  Failing case                                                Fix                                                             Test or run
 ====  ========  ==========================================================  ==============================================================  ==================================================
-L1    high      Integration notes 14 said that sections 2 to 9 hold for     Section 14 names the sections that hold (5 to 8) and those     Open: the derivative's pad table is not written
+L1    high      Integration notes 14 said that sections 2 to 9 hold for     Section 14 names the sections that hold (5 to 8) and those      Open: the derivative's pad table is not written
                 the derivative, but every pad stands elsewhere on the       that do not; the pad table, pin margins, power and views are
                 2,847 um die (east column near x 2,617 um, south pitch      not written yet
                 102 um against 94)
-L2    medium    The one-lane clock, pin margin and power figures of         As L1; the derivative's figures are those of run l2_signoff_1  Run l2_signoff_1
+L2    medium    The one-lane clock, pin margin and power figures of         As L1; the derivative's figures are those of run l2_signoff_1   Run l2_signoff_1
                 sections 4, 9 and 10 read as the derivative's
-L3    medium    The bit 34 bound is a deadline, not a hold length: three    The guide states that the bounds are times to the waiting      Text only, no test
+L3    medium    The bit 34 bound is a deadline, not a hold length: three    The guide states that the bounds are times to the waiting       Text only, no test
                 words must be taken and the read pointer reach the core     change and keeps 0.1 us below them (interface guide 7.1)
                 before the change
-L4    medium    The bound from a result's write holds only with at most     The precondition is stated, with the 3.44 us case              Text only, no test
+L4    medium    The bound from a result's write holds only with at most     The precondition is stated, with the 3.44 us case               Text only, no test
                 one earlier result waiting; with the previous pair's two    (interface guide 7.1)
                 untaken the next change waits after PASS - 54 cycles
-L5    medium    The limits' 64,000 cells are below the synthesis's 75,535   Plan 12.4 states that the sign-off's bar of 1.5 times the      Sign-off size item (run l2_signoff_1)
+L5    medium    The limits' 64,000 cells are below the synthesis's 75,535   Plan 12.4 states that the sign-off's bar of 1.5 times the       Sign-off size item (run l2_signoff_1)
                                                                             limit, 96,000, applies
 L6    low       The first whole sign-off would run without an outline       The die-area goal of 8,110,000 um2 is in the derivative's       Sign-off goals item (run l2_signoff_1)
                 limit, since the die area joins the limits only at freeze   configuration (plan 12.4)
 L7    low       54% needs 69.2 steps, and 69 steps give 54.35%              Plan 12.4 says the side is rounded to the nearest step          Text only
-L8    low       Plan 10.2 puts the result port in the southeast, while      Plan 10.2 gives the northeast above the state column           Runs placed_3 and l2_place_1 (unit pictures)
+L8    low       Plan 10.2 puts the result port in the southeast, while      Plan 10.2 gives the northeast above the state column            Runs placed_3 and l2_place_1 (unit pictures)
                 both parts place it in the northeast
 L9    low       142 ms holds only for the 133 MHz one-lane revisions        Plan 12 says so                                                 Text only
-L10   low       A one-position pair starts after one spectrum and is not    Interface guide 7.1 limits the table to two-position pairs     Port bench held_single (verification 7.3)
+L10   low       A one-position pair starts after one spectrum and is not    Interface guide 7.1 limits the table to two-position pairs      Port bench held_single (verification 7.3)
                 covered by the bound's table                                and gives the rule in results for one-position pairs
-L11   low       The result words equal r133m's only with the same           Plan 12.1 and interface guide 7 say that the configuration is  Text only, no test
+L11   low       The result words equal r133m's only with the same           Plan 12.1 and interface guide 7 say that the configuration is   Text only, no test
                 configuration at each pair start, which falls at other      sampled at each pair start
                 times on the two parts
-L12   low       Plan 12.1 cited section 2.3 for the lane split and 3.3 for  References corrected to 2.1, 3.3 and 4.1                       Text only
+L12   low       Plan 12.1 cited section 2.3 for the lane split and 3.3 for  References corrected to 2.1, 3.3 and 4.1                        Text only
                 the 41-bit sums
 ====  ========  ==========================================================  ==============================================================  ==================================================

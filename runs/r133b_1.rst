@@ -1,5 +1,5 @@
 Run r133b_1: first functional ECO of r133b, setup and fanout failures
-====================================================================
+=====================================================================
 
 The run is ``make r133b THREADS=8`` at the state of commit a206d8c plus
 the first form of eco/r133b/apply.tcl and repair.tcl, on the build of run

@@ -167,7 +167,9 @@ gave:
 .. code-block:: text
 
    SIGNOFF OPEN bsf_chip_133m (not signed off): 29 passed; open: routing;
-         not applicable: rebuilt, levels, faults, record The frozen item passed on ports, pins, pin order, outline,
+         not applicable: rebuilt, levels, faults, record
+
+The frozen item passed on ports, pins, pin order, outline,
 placement, base layers and the clock tree with the three spare flops under
 except, equiv proved the final netlist against the changed RTL's synthesis,
 and the goals passed with cells added, removed, resized and moved all 0. The
