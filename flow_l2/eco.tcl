@@ -84,12 +84,19 @@ foreach inst [$block getInsts] {
 # so the insertion delay does not grow. One pass on the extracted arrivals.
 source $root/flow_l2/clock_balance.tcl
 set eco_skew_window 0.30
+
+# Each trim buffer is counted at its extracted delay. The tree stage's step
+# of 0.10 ns left the trimmed tree late: the 49 trim buffers of run
+# l2_route_2 read 0.096 to 0.244 ns (mean 0.138) at slow on the sign-off's
+# extraction, and lane 0's branch, with four in its path, ended 0.10 ns
+# later than the tree's latest sink before the trim.
+set eco_trim_step 0.14
 set dbu [$block getDbUnitsPerMicron]
 
 # Unlike the tree stage's passes, a branch that has too little room for all
 # the delay its early sinks need passes the rest down to its own branches
 proc trim_delay {net latest} {
-    global eco_skew_window cts_balance_step cts_balance_buffer dbu
+    global eco_skew_window eco_trim_step cts_balance_buffer dbu
     set added 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} { continue }
@@ -100,8 +107,8 @@ proc trim_delay {net latest} {
         if {$early eq ""} { continue }
         set short [expr {$latest - $eco_skew_window - $early}]
         if {$short <= 0} { continue }
-        set count [expr {max(0, min(int(ceil($short / $cts_balance_step)),
-                                     int(($latest - $late) / $cts_balance_step)))}]
+        set count [expr {max(0, min(int(ceil($short / $eco_trim_step)),
+                                     int(($latest - $late) / $eco_trim_step)))}]
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         set split_net [[$iterm getNet] getName]
         lassign [$iterm getAvgXY] found x y
@@ -117,8 +124,8 @@ proc trim_delay {net latest} {
             }
         }
         incr added $count
-        if {$short > $count * $cts_balance_step} {
-            incr added [trim_delay $below [expr {$latest - $count * $cts_balance_step}]]
+        if {$short > $count * $eco_trim_step} {
+            incr added [trim_delay $below [expr {$latest - $count * $eco_trim_step}]]
         }
     }
     return $added
