@@ -347,13 +347,11 @@ l2-ci: l2-function l2-early l2-check-floorplan l2-check-floorplan-bad l2-ci-chai
 # Pictures
 # ------------------------------------------------------------------------------
 
-# Committed under doc/images, made from the derivative's stage databases.
-# The routed picture is of the routed database's views (run l2_route_1),
-# since the repair stages after routing have not run to the end.
-l2-images: $(L2_FLOW)/place_detail/bsf_chip.odb $(L2_FLOW)/route_views/bsf_chip.gds
+# Committed under doc/images, made from the derivative's stage databases
+l2-images: $(L2_FLOW)/place_detail/bsf_chip.odb $(L2_FLOW)/final/bsf_chip.odb
 	IN_DB=$(L2_FLOW)/place_detail/bsf_chip.odb PICTURE=$(abspath doc/images/l2_placed.png) \
 	  openroad -exit -no_init flow_l2/images.tcl > $(L2_FLOW)/images.log 2>&1 || (tail -5 $(L2_FLOW)/images.log; exit 1)
-	IN_DB=$(L2_FLOW)/route_views/bsf_chip.odb PICTURE=$(abspath doc/images/l2_routed.png) ROUTED=1 \
+	IN_DB=$(L2_FLOW)/final/bsf_chip.odb PICTURE=$(abspath doc/images/l2_routed.png) ROUTED=1 \
 	  openroad -exit -no_init flow_l2/images.tcl > $(L2_FLOW)/images_routed.log 2>&1 \
 	  || (tail -5 $(L2_FLOW)/images_routed.log; exit 1)
 	openroad -python -exit scripts/unit_picture.py $(L2_FLOW)/place_detail/bsf_chip.odb doc/images/l2_units.png \

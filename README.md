@@ -147,7 +147,7 @@ l2/rtl.patch (`LANES = 2`), and its flow is flow_l2/. The five one-lane
 revisions stay as released in 1.2, and `make check-release-sources` holds
 every file that their release run reads to release 1.2 by hash.
 
-<img src="doc/images/l2_routed.png" width="360" alt="Routed bsf_chip_l2 before its repair stages: state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
+<img src="doc/images/l2_routed.png" width="360" alt="Final bsf_chip_l2 after its closing rounds (run l2_close_1): state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
 
 The derivative is **open**. Its first whole sign-off ran on the routed
 database, before the routed stage's trim and the closing rounds (run
