@@ -357,3 +357,17 @@ l2-images: $(L2_FLOW)/place_detail/bsf_chip.odb $(L2_FLOW)/final/bsf_chip.odb
 	openroad -python -exit scripts/unit_picture.py $(L2_FLOW)/place_detail/bsf_chip.odb doc/images/l2_units.png \
 	  > $(L2_FLOW)/unit_picture.log 2>&1 || (tail -5 $(L2_FLOW)/unit_picture.log; exit 1)
 	cp $(L2_FLOW)/groute/congestion.png doc/images/l2_congestion.png
+
+# ------------------------------------------------------------------------------
+# Pin margins
+# ------------------------------------------------------------------------------
+
+# Worst slack of each port group at every corner, on the sign-off's own
+# extraction of the final database
+l2-pin-timing: $(L2_REV)/bsf_chip.odb
+	signoff run $(L2_CONFIG) --only parasitics -D revision=$(L2_REV) -j $(L2_THREADS) --out $(L2)/pin_parasitics \
+	  > $(L2)/pin_parasitics.log 2>&1 || (tail -5 $(L2)/pin_parasitics.log; exit 1)
+	ECO_PERIOD=7.5188 IN_DB=$(L2_REV)/bsf_chip.odb SPEF_DIR=$(L2)/pin_parasitics/parasitics OUT_RPT=$(L2)/pin_timing.rpt \
+	  openroad -exit -no_init -threads $(L2_THREADS) l2/pin_timing.tcl > $(L2)/pin_timing.log 2>&1 \
+	  || (tail -5 $(L2)/pin_timing.log; exit 1)
+	cat $(L2)/pin_timing.rpt
