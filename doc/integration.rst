@@ -664,3 +664,46 @@ West   19     230.0   606.0   spec_data[2]        sg13g2_IOPadIn
 West   20     230.0   504.0   spec_data[1]        sg13g2_IOPadIn
 West   21     230.0   402.0   spec_data[0]        sg13g2_IOPadIn
 =====  =====  ======  ======  ==================  ===================
+
+14.3 Pin margins
+----------------
+
+The worst setup and hold slack of each port group of the derivative
+against the budgets of section 9.1 is given below in ns. The figures come
+from ``l2/pin_timing.tcl`` on the final database of run l2_close_1 with the
+sign-off's extraction of it (run l2_signoff_2). ``make l2-pin-timing``
+repeats them on the final database in build/l2/flow/final. Every group
+keeps at least 0.6 ns at every corner, and the result outputs, whose
+data leave the state column's far end, have the least setup margin.
+
+================================  ====  ==========  =========  =========  ========  ==========  =========
+Pins                              Dir   Slow setup  Slow hold  Typ setup  Typ hold  Fast setup  Fast hold
+================================  ====  ==========  =========  =========  ========  ==========  =========
+spec_data, spec_valid, spec_last  in    4.842       2.168      7.245      1.218     8.539       0.718
+spec_ready                        out   5.268       5.534      7.774      3.192     9.021       2.084
+res_data, res_valid, res_last     out   2.980       5.438      6.218      3.172     7.924       2.098
+res_ready                         in    5.018       2.944      7.291      1.744     8.518       1.122
+ring_din, ring_load               in    53.352      1.638      55.910     0.987     57.283      0.630
+ring_dout                         out   53.407      5.081      55.898     2.891     57.149      1.876
+================================  ====  ==========  =========  =========  ========  ==========  =========
+
+14.4 Clocks
+-----------
+
+The clk_core tree of the derivative, measured by the project's clock check
+on the final database with its own extraction and without derates, is
+given below (run l2_close_1). The sinks are the register and SRAM clock
+pins. The falling insertion at slow is 51 ps over the 3.5 ns of section 4
+and the skew at slow is over 0.6 ns on both edges, so the clock figures of
+the derivative are not final (signoff/pending).
+
+======  ====  ===============  ===============  =======
+Corner  Edge  Earliest sink    Latest sink      Skew
+======  ====  ===============  ===============  =======
+slow    rise  2.165 ns         2.851 ns         0.686 ns
+slow    fall  2.796 ns         3.551 ns         0.755 ns
+typ     rise  1.455 ns         1.894 ns         0.440 ns
+typ     fall  1.869 ns         2.365 ns         0.497 ns
+fast    rise  1.039 ns         1.361 ns         0.322 ns
+fast    fall  1.305 ns         1.659 ns         0.353 ns
+======  ====  ===============  ===============  =======

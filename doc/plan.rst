@@ -1375,6 +1375,13 @@ extraction gives 2.748 ns rising and 3.387 ns falling at the slow corner,
 routed stage's trim (run l2_route_1). Skew must be at most 0.6 ns at every
 corner on both edges.
 
+The routed stage then delays early branches on the extracted arrivals. It
+must count each trim buffer (a buf_2 at its load pin) at its extracted
+delay, 0.14 ns at slow. At the tree stage's step of 0.10 ns the trim's 49
+buffers (0.096 to 0.244 ns, mean 0.138) overshot on lane 0's branch, and
+the final database of run l2_close_1 reads 0.686 and 0.755 ns of skew and
+3.551 ns of falling insertion at slow, while typical and fast meet.
+
 12.8 Scan and spares
 --------------------
 

@@ -340,8 +340,10 @@ l2-ci-chains: $(L2_FLOW)/place_global/bsf_chip.odb
 	$(MAKE) --no-print-directory check-chains check-chains-bad \
 	  CHAINS_DB=$(L2_FLOW)/place_global/bsf_chip.odb CHAINS_LOGS=$(L2_CHECKS)
 
+# The lane proof's bad target (4 min 38 s) is left to make extra-proof-lane-bad,
+# which keeps CI near its 20 minutes
 l2-ci: l2-function l2-early l2-check-floorplan l2-check-floorplan-bad l2-ci-chains extra-proof-l2 \
-       extra-proof-lane extra-proof-lane-bad
+       extra-proof-lane
 
 # ------------------------------------------------------------------------------
 # Pictures
