@@ -888,7 +888,8 @@ first clock edge after reset, and a pass of two bins reach the hold register
 that add in every phase of a bin, and sums that no first bin clears. Both fail
 the proof's base case on a sum, and a run of the port checks alone sees the
 hold register differ at the first pass held. The proof and its cover run took
-69 s, and the bad target 4 min 38 s. Survivor 92 therefore cannot be seen at
+69 s, and the bad target 4 min 38 s. CI runs the proof, and the bad target
+runs only on its own make target. Survivor 92 therefore cannot be seen at
 the lane's ports in mode ``func``. The proof rests on the bin spacing, which
 was read from fit_control's slot counter and not proved there, and it leaves
 scan mode out.
