@@ -149,32 +149,34 @@ every file that their release run reads to release 1.2 by hash.
 
 <img src="doc/images/l2_routed.png" width="360" alt="Final bsf_chip_l2 after its closing rounds (run l2_close_1): state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
 
-The derivative is **open**. Its first whole sign-off ran on the routed
-database, before the routed stage's trim and the closing rounds (run
-l2_signoff_1), and its RTL is frozen at the commit given below.
+The derivative is **open**. Its first full pass ran to a final database
+and GDS (runs l2_route_2 and l2_close_1), whose whole sign-off is run
+l2_signoff_2, and its RTL is frozen at the commit given below.
 
 | Target | Limit | bsf_chip_l2 | Run |
 |---|---|---|---|
-| Bench, locked testbench | 12 runs pass | 12 of 12, `FIGURE lanes 2`, 4,608 cycles per position, 70.96 ms a profile | l2-function |
-| Coverage, mutants | signoff bars | 99.68% lines, 99.37% branches; 27 of 30 and 18 of 20 caught | l2-function |
+| Bench, locked testbench | 12 runs pass | 12 of 12, `FIGURE lanes 2`, 4,608 cycles per position, 70.96 ms a profile | l2-function, l2_signoff_2 |
+| Coverage, mutants | signoff bars | 99.68% lines, 99.37% branches; 27 of 30 and 18 of 20 caught, survivor 92 proved unseen | l2-function, extra-proof-lane |
 | Synthesis | at most 96,000 cells | 75,535 cells, 1.10 mm2, 10,695 flops, 61 clock gates | l2_synth_1 |
 | Outline | square core at 54% +/- 1 | core 2,086.56 um, die 2,847 um (8,105,409 um2), planned 54.35% | l2_floorplan_1 |
 | Placed setup, slow, OCV and uncertainty | func >= -0.376 ns, shift met | +0.131 ns func, +17.18 ns shift, TNS 0 | l2_place_1 |
-| Global route | no overflow | 0 (234 before the channel fix) | l2_route_1 |
-| Detailed route | clean | 0 DRC violations, 7 antenna nets left | l2_route_1 |
-| clk_core insertion, slow, extracted | <= 3.5 ns both edges | 2.748 ns rising, 3.387 ns falling | l2_route_1 |
-| Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467 | l2_place_1 |
+| Global route | no overflow | 0 (234 before the channel fix); the repair stages leave two tiles at state bank 2's corner to the detailed router | l2_route_1, l2_route_2 |
+| Detailed route | clean | 0 DRC violations and 0 antenna nets after the closing rounds | l2_close_1 |
+| clk_core insertion, slow, extracted | <= 3.5 ns both edges | 2.851 ns rising, 3.551 ns falling (over) | l2_close_1 |
+| clk_core skew, extracted | <= 0.6 ns every corner | 0.686 / 0.755 ns slow (over), 0.440 / 0.497 typical, 0.322 / 0.353 fast | l2_close_1 |
+| Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467, shift simulation passes | l2_close_1 |
 | Spares | half a point of the core | 91 clusters, 1,729 cells, 20,309 um2 (0.466%) | l2_floorplan_1, spec 12.8 |
-| Core utilization, own check | 54% +/- 1 | 54.66% | l2_signoff_1 |
-| Static IR drop, own check | <= 3% | 2.192% VDD, 2.336% VSS | l2_signoff_1 |
-| clk_core skew, extracted | <= 0.6 ns every corner | 0.654 / 0.663 ns slow (over, before the trim), 0.565 typical, 0.502 / 0.495 fast | l2_signoff_1 |
-| Setup, hold (sign-off, routed database) | >= 0 | -0.716 ns setup at slow, -0.173 ns hold at fast; +0.068 and +0.100 ns after the routed stage's repair, not rerouted | l2_signoff_1, l2_route_1 |
-| First whole sign-off | SIGNOFF PASS | no verdict: 23 checks passed, LVS included; failing antenna (7 nets), electrical (test input of the gate copies), slack, routing (tool row); DRC still running when the run was left; see signoff/pending | l2_signoff_1 |
+| Core utilization, own check | 54% +/- 1 | 55.21% (over) | l2_close_1 |
+| Static IR drop, own check | <= 3% | 2.195% VDD, 2.343% VSS | l2_close_1 |
+| Pin margins | >= 0 | 2.980 ns least setup (result outputs, slow), 0.630 ns least hold (ring inputs, fast) | l2_signoff_2 |
+| Setup, hold, electrical, antenna (sign-off) | pass | SIGNOFF_SLACK | l2_signoff_2 |
+| First whole sign-off | SIGNOFF PASS | SIGNOFF_VERDICT | l2_signoff_2 |
 
-The repair stages after routing stopped at the routed stage's reroute, on
-one overflowing global-route tile, so the derivative has no final database
-yet (signoff/pending). The release run's memory schedule is in run
-memory_1.
+The clock figures and the utilization are over their limits (signoff/pending).
+The routed stage's skew trim counted 0.10 ns a buffer against 0.138 ns
+extracted and left lane 0's branch late. The trim now counts 0.14 ns a
+buffer, and that change has not been through the closing rounds. The
+release run's memory schedule is in run memory_1.
 
 ## Tools
 
@@ -186,7 +188,8 @@ counts as sign-off. The sign-off's routing check counts the ports' pins on
 the bond pads' TopMetal2 as signal wiring above Metal5. That item stands
 open as a tool row in signoff/pending, and `make top-layer` checks in its
 place that no signal or clock wire or via of the routed database lies above
-Metal5.
+Metal5. The item was run again with `signoff` 1.6d on the base and the
+derivative and still counts the 55 bond-pad terminals.
 
 ## Use
 
