@@ -545,8 +545,8 @@ same sides, the same package pinout and the same twelve SRAMs. Sections 5
 to 8 hold for it. The pad positions of section 2, the clock, timing and
 power figures of sections 3, 4, 9 and 10 and the views of section 11 are
 the one-lane part's and do not hold: the derivative's pads stand on a die
-212 um larger at wider gaps, given in section 14.2, and its own pin
-margins, power and views are not written yet. Its first figures are given below and in run
+212 um larger at wider gaps, given in section 14.2, with its pin margins,
+clocks, power and views in sections 14.3 to 14.6. Its first figures are given below and in run
 l2_signoff_1. The five one-lane revisions stay as released in 1.2.
 
 The outline is given in the table below, from run l2_floorplan_1.
@@ -707,3 +707,14 @@ typ     fall  1.869 ns         2.365 ns         0.497 ns
 fast    rise  1.039 ns         1.361 ns         0.322 ns
 fast    fall  1.305 ns         1.659 ns         0.353 ns
 ======  ====  ===============  ===============  =======
+
+14.6 Views
+----------
+
+``make l2-views`` writes the Liberty timing views bsf_chip_slow.lib,
+bsf_chip_typ.lib and bsf_chip_fast.lib of the final database, each in a
+session of its own at 7.5188 ns, beside the flow's own DEF, LEF, netlist
+and extraction in build/l2/flow/final. The views of run l2_close_1 were
+written that way from its copy in build/l2/final_1 (``res_valid`` clock to
+output at the smallest load 5.311 ns at slow and 2.331 ns at fast). There
+is no hand-off folder and manifest for the derivative yet.
