@@ -40,5 +40,22 @@ to 1,884 um), and the latest are lane 0's multiplier flops near x 890 um,
 y 620 um. The trim did not delay the capture flops' branch, and why it
 found no room there has not been read yet.
 
-The closing rounds of this run had not ended when the session was left, so
-its final database has no sign-off or own checks.
+The run's two closing rounds then ran as in run l2_close_1 (178 cells
+added or moved of 97,732, 0.182%; setup +0.060 ns at slow and hold
++0.038 ns at fast on the last repair's own timing), and its final database
+and GDS were written. The clock check and the utilization check were run on
+that final database with its own extraction:
+
+.. code-block:: text
+
+   slow    spef            10228    328     12  rise    1.597   2.733    0.639  FAIL
+                                                fall    2.271   3.430    0.701
+   typ     spef            10228    328     12  rise    1.101   1.820    0.382  PASS
+                                                fall    1.550   2.288    0.432
+   fast    spef            10228    328     12  rise    0.803   1.308    0.271  PASS
+                                                fall    1.089   1.604    0.301
+   UTILIZATION 55.19
+   MISS utilization 55.19 % outside 53.0 to 55.0 %
+
+No whole sign-off and no other own check has been run on this final
+database.
