@@ -30,14 +30,14 @@ Repairs
 The table below gives the rounds' figures at slow, from their repair
 reports.
 
-=======  ====  ==========================  ==========================  ==============================
-Round    Mode  Setup wns before, after     Hold wns before, after      Cells
-=======  ====  ==========================  ==========================  ==============================
-close_1  func  -0.255, +0.051 ns           -0.472, +0.031 ns           4 drivers sized up, 4 buffered
-close_1  shift +15.594 ns                  +0.040 ns                   none
-close_2  func  -0.004, +0.058 ns           -0.004, +0.037 ns           2 buffered
-close_2  shift +15.809 ns                  +0.042 ns                   none
-=======  ====  ==========================  ==========================  ==============================
+=======  =====  ==========================  ==========================  ==============================
+Round    Mode   Setup wns before, after     Hold wns before, after      Cells
+=======  =====  ==========================  ==========================  ==============================
+close_1  func   -0.255, +0.051 ns           -0.472, +0.031 ns           4 drivers sized up, 4 buffered
+close_1  shift  +15.594 ns                  +0.040 ns                   none
+close_2  func   -0.004, +0.058 ns           -0.004, +0.037 ns           2 buffered
+close_2  shift  +15.809 ns                  +0.042 ns                   none
+=======  =====  ==========================  ==========================  ==============================
 
 On the sign-off's extraction close_1 started with 48 setup misses at slow
 (recovery at state pair 0's capture flops, iteration control's

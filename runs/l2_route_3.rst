@@ -57,5 +57,9 @@ that final database with its own extraction:
    UTILIZATION 55.19
    MISS utilization 55.19 % outside 53.0 to 55.0 %
 
-No whole sign-off and no other own check has been run on this final
-database.
+``make l2-own-checks`` on this final database (its GDS written again
+after a second make had started the same GDS step beside the first) passed
+every other own check with its bad-input target: floorplan, both reset
+simulations, the scan shift of the four chains, static drop 2.194% on VDD
+and 2.342% on VSS, TopMetal2 spacing, top layer and the chain trace. Its
+job's memory peak was 2.4 GB. No whole sign-off has been run on it.

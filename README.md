@@ -169,13 +169,15 @@ l2_signoff_2, and its RTL is frozen at the commit given below.
 | Core utilization, own check | 54% +/- 1 | 55.21% (over) | l2_close_1 |
 | Static IR drop, own check | <= 3% | 2.195% VDD, 2.343% VSS | l2_close_1 |
 | Pin margins | >= 0 | 2.980 ns least setup (result outputs, slow), 0.630 ns least hold (ring inputs, fast) | l2_signoff_2 |
-| Setup, hold, electrical, antenna (sign-off) | pass | SIGNOFF_SLACK | l2_signoff_2 |
-| First whole sign-off | SIGNOFF PASS | SIGNOFF_VERDICT | l2_signoff_2 |
+| Setup, hold, electrical, antenna (sign-off) | pass | +0.057 ns setup at slow and +0.037 ns hold at fast in func, +0.042 ns hold in shift; electrical and antenna pass | l2_signoff_2 |
+| First whole sign-off | SIGNOFF PASS | no verdict yet: every group that ended passed but routing, open on its tool row; the DRC group was still running its full deck when the run was left | l2_signoff_2 |
 
 The clock figures and the utilization are over their limits (signoff/pending).
 The routed stage's skew trim counted 0.10 ns a buffer against 0.138 ns
 extracted and left lane 0's branch late. The trim now counts 0.14 ns a
-buffer, and that change has not been through the closing rounds. The
+buffer, and the flow's final database then reads 3.430 ns of falling
+insertion and 0.639 / 0.701 ns of skew at slow, with 55.19% utilization
+(run l2_route_3, not signed off yet). The
 release run's memory schedule is in run memory_1.
 
 ## Tools
