@@ -232,6 +232,7 @@ each with its planted faults. Other targets:
 | `make release-schedule` | the release run's memory schedule against its budget of 40 GB; its bad target is run closure_7's schedule |
 | `make l2-source`, `l2-function`, `l2-flow` | the two-lane derivative: its patched copy of the sources, its function checks, and its flow to GDS in build/l2/flow (l2/l2.mk, flow_l2/) |
 | `make signoff-l2` | the derivative alone: flow, views, the whole sign-off run and every own check, with the memory of each recorded in build/l2/memory.log |
+| `make l2-pin-timing`, `l2-views`, `l2-own-checks` | the derivative's pin margins on the sign-off's extraction, its Liberty views a corner a session, and its own checks with their bad-input targets, on build/l2/flow/final (`L2_REV=FOLDER` for another copy) |
 | `make extra-checks`, `extra-proof` | the port bench of odd profiles and a held host on r133m and the derivative, its mutants, and the proofs that the loader mutant of verification 7.3 cannot be seen |
 
 Each stage reruns only when the content of its inputs changes, and the ECO
