@@ -46,12 +46,25 @@ The groups' results, in the order that they ended:
    PASS  gatesim      24 of 24 items passed, 5757 s
    PASS  mutants      2 of 2 items passed, 5972 s
 
-The drc group had not ended when the session was left. Of its decks, the
-front-end, well, density, back-end and five of the six extra decks had
-finished, and the kit's full deck in flat mode on one thread (extra0) had
-run for 96 minutes, where it took 49 to 72 minutes on the one-lane
-revisions. The goals, faults, levels and record groups and the verdict
-were not reached, so this run has no verdict.
+   FAIL  drc          3 of 4 items passed, 7697 s
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL bsf_chip_l2 (not signed off): 27 passed; failed: drc, record; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+The drc item that failed is Metal4 fill coverage, under 25% in two
+800 x 800 um windows of the core's west half:
+
+.. code-block:: text
+
+   fail rule/M4Fil.h: 2 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio for any
+        800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 1200.00), (1200.00, 1600.00)
+
+The 799 pad markers where a bond pad meets its I/O cell were not counted by
+the sign-off. The record item fails because runs/signoff.csv has no row of
+the derivative, which a run with ``--record`` writes. The kit's full deck
+took 7,697 s of the run on one thread. The goals passed: 4,608 cycles per
+position at two lanes, 70.956 ms a profile, die area 8,105,400 um2. The
+run's figures also give 85.05 mW of power and 75,509 synthesized cells.
 
 The routing group is open on its tool row alone (the 55 bond-pad
 terminals on TopMetal2). Against run l2_signoff_1 on the routed database,
@@ -101,14 +114,11 @@ with the derivative's own planters, failed as planted.
 Memory
 ------
 
-The job runner records a job's peak when it ends. The own checks' job
-ended with a peak of 2.5 GB:
+The job runner records a job's peak when it ends:
 
 .. code-block:: text
 
+   MEMORY l2-signoff     peak 24.2 GB at 2449 s of 7714 s, status 1 (largest: python3 8.6, klayout.bin 5.8, klayout.bin 5.0)
    MEMORY l2-own-checks  peak 2.5 GB at 297 s of 1060 s, status 2 (largest: verilator_bin 1.3, python3 0.5, cc1plus 0.3)
 
-Its status 2 is that of the two misses above. The sign-off job had not
-ended, so its peak is not recorded. The machine's used memory, sampled by
-hand during the run with the flow of run l2_route_3 beside it, stayed at
-22 to 23 GB of 47 GB.
+The own checks' status 2 is that of the two misses above.

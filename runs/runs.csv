@@ -74,4 +74,4 @@ l2_route_2,2026-12-27,17e869f,eco,2,7.5188,0.068,0.000,0.100,2,0,,,routed repair
 l2_close_1,2026-12-27,8994202,final,2,7.5188,0.058,0.000,0.037,2,0,96976,1545615,two closing rounds on the sign-off's extraction: 143 cells added or moved (0.146%); 0 DRC and 0 antenna nets; skew 0.686 / 0.755 ns and falling insertion 3.551 ns at slow; utilization 55.21%; own IR 2.195 / 2.343%
 l2_route_3,2026-12-27,391cd4f,eco,2,7.5188,0.084,0.000,0.203,2,0,,,routed stage with the trim at 0.14 ns a buffer: insertion 2.732 / 3.429 ns and skew 0.640 / 0.702 ns at slow (0.387 / 0.437 typical, 0.274 / 0.304 fast); closing rounds not finished
 l2_route_3,2026-12-27,391cd4f,final,2,7.5188,0.060,0.000,0.038,2,0,,,closing rounds on the trim at 0.14 ns: 178 cells added or moved (0.182%); insertion 2.733 / 3.430 ns and skew 0.639 / 0.701 ns at slow; utilization 55.19%; no sign-off
-l2_signoff_2,2026-12-27,f71ef1e,signoff final,2,7.5188,0.057,0.000,0.037,2,,96976,1545615,whole sign-off on l2_close_1's final database: every group that ended passed but routing (tool row); antenna, electrical, slack, LVS, IR, gatesim and mutants pass; drc's full deck still running at 96 min when left, no verdict
+l2_signoff_2,2026-12-27,f71ef1e,signoff final,2,7.5188,0.057,0.000,0.037,2,,96976,1545615,whole sign-off on l2_close_1's final database: every group that ended passed but routing (tool row); antenna, electrical, slack, LVS, IR, gatesim and mutants pass; SIGNOFF FAIL: drc (M4Fil.h in two windows) and record failed, routing open; power 85.05 mW; sign-off peak 24.2 GB

@@ -170,7 +170,7 @@ l2_signoff_2, and its RTL is frozen at the commit given below.
 | Static IR drop, own check | <= 3% | 2.195% VDD, 2.343% VSS | l2_close_1 |
 | Pin margins | >= 0 | 2.980 ns least setup (result outputs, slow), 0.630 ns least hold (ring inputs, fast) | l2_signoff_2 |
 | Setup, hold, electrical, antenna (sign-off) | pass | +0.057 ns setup at slow and +0.037 ns hold at fast in func, +0.042 ns hold in shift; electrical and antenna pass | l2_signoff_2 |
-| First whole sign-off | SIGNOFF PASS | no verdict yet: every group that ended passed but routing, open on its tool row; the DRC group was still running its full deck when the run was left | l2_signoff_2 |
+| First whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed: drc (Metal4 fill coverage under 25% in two windows) and record (no row yet) failed, routing open on its tool row; power 85.05 mW | l2_signoff_2 |
 
 The clock figures and the utilization are over their limits (signoff/pending).
 The routed stage's skew trim counted 0.10 ns a buffer against 0.138 ns
