@@ -123,3 +123,12 @@ max    = 4608
 figure = "profile_ms"
 value  = "bench_cycles_per_position * 2048 * 7.5188 / 1000000"
 max    = 71.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# die of the square core inside the pad ring at 54% utilization, 2,847 um a side
+[[goal]]
+figure = "die_area_um2"
+max    = 8110000

@@ -135,13 +135,3 @@ reason = "FIFO words, read only after their write pointer has passed the synchro
 scheme = "qualified"
 from   = ["u_core.u_ring.config_image", "u_core.u_ring.snapshot"]
 reason = "configuration and status images, held until the toggle handshake has been acknowledged"
-
-# ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-
-# The die of the derivative's RTL freeze, 2,847 um square (specification
-# 12.4, run l2_floorplan_1), which its limits take at the freeze
-[[goal]]
-figure = "die_area_um2"
-max    = 8110000
