@@ -23,7 +23,7 @@ export QT_QPA_PLATFORM := offscreen
         check-floorplan check-floorplan-bad check-chains check-chains-bad \
         scan-shift scan-shift-bad utilization utilization-bad ir ir-bad final-clock-check views lanes units signoff \
         signoff-base signoff-r133 signoff-r133b own-checks-base own-checks-r133 own-checks-r133b release-schedule release-schedule-bad \
-        release-jobs check-release-sources check-release-sources-bad clean FORCE \
+        release-jobs check-release-sources check-release-sources-bad check-paths check-paths-bad clean FORCE \
         synth floorplan pdn place_global place_detail cts groute route eco routed close_1 final gds check-tm2 check-tm2-bad top-layer top-layer-bad views images
 
 all: flow
@@ -32,7 +32,7 @@ all: flow
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: check-release-sources check-release-sources-bad function ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad \
+ci: check-paths check-paths-bad check-release-sources check-release-sources-bad function ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad \
     r133b-function r133b-unit r133b-mutants r133b-mutants-bad \
     r133m-function r133m-unit r133m-mutants r133m-mutants-bad \
     l2-ci extra-checks extra-proof extra-proof-bad
@@ -613,6 +613,18 @@ clean:
 
 # Every file that make signoff reads for the five one-lane revisions equals
 # release 1.2's, and a copy with one changed script fails the same check
+# Every tracked path is printable ASCII and lies in a folder of the project.
+# The bad target adds a control-byte name, a stray root file and an unknown
+# folder to the listing.
+check-paths:
+	python3 scripts/check_paths.py
+
+check-paths-bad:
+	mkdir -p build/check_paths_bad
+	{ git ls-files -z; printf '\002\000stray.rpt\000notes/congestion.rpt\000'; } > build/check_paths_bad/listing
+	python3 scripts/check_paths.py --list build/check_paths_bad/listing > build/check_paths_bad/check.log; \
+	  test $$? -eq 1 && test $$(grep -c '^MISS' build/check_paths_bad/check.log) -eq 3
+
 check-release-sources:
 	sha256sum --strict --quiet -c eco/release_1_2_sources.sha256
 	@echo "check-release-sources: $$(grep -vc '^#' eco/release_1_2_sources.sha256) files equal release 1.2"

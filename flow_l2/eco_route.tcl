@@ -129,8 +129,11 @@ for {set round 2} {$round <= $antenna_rounds + 2 && $violations > 0} {incr round
     global_connect
     # The repair's own incremental route marks the guides congested where
     # tiles overflow, and the detailed router then refuses them (DRT-0352),
-    # so the guides are made again with the overflow allowed
-    global_route -congestion_iterations 50 -allow_congestion
+    # so the guides are made again with the overflow allowed. Each call names
+    # its report: without the option the router wrote it at a name left over
+    # from the first call, into the folder that the session started in.
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $stage_dir/congestion_$round.rpt
     route_all $round
     set violations [check_antennas -report_file $stage_dir/antenna_$round.rpt]
 }

@@ -140,8 +140,10 @@ if {[llength $rerouted] > 0} {
         global_connect
         # The repair's own incremental route marks the guides congested where
         # tiles overflow, and the detailed router then refuses them (DRT-0352),
-        # so the guides are made again with the overflow allowed
-        global_route -congestion_iterations 50 -allow_congestion
+        # so the guides are made again with the overflow allowed, each call
+        # with a report of its own in the round's folder
+        global_route -congestion_iterations 50 -allow_congestion \
+            -congestion_report_file $out_dir/congestion_$pass.rpt
         route_all $pass
         set violations [check_antennas -report_file $out_dir/antenna_$pass.rpt]
     }
