@@ -611,8 +611,6 @@ signoff: release-schedule
 clean:
 	rm -rf $(FLOW) $(SIGNOFF)
 
-# Every file that make signoff reads for the five one-lane revisions equals
-# release 1.2's, and a copy with one changed script fails the same check
 # Every tracked path is printable ASCII and lies in a folder of the project.
 # The bad target adds a control-byte name, a stray root file and an unknown
 # folder to the listing.
@@ -625,6 +623,8 @@ check-paths-bad:
 	python3 scripts/check_paths.py --list build/check_paths_bad/listing > build/check_paths_bad/check.log; \
 	  test $$? -eq 1 && test $$(grep -c '^MISS' build/check_paths_bad/check.log) -eq 3
 
+# Every file that make signoff reads for the five one-lane revisions equals
+# release 1.2's, and a copy with one changed script fails the same check
 check-release-sources:
 	sha256sum --strict --quiet -c eco/release_1_2_sources.sha256
 	@echo "check-release-sources: $$(grep -vc '^#' eco/release_1_2_sources.sha256) files equal release 1.2"
