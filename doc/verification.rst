@@ -890,7 +890,17 @@ the proof's base case on a sum, and a run of the port checks alone sees the
 hold register differ at the first pass held. The proof and its cover run took
 69 s, and the bad target 4 min 38 s. CI runs the proof, and the bad target
 runs only on its own make target. Survivor 92 therefore cannot be seen at
-the lane's ports in mode ``func``. The proof rests on the bin spacing, which
-was read from fit_control's slot counter and not proved there, and it leaves
-scan mode out.
+the lane's ports in mode ``func``, under the proof's assumptions. These are
+left unproved:
+
+* The bin spacing. That bins are at least four cycles apart, that a bin
+  that is not last is followed by the next four cycles later and that no
+  bin comes during reset was read from fit_control's slot counter and is
+  assumed, not proved on fit_control.
+* Scan mode. ``scan_en`` and ``test_mode`` are held low, so the proof
+  covers neither a shift through the sum registers nor a capture in test
+  mode.
+* The term registers. They are cut to free values that both copies share,
+  which is sound because the mutation lies after them, but it means that
+  the proof says nothing about the terms themselves.
 

@@ -7,10 +7,13 @@ source [file join [file dirname [info script]] .. l2 eco_lib.tcl]
 set out_dir $::env(OUT_DIR)
 set mode    $::env(ECO_MODE)
 set in_db   [expr {$mode eq "func" ? $::env(IN_DB) : "$out_dir/repaired_func.odb"}]
+# The shift session reads the func session's trimmed parasitics where the
+# clock trim below moved pins
+set spef_dir [expr {$mode ne "func" && [file isdirectory $out_dir/trimmed] ? "$out_dir/trimmed" : $::env(SPEF_DIR)}]
 # insert_buffer stops on EST-0104 once placement estimates were made ahead
 # of the SPEF, so the func session reads the extracted parasitics alone
 # until its buffers are in
-open_round $in_db $::env(SPEF_DIR) $mode 1 [expr {$mode ne "func"}]
+open_round $in_db $spef_dir $mode 1 [expr {$mode ne "func"}]
 
 # The resizer legalizes the cells that it adds, and with the fill in place a
 # hold buffer left fill cells without a site (DPL-0036). The fill comes out
@@ -88,12 +91,65 @@ proc repair_extracted_limits {} {
     return [list $sized $buffered]
 }
 
+# ------------------------------------------------------------------------------
+# Clock trim residue
+# ------------------------------------------------------------------------------
+
+# The routed stage's trim reads the routing stage's extraction, and its own
+# rerouting can move a branch again. In run l2_route_3 the gate branch of
+# state pair 3 came 0.43 ns earlier once the detailed router had taken its
+# 3,000 um detour back to 1,725 um. Branches that the sign-off's extraction
+# shows early get the rest here, the same way.
+file delete -force $out_dir/trimmed
+set trim_buffers 0
+if {$mode eq "func"} {
+    source $root/flow_l2/clock_balance.tcl
+    set trim_window 0.30
+    set trim_step   0.14
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set split_moves {}
+    set clock_root_net [[[[ord::get_db_block] findInst u_pad_clk_core] findITerm p2c] getNet]
+    sta::find_requireds
+    lassign [clock_span $clock_root_net] early latest
+    set trim_buffers [trim_delay $clock_root_net $latest]
+    puts $handle [format "$mode clock trim: sinks from %.3f to %.3f ns, %d buffers added" $early $latest $trim_buffers]
+    if {$trim_buffers > 0} {
+        file mkdir $out_dir/trimmed
+        foreach corner $::corner_names {
+            set name [dict get $::corner_spefs $corner]
+            write_spef_moved $::env(SPEF_DIR)/$name $out_dir/trimmed/$name $split_moves
+        }
+        set spef_dir $out_dir/trimmed
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Area recovery
+# ------------------------------------------------------------------------------
+
+# Cells off the critical paths are sized down while their paths keep the
+# setup margin, which gave back 10,200 um2 of 1,544,800 on the final database
+# of run l2_route_3 (1,923 cells). Drivers that this takes over a slew or
+# capacitance limit are sized up again just below.
+if {$mode eq "func"} {
+    set area_before [rsz::design_area]
+    repair_timing -recover_power 100 -setup_margin $close_setup_margin
+    puts $handle [format "$mode area recovery: %.0f to %.0f um2" \
+        [expr {$area_before * 1e12}] [expr {[rsz::design_area] * 1e12}]]
+}
+
 if {$mode eq "func"} {
     lassign [repair_extracted_limits] sized buffered
     puts $handle "$mode extracted slew and capacitance: $sized drivers sized up, $buffered buffered"
     estimate_parasitics -placement
     foreach corner $::corner_names {
-        read_spef -corner $corner $::env(SPEF_DIR)/[dict get $::corner_spefs $corner]
+        read_spef -corner $corner $spef_dir/[dict get $::corner_spefs $corner]
+    }
+    if {$trim_buffers > 0} {
+        sta::find_requireds
+        array unset span_of
+        lassign [clock_span $clock_root_net] early latest
+        puts $handle [format "$mode clock trim: sinks from %.3f to %.3f ns after the trim" $early $latest]
     }
 }
 
@@ -127,5 +183,5 @@ puts $handle [format "$mode hold wns after   %7.3f ns" [sta::worst_slack -min]]
 close $handle
 
 write_misses $out_dir/end_$mode.rpt "routed base after the last repair, before routing" $mode
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $out_dir/congestion_$mode.rpt
 write_db $out_dir/repaired_$mode.odb

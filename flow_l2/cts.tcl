@@ -291,7 +291,9 @@ puts "clk_core trunk: [join [lmap net $trunk_nets {$net getName}] {, }]"
 # branch: a buf_4 leaf feeds each clock gate, and behind it the gate's own
 # tree. So the builder's buffers are sized before the balance, not on the
 # routed tree: every buffer that drives tree cells (gates included) becomes
-# a buf_16 and every leaf a buf_8.
+# a buf_16. A leaf drives at most eight sinks within 100 um and is a buf_4.
+# The leaves were buf_8 up to run l2_route_3, 2,139 of them and 19,500 um2
+# (0.45% of the core) more, for about 0.05 ns less insertion at slow.
 proc size_clock_tree {} {
     set db [ord::get_db]
     set branch 0
@@ -310,12 +312,12 @@ proc size_clock_tree {} {
         if {$drives_tree && $master ne "sg13g2_buf_16"} {
             $inst swapMaster [$db findMaster sg13g2_buf_16]
             incr branch
-        } elseif {!$drives_tree && $master eq "sg13g2_buf_4"} {
-            $inst swapMaster [$db findMaster sg13g2_buf_8]
+        } elseif {!$drives_tree && $master ne "sg13g2_buf_4"} {
+            $inst swapMaster [$db findMaster sg13g2_buf_4]
             incr leaf
         }
     }
-    puts "clock tree sized: $branch branch buffers to buf_16, $leaf leaf buffers to buf_8"
+    puts "clock tree sized: $branch branch buffers to buf_16, $leaf leaf buffers to buf_4"
 }
 size_clock_tree
 
@@ -338,18 +340,32 @@ detailed_placement -max_displacement $max_displacement
 # below the latest one.
 source $root/flow_l2/clock_balance.tcl
 
+# The balance reads global-route parasitics. On placement estimates, with
+# the platform's clock wire figure, a long branch net reads several times
+# its extracted delay, so in run l2_route_3 the balance left the gate
+# branches 0.47 ns apart on the global route of the next stage and delayed
+# the register tree's root by three buffers to meet them.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $stage_dir/balance_congestion.rpt
+
 # Every pass balances to the latest sink of the first. Each pass's own
 # latest crept up by 0.17 ns over eight passes, since the delay buffers load
 # the nets that they split, and the insertion grew with it.
 set clock_root_net [[$pad findITerm p2c] getNet]
 set balance_buffers 0
 for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     sta::find_requireds
     array unset span_of
     lassign [clock_span $clock_root_net] early latest
     if {$pass == 1} { set balance_target $latest }
+    global_route -start_incremental
     set added [add_delay $clock_root_net $balance_target $cts_balance_window]
+    global_route -end_incremental -congestion_report_file $stage_dir/balance_congestion_$pass.rpt
     incr balance_buffers $added
     puts [format "balance pass %d: sinks from %.3f to %.3f ns, %d buffers added" $pass $early $latest $added]
     if {$added == 0} { break }

@@ -83,150 +83,19 @@ foreach inst [$block getInsts] {
 # each branch only as many as leave its latest sink below the tree's latest,
 # so the insertion delay does not grow. One pass on the extracted arrivals.
 source $root/flow_l2/clock_balance.tcl
-set eco_skew_window 0.30
+set trim_window 0.30
 
 # Each trim buffer is counted at its extracted delay. The tree stage's step
 # of 0.10 ns left the trimmed tree late: the 49 trim buffers of run
 # l2_route_2 read 0.096 to 0.244 ns (mean 0.138) at slow on the sign-off's
 # extraction, and lane 0's branch, with four in its path, ended 0.10 ns
 # later than the tree's latest sink before the trim.
-set eco_trim_step 0.14
+set trim_step 0.14
 set dbu [$block getDbUnitsPerMicron]
-
-# Unlike the tree stage's passes, a branch that has too little room for all
-# the delay its early sinks need passes the rest down to its own branches
-proc trim_delay {net latest} {
-    global eco_skew_window eco_trim_step cts_balance_buffer dbu
-    set added 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        set inst [$iterm getInst]
-        set below [clock_output $inst]
-        if {$below eq "NULL"} { continue }
-        lassign [clock_span $below] early late
-        if {$early eq ""} { continue }
-        set short [expr {$latest - $eco_skew_window - $early}]
-        if {$short <= 0} { continue }
-        set count [expr {max(0, min(int(ceil($short / $eco_trim_step)),
-                                     int(($latest - $late) / $eco_trim_step)))}]
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set split_net [[$iterm getNet] getName]
-        lassign [$iterm getAvgXY] found x y
-        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $cts_balance_buffer -load_pins $pin -location $location \
-                -buffer_name clk_trim -net_name clk_trim_net
-            if {$index == 0} {
-                foreach other [[$iterm getNet] getITerms] {
-                    if {[$other isOutputSignal]} { set first [[$other getInst] getName] }
-                }
-                lappend ::split_moves [list $split_net [$inst getName] [[$iterm getMTerm] getName] $first]
-            }
-        }
-        incr added $count
-        if {$short > $count * $eco_trim_step} {
-            incr added [trim_delay $below [expr {$latest - $count * $eco_trim_step}]]
-        }
-    }
-    return $added
-}
-
-# The builder's buf_8 and buf_4 were chosen on placement estimates, and the
-# extracted tree came out 0.5 ns later than estimated (closure_1). Every
-# branch buffer of the builder goes to buf_16 and every leaf buffer to
-# buf_8, which took the latest extracted arrival from 3.454 to 3.097 ns on
-# the same database, and the trim then balances the faster tree.
-proc size_clock_tree {} {
-    set db [ord::get_db]
-    set branch 0
-    set leaf 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(clkbuf_|clk_split)} [$inst getName]]} { continue }
-        set out [[$inst findITerm X] getNet]
-        if {$out eq "NULL"} { continue }
-        set drives_tree 0
-        foreach iterm [$out getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|s?lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
-                set drives_tree 1
-            }
-        }
-        set master [[$inst getMaster] getName]
-        if {$drives_tree && $master eq "sg13g2_buf_8"} {
-            $inst swapMaster [$db findMaster sg13g2_buf_16]
-            incr branch
-        } elseif {!$drives_tree && $master eq "sg13g2_buf_4"} {
-            $inst swapMaster [$db findMaster sg13g2_buf_8]
-            incr leaf
-        }
-    }
-    puts "clock tree sized: $branch branch buffers to buf_16, $leaf leaf buffers to buf_8"
-}
-
-# The trim's buffers stand at the pins that they now drive, so a split net
-# keeps its extracted wire, which ends at the first buffer's input instead of
-# the old load. The SPEF is rewritten to say so, since an estimate of such a
-# net came up to 0.6 ns off its extraction.
-proc write_spef_moved {source target moves} {
-    set plain {s {string map {\\ {}} $s}}
-    set by_net [dict create]
-    foreach move $moves {
-        lassign $move net inst pin buffer
-        dict lappend by_net [apply $plain $net] [list [apply $plain $inst] $pin $buffer]
-    }
-    set names [dict create]
-    set applied 0
-    set current {}
-    set in  [open $source r]
-    set out [open $target w]
-    while {[gets $in line] >= 0} {
-        if {[string index $line 0] eq "*"} {
-            if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
-                dict set names $id [apply $plain $name]
-            } elseif {[regexp {^\*D_NET (\S+) } $line -> ref]} {
-                set name [expr {[dict exists $names $ref] ? [dict get $names $ref] : [apply $plain $ref]}]
-                set current [expr {[dict exists $by_net $name] ? [dict get $by_net $name] : {}}]
-            } elseif {[string match {\*END*} $line]} {
-                set current {}
-            }
-        }
-        if {[llength $current] > 0 && [string first : $line] >= 0} {
-            set words {}
-            foreach word [split $line " "] {
-                set colon [string last : $word]
-                if {$colon > 0} {
-                    set ref [string range $word 0 [expr {$colon - 1}]]
-                    set term [string range $word [expr {$colon + 1}] end]
-                    set owner [expr {[dict exists $names $ref] ? [dict get $names $ref] : [apply $plain $ref]}]
-                    foreach move $current {
-                        lassign $move inst pin buffer
-                        if {$owner eq $inst && $term eq $pin} {
-                            set word $buffer:A
-                            incr applied
-                        }
-                    }
-                }
-                lappend words $word
-            }
-            set line [join $words " "]
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
-    if {[llength $moves] > 0 && $applied < [llength $moves]} {
-        error "eco: [llength $moves] trimmed pins, but only $applied references moved in the SPEF"
-    }
-    return [llength $moves]
-}
 
 set split_moves {}
 set clock_root_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
 sta::find_requireds
-lassign [clock_span $clock_root_net] early latest
-puts [format "clock tree before sizing: sinks from %.3f to %.3f ns" $early $latest]
-size_clock_tree
-sta::find_requireds
-array unset span_of
 lassign [clock_span $clock_root_net] early latest
 set trim_buffers [trim_delay $clock_root_net $latest]
 puts [format "skew trim: sinks from %.3f to %.3f ns, %d buffers added" $early $latest $trim_buffers]

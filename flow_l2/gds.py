@@ -1,5 +1,5 @@
 # ==============================================================================
-# gds.py    Routed DEF to GDS with seal ring and fill
+# gds.py    Routed DEF to GDS with seal ring and fill, derivative
 # ==============================================================================
 
 # The seal ring comes from the kit's PCell library, which KLayout loads only
@@ -215,7 +215,7 @@ FILL = {
     "Metal1":    ((8, 22),   SQUARE,                                       (4.2, 4.2),  "gaps"),
     "Metal2":    ((10, 22),  [(0.0, 0.0, 3.5, 3.5)],                       (4.3, 4.3),  "gaps"),
     "Metal3":    ((30, 22),  SQUARE,                                       (4.2, 4.2),  "gaps"),
-    "Metal4":    ((50, 22),  SQUARE,                                       (4.2, 4.2),  "squares"),
+    "Metal4":    ((50, 22),  SQUARE,                                       (4.2, 4.2),  "gaps"),
     "Metal5":    ((67, 22),  SQUARE,                                       (4.2, 4.2),  "squares"),
     "TopMetal1": ((126, 22), [(0.0, 0.0, 5.0, 10.0)],                      (8.2, 13.2), None),
     "TopMetal2": ((134, 22), [(0.0, 0.0, 10.0, 5.0)],                      (13.2, 8.2), None),
@@ -227,7 +227,7 @@ FILL = {
 # Activ square, 0.5 um from it and 0.9 um from the next L.
 #
 # A second pass fills what the first leaves, on every metal but the top two.
-# Metal4 and Metal5 get 1.2 um squares on a 2 um grid. On Metal1 to Metal3
+# Metal5 gets 1.2 um squares on a 2 um grid. On Metal1 to Metal4
 # the cells' metal and the dense routing over the core leave too few places
 # for squares to meet the local density limit, so their gaps get fill of
 # their own: the free area opened by a 1 um square, cut into pieces of at most
@@ -235,6 +235,10 @@ FILL = {
 # is dense already. Metal2 has the least drawn metal of all and gets larger
 # first-pass squares. Either pass keeps 0.5 um from the first-pass squares
 # and from the tile edge.
+#
+# On the derivative Metal4 takes gap fill too. Its squares left the two
+# central 800 um windows, over the solver and iteration control, at 24.2% and
+# 24.4% of Metal4 against the kit's 25% (M4Fil.h).
 SMALL = [(0.0, 0.0, 1.2, 1.2)]
 SMALL_STEP = (microns(2.0), microns(2.0))
 GAP_WIDTH = microns(1.0)

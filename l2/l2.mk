@@ -12,7 +12,8 @@ L2_THREADS  := 12
 L2_FLOW     := $(L2)/flow
 L2_CHECKS   := build/checks_l2
 
-.PHONY: l2-source l2-function l2-bench-only l2-units l2-synth l2-signoff-run l2-own-checks-run signoff-l2 l2-own-checks l2-ci
+.PHONY: l2-source l2-function l2-bench-only l2-units l2-synth l2-signoff-run l2-own-checks-run signoff-l2 l2-own-checks l2-ci \
+        handoff-l2 l2-area
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -197,9 +198,9 @@ l2-final:   $(L2_FLOW)/final/bsf_chip.odb
 # GDS and views
 # ------------------------------------------------------------------------------
 
-$(L2_FLOW)/final/bsf_chip.gds: $(L2_FLOW)/final/bsf_chip.odb flow/gds.py
+$(L2_FLOW)/final/bsf_chip.gds: $(L2_FLOW)/final/bsf_chip.odb flow_l2/gds.py
 	rm -f $@
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds.py -rd def=$(L2_FLOW)/final/bsf_chip.def -rd out=$@ \
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow_l2/gds.py -rd def=$(L2_FLOW)/final/bsf_chip.def -rd out=$@ \
 	  > $(L2_FLOW)/final/gds.log 2>&1 || (grep ERROR $(L2_FLOW)/final/gds.log; exit 1)
 	test -f $@
 
@@ -209,7 +210,7 @@ l2-gds: $(L2_FLOW)/final/bsf_chip.gds
 # and GDS, so that a whole sign-off can judge it (-D revision=FOLDER)
 # Nets named as an instance are renamed first, as for the repair stage,
 # since a netlist reader takes a cell and a wire of one name for a clash.
-$(L2_FLOW)/route_views/bsf_chip.gds: $(L2_FLOW)/route/bsf_chip.odb flow_l2/eco_prep.tcl flow_l2/routed.tcl flow/gds.py
+$(L2_FLOW)/route_views/bsf_chip.gds: $(L2_FLOW)/route/bsf_chip.odb flow_l2/eco_prep.tcl flow_l2/routed.tcl flow_l2/gds.py
 	mkdir -p $(L2_FLOW)/route_views
 	IN_DB=$(L2_FLOW)/route/bsf_chip.odb OUT_DB=$(L2_FLOW)/route_views/prepared.odb \
 	  OUT_SPEF=$(L2_FLOW)/route_views/prepared.spef openroad -exit -no_init -threads $(L2_THREADS) \
@@ -217,7 +218,7 @@ $(L2_FLOW)/route_views/bsf_chip.gds: $(L2_FLOW)/route/bsf_chip.odb flow_l2/eco_p
 	STAGE_DIR=$(L2_FLOW)/route_views IN_DB=$(L2_FLOW)/route_views/prepared.odb \
 	  openroad -exit -no_init -threads $(L2_THREADS) flow_l2/routed.tcl > $(L2_FLOW)/route_views/views.log 2>&1 \
 	  || (tail -20 $(L2_FLOW)/route_views/views.log; exit 1)
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds.py -rd def=$(L2_FLOW)/route_views/bsf_chip.def -rd out=$@ \
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow_l2/gds.py -rd def=$(L2_FLOW)/route_views/bsf_chip.def -rd out=$@ \
 	  > $(L2_FLOW)/route_views/gds.log 2>&1 || (grep ERROR $(L2_FLOW)/route_views/gds.log; exit 1)
 	test -f $@
 
@@ -359,6 +360,24 @@ l2-images: $(L2_FLOW)/place_detail/bsf_chip.odb $(L2_FLOW)/final/bsf_chip.odb
 	openroad -python -exit scripts/unit_picture.py $(L2_FLOW)/place_detail/bsf_chip.odb doc/images/l2_units.png \
 	  > $(L2_FLOW)/unit_picture.log 2>&1 || (tail -5 $(L2_FLOW)/unit_picture.log; exit 1)
 	cp $(L2_FLOW)/groute/congestion.png doc/images/l2_congestion.png
+	test -f $(L2_CHECKS)/clock_check/slow_sinks.csv || (echo "l2-images: run the clock check of the final database first"; exit 1)
+	python3 scripts/clock_picture.py $(L2_CHECKS)/clock_check/slow_sinks.csv doc/images/l2_clock_tree.png
+
+# ------------------------------------------------------------------------------
+# Area by stage
+# ------------------------------------------------------------------------------
+
+# Cells and area that each stage added, by purpose, from the stage databases
+# as they stand; a missing database fails the report
+L2_AREA_STAGES := floorplan place_global place_detail spares cts groute route eco close_1 final
+
+l2-area:
+	mkdir -p $(L2)
+	openroad -python -exit l2/area_by_stage.py \
+	  $(foreach stage,$(L2_AREA_STAGES),$(stage)=$(L2_FLOW)/$(stage)/bsf_chip.odb) > $(L2)/area_by_stage.log 2>&1 \
+	  || (tail -5 $(L2)/area_by_stage.log; exit 1)
+	grep -E '^( |[a-z_0-9]+ )' $(L2)/area_by_stage.log | grep -v '^\[' > $(L2)/area_by_stage.rpt
+	cat $(L2)/area_by_stage.rpt
 
 # ------------------------------------------------------------------------------
 # Pin margins
@@ -373,3 +392,39 @@ l2-pin-timing: $(L2_REV)/bsf_chip.odb
 	  openroad -exit -no_init -threads $(L2_THREADS) l2/pin_timing.tcl > $(L2)/pin_timing.log 2>&1 \
 	  || (tail -5 $(L2)/pin_timing.log; exit 1)
 	cat $(L2)/pin_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# The derivative's views beside those of the one-lane revisions, one openroad
+# session a corner and a mode, on the sign-off's extraction of its final
+# database
+L2_HANDOFF := $(HANDOFF)/l2
+
+$(L2)/handoff_parasitics/report.json: $(L2_REV)/bsf_chip.odb
+	signoff run $(L2_CONFIG) --only parasitics -D revision=$(L2_REV) -j $(L2_THREADS) --out $(L2)/handoff_parasitics \
+	  > $(L2)/handoff_parasitics.log 2>&1 || (tail -5 $(L2)/handoff_parasitics.log; exit 1)
+	test -f $@
+
+handoff-l2: $(L2)/handoff_parasitics/report.json $(L2_REV)/bsf_chip.gds
+	rm -rf $(L2_HANDOFF)
+	mkdir -p $(L2_HANDOFF)
+	for file in bsf_chip.gds bsf_chip.def bsf_chip.lef bsf_chip.v; do cp $(L2_REV)/$$file $(L2_HANDOFF)/$$file || exit 1; done
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  cp $(L2)/handoff_parasitics/parasitics/$$corner.spef $(L2_HANDOFF)/bsf_chip_$$corner.spef || exit 1; \
+	done
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner IN_DB=$(L2_REV)/bsf_chip.odb SPEF_DIR=$(L2)/handoff_parasitics/parasitics ECO_PERIOD=7.5188 \
+	    OUT_LIB=$(L2_HANDOFF)/bsf_chip_$$corner.lib \
+	    openroad -exit -no_init -threads $(L2_THREADS) eco/views.tcl > $(L2_HANDOFF)/views_$$corner.log 2>&1 \
+	    || { tail -5 $(L2_HANDOFF)/views_$$corner.log; exit 1; }; \
+	  test -s $(L2_HANDOFF)/bsf_chip_$$corner.lib || exit 1; \
+	done
+	for mode in func shift; do \
+	  ECO_MODE=$$mode IN_DB=$(L2_REV)/bsf_chip.odb ECO_PERIOD=7.5188 OUT_SDC=$(L2_HANDOFF)/bsf_chip_$$mode.sdc \
+	    openroad -exit -no_init -threads $(L2_THREADS) eco/mode_sdc.tcl > $(L2_HANDOFF)/sdc_$$mode.log 2>&1 \
+	    || { tail -5 $(L2_HANDOFF)/sdc_$$mode.log; exit 1; }; \
+	done
+	python3 l2/manifest.py $(L2_HANDOFF) $(L2_REV) $(L2)/handoff_parasitics/parasitics 7.5188 > $(L2_HANDOFF)/manifest.txt
+	cat $(L2_HANDOFF)/manifest.txt
