@@ -123,21 +123,6 @@ if {$mode eq "func"} {
     }
 }
 
-# ------------------------------------------------------------------------------
-# Area recovery
-# ------------------------------------------------------------------------------
-
-# Cells off the critical paths are sized down while their paths keep the
-# setup margin, which gave back 10,200 um2 of 1,544,800 on the final database
-# of run l2_route_3 (1,923 cells). Drivers that this takes over a slew or
-# capacitance limit are sized up again just below.
-if {$mode eq "func"} {
-    set area_before [rsz::design_area]
-    repair_timing -recover_power 100 -setup_margin $close_setup_margin
-    puts $handle [format "$mode area recovery: %.0f to %.0f um2" \
-        [expr {$area_before * 1e12}] [expr {[rsz::design_area] * 1e12}]]
-}
-
 if {$mode eq "func"} {
     lassign [repair_extracted_limits] sized buffered
     puts $handle "$mode extracted slew and capacitance: $sized drivers sized up, $buffered buffered"

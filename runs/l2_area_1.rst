@@ -66,8 +66,8 @@ Three causes are large enough to matter, and the aim of 54.7% needs about
   about 35 fF, where a buf_8 is 0.05 ns faster than a buf_4 by the slow
   Liberty tables but 9.07 um2 larger. The 1,426 leaves that the builder
   made buf_8 and the 715 that the tree stage sized up come to 19,400 um2.
-  The tree stage now keeps every leaf at buf_4 and drops the routed stage's
-  second sizing, which had nothing left to do.
+  The tree stage now keeps every leaf at buf_4, and the routed stage's
+  second sizing, which had nothing left to do, is dropped.
 * Cells off the critical paths. ``repair_timing -recover_power 100
   -setup_margin 0.05`` on the database of the last closing round, on the
   sign-off's extraction, sized 1,923 cells down in 100 s and took the
@@ -75,8 +75,8 @@ Three causes are large enough to matter, and the aim of 54.7% needs about
   core). Setup at slow and hold at every corner did not move (-0.062 and
   +0.038 ns before the round's own repair), but drivers went over their
   slew limit, among them the address and enable pins of state banks 0 and
-  1 at 1.78 ns against 0.60 ns. The closing rounds now run it ahead of
-  their slew and capacitance repair, which sizes such drivers up again.
+  1 at 1.78 ns against 0.60 ns. In the closing rounds of run l2_route_4 it
+  was taken out again (that record gives why).
 * Hold cells. They are the kit's largest delay cell already, and the
   routed stage's margin of 0.10 ns stands on a 6 ps miss at fast with the
   0.05 ns margin (run l2_route_3), so no hold area is taken back.
