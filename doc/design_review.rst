@@ -207,6 +207,30 @@ P41   high      The routed stage's skew trim counts 0.10 ns a buffer,       The 
 P42   low       Survivor 92 of the derivative's draw (lane 1's sum enable   A proof on the lane and its mutated copy, assuming bins at      make extra-proof-lane (and its bad target with
                 without ``stage_valid[8]``) had neither test nor proof      least four cycles apart in a pass as iteration control sends    two observable mutants); the assumption on
                                                                             them (verification 8)                                           iteration control is not proved
+P43   medium    Four router reports with unprintable names were tracked at  Every global route of the derivative names its report in its    make check-paths in CI; make check-paths-bad fails
+                the project root, written by the antenna rounds' global     stage folder, files are committed by name, and a path check     on a control-byte name, a stray root file and an
+                routes, which named no report and so wrote at a name left   stands in CI                                                    unknown folder
+                over from the first call into the session's start folder
+P44   low       The derivative's unit picture had no legend                 The unit names and colours are drawn below the die              doc/images/l2_units.png (make l2-images)
+P45   medium    State pair 3's capture flops came out 0.15 ns before 1% of  The tree balances on global-route parasitics, its leaves stay   Run l2_clock_2 (the branch read from the pad); run
+                the sinks: the routed trim balanced the tree against a      buf_4, and the closing rounds trim the residue on the           l2_route_4: skew 0.346 / 0.399 ns and falling
+                3,000 um detour of their branch's level-5 net, which the    sign-off's extraction                                           insertion 3.402 ns at slow
+                reroute took back to 1,725 um
+P46   medium    Utilization 55.19% against 55%: the stages added 205,737    Leaves stay buf_4 (19,400 um2). Downsizing off the critical     Run l2_area_1 (make l2-area); run l2_route_4:
+                um2 to the netlist, 107,131 of it electrical repair and     paths was tried and taken out, since it shrank the state        54.77%, the aim of 54.7% missed by 0.07 point
+                96,468 the clock tree                                       channels' buffers to buf_1 and the next round read -1.6 ns
+P47   medium    Metal4 and its fill covered 24.2% and 24.4% of the two      The derivative's GDS step (flow_l2/gds.py) gives Metal4 gap     Run l2_fill_1: 37.7% least window, the kit's
+                central 800 um windows, under the kit's 25% (M4Fil.h),      fill in its second pass, as Metal1 to Metal3 have               density and filler tables pass; the whole
+                because 1.2 um squares fill little of the narrow room                                                                       sign-off's drc group is still to run
+                between Metal4 routes
+P48   low       Recovery from the core reset synchronizer to state pair     Each closing round repairs setup to its 0.05 ns margin after    Run l2_route_4: +0.063 ns at slow on the last
+                0's capture flops had +0.057 ns at slow, and the clock and  its clock trim; a reset stage retimed near the state column is  round's own timing; the whole sign-off is still to
+                area work could take it below zero                          kept for a miss                                                 run
+P49   high      Neither release run of the derivative and of the five       Both release runs are made from clean checkouts of one commit,  Not run yet (signoff/pending: release_wall_time)
+                one-lane revisions has been made on the project's own       one after the other or in different sessions, each with its
+                machine, and the derivative's sign-off alone takes 2 h 8    memory record
+                min with the kit's deck on one thread
+
 ====  ========  ==========================================================  ==============================================================  ==================================================
 
 The cases of the reading of revision r133b are listed in the table below.
@@ -353,8 +377,8 @@ L4    medium    The bound from a result's write holds only with at most     The 
                 untaken the next change waits after PASS - 54 cycles
 L5    medium    The limits' 64,000 cells are below the synthesis's 75,535   Plan 12.4 states that the sign-off's bar of 1.5 times the       Sign-off size item (run l2_signoff_1)
                                                                             limit, 96,000, applies
-L6    low       The first whole sign-off would run without an outline       The die-area goal of 8,110,000 um2 is in the derivative's       Sign-off goals item (run l2_signoff_1)
-                limit, since the die area joins the limits only at freeze   configuration (plan 12.4)
+L6    low       The first whole sign-off would run without an outline       The die-area goal of 8,110,000 um2 was in the derivative's      Sign-off goals item (run l2_signoff_1)
+                limit, since the die area joins the limits only at freeze   configuration and now stands in its limits (plan 12.4)
 L7    low       54% needs 69.2 steps, and 69 steps give 54.35%              Plan 12.4 says the side is rounded to the nearest step          Text only
 L8    low       Plan 10.2 puts the result port in the southeast, while      Plan 10.2 gives the northeast above the state column            Runs placed_3 and l2_place_1 (unit pictures)
                 both parts place it in the northeast

@@ -546,8 +546,9 @@ to 8 hold for it. The pad positions of section 2, the clock, timing and
 power figures of sections 3, 4, 9 and 10 and the views of section 11 are
 the one-lane part's and do not hold: the derivative's pads stand on a die
 212 um larger at wider gaps, given in section 14.2, with its pin margins,
-clocks, power and views in sections 14.3 to 14.6. Its first figures are given below and in run
-l2_signoff_1. The five one-lane revisions stay as released in 1.2.
+clocks, power, views and closing rounds in sections 14.3 to 14.7. Its
+figures come from the final database of run l2_route_4 unless a section
+names another run. The five one-lane revisions stay as released in 1.2.
 
 The outline is given in the table below, from run l2_floorplan_1.
 
@@ -670,61 +671,91 @@ West   21     230.0   402.0   spec_data[0]        sg13g2_IOPadIn
 
 The worst setup and hold slack of each port group of the derivative
 against the budgets of section 9.1 is given below in ns. The figures come
-from ``l2/pin_timing.tcl`` on the final database of run l2_close_1 with the
-sign-off's extraction of it (run l2_signoff_2). ``make l2-pin-timing``
-repeats them on the final database in build/l2/flow/final. Every group
-keeps at least 0.6 ns at every corner, and the result outputs, whose
-data leave the state column's far end, have the least setup margin.
+from ``l2/pin_timing.tcl`` on the final database of run l2_route_4 with the
+sign-off's extraction of it (``make l2-pin-timing``). Every group keeps at
+least 0.6 ns at every corner, and the result outputs, whose data leave the
+state column's far end, have the least setup margin.
 
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 Pins                              Dir   Slow setup  Slow hold  Typ setup  Typ hold  Fast setup  Fast hold
 ================================  ====  ==========  =========  =========  ========  ==========  =========
-spec_data, spec_valid, spec_last  in    4.842       2.168      7.245      1.218     8.539       0.718
-spec_ready                        out   5.268       5.534      7.774      3.192     9.021       2.084
-res_data, res_valid, res_last     out   2.980       5.438      6.218      3.172     7.924       2.098
-res_ready                         in    5.018       2.944      7.291      1.744     8.518       1.122
-ring_din, ring_load               in    53.352      1.638      55.910     0.987     57.283      0.630
-ring_dout                         out   53.407      5.081      55.898     2.891     57.149      1.876
+spec_data, spec_valid, spec_last  in    4.807       2.133      7.221      1.206     8.520       0.714
+spec_ready                        out   5.179       5.599      7.725      3.228     8.993       2.105
+res_data, res_valid, res_last     out   2.622       5.463      5.860      3.183     7.625       2.103
+res_ready                         in    5.150       2.905      7.339      1.683     8.541       1.047
+ring_din, ring_load               in    53.441      1.544      55.956     0.935     57.295      0.601
+ring_dout                         out   53.275      5.176      55.821     2.947     57.108      1.907
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 
 14.4 Clocks
 -----------
 
 The clk_core tree of the derivative, measured by the project's clock check
-on the final database with its own extraction and without derates, is
-given below (run l2_close_1). The sinks are the register and SRAM clock
-pins. The falling insertion at slow is 51 ps over the 3.5 ns of section 4
-and the skew at slow is over 0.6 ns on both edges, so the clock figures of
-the derivative are not final (signoff/pending).
+on the final database of run l2_route_4 with its own extraction and without
+derates, is given below. The sinks are the register and SRAM clock pins.
+Every corner meets the 3.5 ns insertion and 0.6 ns skew of section 4 on
+both edges, with at least 0.2 ns of skew margin and 98 ps of insertion
+margin on the falling edge at slow.
 
 ======  ====  ===============  ===============  =======
 Corner  Edge  Earliest sink    Latest sink      Skew
 ======  ====  ===============  ===============  =======
-slow    rise  2.165 ns         2.851 ns         0.686 ns
-slow    fall  2.796 ns         3.551 ns         0.755 ns
-typ     rise  1.455 ns         1.894 ns         0.440 ns
-typ     fall  1.869 ns         2.365 ns         0.497 ns
-fast    rise  1.039 ns         1.361 ns         0.322 ns
-fast    fall  1.305 ns         1.659 ns         0.353 ns
+slow    rise  2.397 ns         2.743 ns         0.346 ns
+slow    fall  3.003 ns         3.402 ns         0.399 ns
+typ     rise  1.615 ns         1.828 ns         0.213 ns
+typ     fall  2.017 ns         2.263 ns         0.247 ns
+fast    rise  1.137 ns         1.310 ns         0.173 ns
+fast    fall  1.391 ns         1.585 ns         0.194 ns
 ======  ====  ===============  ===============  =======
+
+The tree is built on global-route parasitics at the tree stage, trimmed on
+the routing stage's extraction, and trimmed again in each closing round on
+the sign-off's extraction (runs l2_clock_2 and l2_route_4). The clock
+gates' own clock pins, which the table leaves out, arrive from 1.780 ns
+rising at slow.
 
 14.5 Power and static drop
 --------------------------
 
-The sign-off's power and static-drop checks passed on the derivative's
-final database (run l2_signoff_2), with 85.05 mW in its workload at the
-typical corner. The project's own static check
-(``make ir`` with the derivative's variables, 7.5188 ns) gives 2.195% on
-VDD (26.34 mV) and 2.343% on VSS (28.11 mV) against the 3% limit, through
-the same supply pads as the one-lane part (run l2_close_1).
+The project's own static check (``make ir`` with the derivative's
+variables, 7.5188 ns) gives 2.211% on VDD (26.53 mV) and 2.333% on VSS
+(28.00 mV) against the 3% limit on the final database of run l2_route_4,
+through the same supply pads as the one-lane part. The sign-off's power
+and static-drop checks have not been run on that database. On the earlier
+final database of run l2_close_1 they passed, with 85.05 mW in the
+workload at the typical corner (run l2_signoff_2).
 
 14.6 Views
 ----------
 
-``make l2-views`` writes the Liberty timing views bsf_chip_slow.lib,
-bsf_chip_typ.lib and bsf_chip_fast.lib of the final database, each in a
-session of its own at 7.5188 ns, beside the flow's own DEF, LEF, netlist
-and extraction in build/l2/flow/final. The views of run l2_close_1 were
-written that way from its copy in build/l2/final_1 (``res_valid`` clock to
-output at the smallest load 5.311 ns at slow and 2.331 ns at fast). There
-is no hand-off folder and manifest for the derivative yet.
+``make handoff-l2`` writes the derivative's hand-off folder build/handoff/l2
+from its final database: the GDS, DEF, abstract LEF and netlist, the
+sign-off's extraction at each corner, a Liberty timing view a corner (each
+in a session of its own at 7.5188 ns) and the SDC of each mode, with a
+manifest that gives each file's size, hash and origin. ``make l2-views``
+writes the flow's own Liberty views beside the final database.
+
+14.7 Closing rounds
+-------------------
+
+The derivative's final database comes from two closing rounds on its
+routed database, each on the sign-off's own extraction of the round before
+(flow_l2/close.tcl and l2/finish.tcl). The instances that each round added,
+resized, moved or removed are listed in l2/close_1_touched.txt and
+l2/close_2_touched.txt, written by l2/finish.tcl in run l2_route_4. Their
+slack at slow in func, on each round's own timing before the reroute of the
+touched nets, is given below.
+
+=======  ===========================  ==========================  ======================================
+Round    Setup wns before, after      Hold wns before, after      Instances
+=======  ===========================  ==========================  ======================================
+close_1  -0.813, +0.052 ns            +0.003, +0.032 ns           77 added (50 clock trim buffers), 23
+                                                                  resized, 12 moved; 159 nets rerouted
+close_2  -0.450, +0.063 ns            +0.019, +0.032 ns           52 added (42 clock trim buffers), 7
+                                                                  resized, 2 moved; 107 nets rerouted
+=======  ===========================  ==========================  ======================================
+
+Each round starts with a clock trim, and the setup miss before its repair
+is the trim's. Shift mode kept +15.6 ns of setup in both rounds and
++0.036 and +0.032 ns of hold. The two rounds added or moved 143 of 97,788 cells
+(0.146%).

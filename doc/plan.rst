@@ -1273,9 +1273,9 @@ macros give 2.366 mm2. At 54% the side is 69.2 core steps, rounded to the
 nearest step, so 69 steps give a core of 2,086.56 um and a planned
 utilization of 54.35%. The die adds 380 um on every side and is
 2,847 um square (8,105,409 um2). Its longest side needs only 2,528 um for 23
-pads, so the core sets the die. The die area of 8,110,000 um2 at most is a
+pads, so the core sets the die. The die area of 8,110,000 um2 at most was a
 goal of the derivative's sign-off configuration from its first whole
-sign-off, and its limits take it at the RTL freeze. The synthesis's 75,535
+sign-off and is now a goal of its limits. The synthesis's 75,535
 cells are above the limits' 64,000 and within the sign-off's bar of 1.5
 times that, 96,000.
 

@@ -75,3 +75,9 @@ l2_close_1,2026-12-27,8994202,final,2,7.5188,0.058,0.000,0.037,2,0,96976,1545615
 l2_route_3,2026-12-27,391cd4f,eco,2,7.5188,0.084,0.000,0.203,2,0,,,routed stage with the trim at 0.14 ns a buffer: insertion 2.732 / 3.429 ns and skew 0.640 / 0.702 ns at slow (0.387 / 0.437 typical, 0.274 / 0.304 fast); closing rounds not finished
 l2_route_3,2026-12-27,391cd4f,final,2,7.5188,0.060,0.000,0.038,2,0,,,closing rounds on the trim at 0.14 ns: 178 cells added or moved (0.182%); insertion 2.733 / 3.430 ns and skew 0.639 / 0.701 ns at slow; utilization 55.19%; no sign-off
 l2_signoff_2,2026-12-27,f71ef1e,signoff final,2,7.5188,0.057,0.000,0.037,2,,96976,1545615,whole sign-off on l2_close_1's final database: every group that ended passed but routing (tool row); antenna, electrical, slack, LVS, IR, gatesim and mutants pass; SIGNOFF FAIL: drc (M4Fil.h in two windows) and record failed, routing open; power 85.05 mW; sign-off peak 24.2 GB
+l2_clock_2,2026-12-27,41893a7,read final,2,7.5188,,,,,,,,clock path of state pair 3's capture flops read from the pad: the routing stage's 3000 um detour of a level-5 gate-tree net (0.285 ns) set the routed trim's target and was taken back to 1725 um by its reroute
+l2_area_1,2026-12-27,41893a7,read stages,2,7.5188,,,,,,96930,1544815,area added by stage and purpose: 205737 um2 after the floorplan; electrical 107131; clock tree 96468; hold 30455; spares 19318; leaves at buf_8 19400
+l2_fill_1,2026-12-27,df669b3,gds,2,7.5188,,,,,,,,Metal4 gap fill on l2_close_1's DEF: least Metal4 window 24.2% to 37.7%; the kit's density and filler tables pass
+l2_route_4,2026-12-27,df669b3,groute,2,7.5188,0.119,0.000,,0,,95785,1503651,tree with buf_4 leaves balanced on global-route parasitics; 1% of sinks before 2.593 and after 2.872 ns on the global route
+l2_route_4,2026-12-27,df669b3,close_2 (failed),2,7.5188,0.050,,0.030,0,,,,closing rounds with area recovery: close_1 at 54.56% and skew 0.429 / 0.504 ns at slow; close_2 read -1.613 ns and its reroute stopped on DRT-1231; recovery taken out
+l2_route_4,2026-12-27,3a5b2fa,final,2,7.5188,0.063,0.000,0.032,0,0,97057,1526549,two closing rounds with the residue trim: skew 0.346 / 0.399 ns and falling insertion 3.402 ns at slow; utilization 54.77%; own IR 2.211 / 2.333%; no sign-off

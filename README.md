@@ -147,38 +147,47 @@ l2/rtl.patch (`LANES = 2`), and its flow is flow_l2/. The five one-lane
 revisions stay as released in 1.2, and `make check-release-sources` holds
 every file that their release run reads to release 1.2 by hash.
 
-<img src="doc/images/l2_routed.png" width="360" alt="Final bsf_chip_l2 after its closing rounds (run l2_close_1): state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
+<img src="doc/images/l2_routed.png" width="360" alt="Final bsf_chip_l2 after its closing rounds (run l2_route_4): state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
 
-The derivative is **open**. Its first full pass ran to a final database
-and GDS (runs l2_route_2 and l2_close_1), whose whole sign-off is run
-l2_signoff_2, and its RTL is frozen at the commit given below.
+The derivative is **not signed off**. Its final database of run
+l2_route_4 meets every own check, clock and utilization included, but no
+whole sign-off has been run on it yet. The last whole sign-off, run
+l2_signoff_2 on the earlier final database of run l2_close_1, gave SIGNOFF
+FAIL with 27 groups passed: drc failed on Metal4 fill coverage in two
+windows, which the GDS step now fixes (run l2_fill_1), record failed
+because no run with `--record` had been made, and routing stands open on
+its tool row. Its RTL is frozen at the commit given below. The figures in
+the table below come from run l2_route_4 where the run column says so.
 
 | Target | Limit | bsf_chip_l2 | Run |
 |---|---|---|---|
 | Bench, locked testbench | 12 runs pass | 12 of 12, `FIGURE lanes 2`, 4,608 cycles per position, 70.96 ms a profile | l2-function, l2_signoff_2 |
 | Coverage, mutants | signoff bars | 99.68% lines, 99.37% branches; 27 of 30 and 18 of 20 caught, survivor 92 proved unseen | l2-function, extra-proof-lane |
 | Synthesis | at most 96,000 cells | 75,535 cells, 1.10 mm2, 10,695 flops, 61 clock gates | l2_synth_1 |
-| Outline | square core at 54% +/- 1 | core 2,086.56 um, die 2,847 um (8,105,409 um2), planned 54.35% | l2_floorplan_1 |
+| Outline | square core at 54% +/- 1, die at most 8,110,000 um2 | core 2,086.56 um, die 2,847 um (8,105,409 um2), planned 54.35% | l2_floorplan_1 |
 | Placed setup, slow, OCV and uncertainty | func >= -0.376 ns, shift met | +0.131 ns func, +17.18 ns shift, TNS 0 | l2_place_1 |
-| Global route | no overflow | 0 (234 before the channel fix); the repair stages leave two tiles at state bank 2's corner to the detailed router | l2_route_1, l2_route_2 |
-| Detailed route | clean | 0 DRC violations and 0 antenna nets after the closing rounds | l2_close_1 |
-| clk_core insertion, slow, extracted | <= 3.5 ns both edges | 2.851 ns rising, 3.551 ns falling (over) | l2_close_1 |
-| clk_core skew, extracted | <= 0.6 ns every corner | 0.686 / 0.755 ns slow (over), 0.440 / 0.497 typical, 0.322 / 0.353 fast | l2_close_1 |
-| Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467, shift simulation passes | l2_close_1 |
+| Global route | no overflow | 0, and no overflowing tile in the routed stage's reroute | l2_route_4 |
+| Detailed route | clean | 0 DRC violations and 0 antenna nets after the closing rounds | l2_route_4 |
+| clk_core insertion, slow, extracted | <= 3.5 ns both edges | 2.743 ns rising, 3.402 ns falling | l2_route_4 |
+| clk_core skew, extracted | <= 0.6 ns every corner | 0.346 / 0.399 ns slow, 0.213 / 0.247 typical, 0.173 / 0.194 fast | l2_route_4 |
+| Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467, shift simulation passes | l2_route_4 |
 | Spares | half a point of the core | 91 clusters, 1,729 cells, 20,309 um2 (0.466%) | l2_floorplan_1, spec 12.8 |
-| Core utilization, own check | 54% +/- 1 | 55.21% (over) | l2_close_1 |
-| Static IR drop, own check | <= 3% | 2.195% VDD, 2.343% VSS | l2_close_1 |
-| Pin margins | >= 0 | 2.980 ns least setup (result outputs, slow), 0.630 ns least hold (ring inputs, fast) | l2_signoff_2 |
-| Setup, hold, electrical, antenna (sign-off) | pass | +0.057 ns setup at slow and +0.037 ns hold at fast in func, +0.042 ns hold in shift; electrical and antenna pass | l2_signoff_2 |
-| First whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed: drc (Metal4 fill coverage under 25% in two windows) and record (no row yet) failed, routing open on its tool row; power 85.05 mW | l2_signoff_2 |
+| Core utilization, own check | 54% +/- 1 | 54.77% (55.19% before the fixes of run l2_area_1) | l2_route_4 |
+| Static IR drop, own check | <= 3% | 2.211% VDD, 2.333% VSS | l2_route_4 |
+| Pin margins | >= 0 | 2.622 ns least setup (result outputs, slow), 0.601 ns least hold (ring inputs, fast) | l2_route_4 |
+| Setup, hold, last closing round's own timing | >= 0 | +0.063 ns setup at slow, +0.032 ns hold at fast in func, +0.032 ns hold in shift | l2_route_4 |
+| Setup, hold, electrical, antenna (sign-off) | pass | +0.057 ns setup at slow and +0.037 ns hold at fast in func, +0.042 ns hold in shift; electrical and antenna pass (earlier database) | l2_signoff_2 |
+| Whole sign-off | SIGNOFF PASS | not run on run l2_route_4's database; SIGNOFF FAIL with 27 passed on the earlier one; power 85.05 mW there | l2_signoff_2 |
 
-The clock figures and the utilization are over their limits (signoff/pending).
-The routed stage's skew trim counted 0.10 ns a buffer against 0.138 ns
-extracted and left lane 0's branch late. The trim now counts 0.14 ns a
-buffer, and the flow's final database then reads 3.430 ns of falling
-insertion and 0.639 / 0.701 ns of skew at slow, with 55.19% utilization
-(run l2_route_3, not signed off yet). The
-release run's memory schedule is in run memory_1.
+The stage-by-stage area (``make l2-area``) and the fixes that took
+utilization from 55.19% to 54.77% are in runs l2_area_1 and l2_route_4. The
+aim of 54.7% is missed by 0.07 point. The clock was read from the pad in
+run l2_clock_2: the routed trim had balanced the tree against a routing
+detour that its own reroute took back, so the closing rounds now trim the
+residue on the sign-off's extraction. `make handoff-l2` writes the
+derivative's hand-off views (integration notes 14.6). The release run's
+memory schedule is in run memory_1, and neither release run of 2.0 has been
+made yet.
 
 ## Tools
 
@@ -206,7 +215,9 @@ lines with their do-nothing mutants, the flow through global
 placement (which stops on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, the floorplan check and the chain check,
-each with its planted faults. Other targets:
+each with its planted faults, and `make check-paths`, which holds every
+tracked path to printable ASCII in a known folder, with its bad target.
+Other targets:
 
 | Target | Result |
 |---|---|
@@ -217,7 +228,7 @@ each with its planted faults. Other targets:
 | `make units` | cells by unit at one and two lanes, from a synthesis that keeps the units |
 | `make flow` | synthesis, floorplan, grid, placement with scan stitching and shared ties, clock trees, global and detailed routing, the routed ECO, two closing rounds on the sign-off's extraction, the final database and the GDS, each stage in build/flow |
 | `make views` | Liberty views at slow, typical and fast; `make final` also writes the netlist, DEF, LEF, SPEF and SDC |
-| `make images` | doc/images/placed.png, routed.png, congestion.png, clock_tree.png and spares.png, and the derivative's l2_placed.png, l2_routed.png, l2_units.png and l2_congestion.png |
+| `make images` | doc/images/placed.png, routed.png, congestion.png, clock_tree.png and spares.png, and the derivative's l2_placed.png, l2_routed.png, l2_units.png, l2_congestion.png and l2_clock_tree.png (after its clock check) |
 | `make signoff` | the memory schedule's check, then the flow, the views, the ECO rounds and the r133b, r133s and r133m ECOs, whole `signoff run --record` runs of the five configurations, and every own check with its bad-input target on the five revisions (`REV=build/r133` points a check at a revision); each sign-off and check starts when its database is ready and its share of a 34 GB memory pool is free (run memory_1), and build/memory.log records each job's peak |
 | `make r133` | the ECO rounds of the 133 MHz revision on the base's final database (eco/eco.mk) |
 | `make r133b` | revision r133b on r133's final database (eco/r133b.mk): the patched copy of the sources, its synthesis, the derived patch, its edits, repair and routing, and the timing before and after |
@@ -232,6 +243,7 @@ each with its planted faults. Other targets:
 | `make release-schedule` | the release run's memory schedule against its budget of 40 GB; its bad target is run closure_7's schedule |
 | `make l2-source`, `l2-function`, `l2-flow` | the two-lane derivative: its patched copy of the sources, its function checks, and its flow to GDS in build/l2/flow (l2/l2.mk, flow_l2/) |
 | `make signoff-l2` | the derivative alone: flow, views, the whole sign-off run and every own check, with the memory of each recorded in build/l2/memory.log |
+| `make handoff-l2`, `l2-area` | the derivative's hand-off folder build/handoff/l2 (GDS, DEF, LEF, netlist, SPEF and Liberty per corner, SDC per mode, manifest), and its cells and area added by stage and purpose |
 | `make l2-pin-timing`, `l2-views`, `l2-own-checks` | the derivative's pin margins on the sign-off's extraction, its Liberty views a corner a session, and its own checks with their bad-input targets, on build/l2/flow/final (`L2_REV=FOLDER` for another copy) |
 | `make extra-checks`, `extra-proof` | the port bench of odd profiles and a held host on r133m and the derivative, its mutants, and the proofs that the loader mutant of verification 7.3 cannot be seen |
 
