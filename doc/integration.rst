@@ -547,7 +547,8 @@ power figures of sections 3, 4, 9 and 10 and the views of section 11 are
 the one-lane part's and do not hold: the derivative's pads stand on a die
 212 um larger at wider gaps, given in section 14.2, with its pin margins,
 clocks, power, views and closing rounds in sections 14.3 to 14.7. Its
-figures come from the final database of run l2_route_4 unless a section
+figures come from the final database of run l2_close_2, made by three
+closing rounds on the routed database of run l2_route_4, unless a section
 names another run. The five one-lane revisions stay as released in 1.2.
 
 The outline is given in the table below, from run l2_floorplan_1.
@@ -672,7 +673,8 @@ West   21     230.0   402.0   spec_data[0]        sg13g2_IOPadIn
 The worst setup and hold slack of each port group of the derivative
 against the budgets of section 9.1 is given below in ns. The figures come
 from ``l2/pin_timing.tcl`` on the final database of run l2_route_4 with the
-sign-off's extraction of it (``make l2-pin-timing``). Every group keeps at
+sign-off's extraction of it (``make l2-pin-timing``), before the third
+closing round of run l2_close_2, which rerouted 13 nets inside the core. Every group keeps at
 least 0.6 ns at every corner, and the result outputs, whose data leave the
 state column's far end, have the least setup margin.
 
@@ -691,7 +693,7 @@ ring_dout                         out   53.275      5.176      55.821     2.947 
 -----------
 
 The clk_core tree of the derivative, measured by the project's clock check
-on the final database of run l2_route_4 with its own extraction and without
+on the final database of run l2_close_2 with its own extraction and without
 derates, is given below. The sinks are the register and SRAM clock pins.
 Every corner meets the 3.5 ns insertion and 0.6 ns skew of section 4 on
 both edges, with at least 0.2 ns of skew margin and 98 ps of insertion
@@ -701,17 +703,17 @@ margin on the falling edge at slow.
 Corner  Edge  Earliest sink    Latest sink      Skew
 ======  ====  ===============  ===============  =======
 slow    rise  2.397 ns         2.743 ns         0.346 ns
-slow    fall  3.003 ns         3.402 ns         0.399 ns
-typ     rise  1.615 ns         1.828 ns         0.213 ns
-typ     fall  2.017 ns         2.263 ns         0.247 ns
+slow    fall  3.002 ns         3.402 ns         0.399 ns
+typ     rise  1.614 ns         1.828 ns         0.213 ns
+typ     fall  2.016 ns         2.263 ns         0.247 ns
 fast    rise  1.137 ns         1.310 ns         0.173 ns
-fast    fall  1.391 ns         1.585 ns         0.194 ns
+fast    fall  1.391 ns         1.586 ns         0.195 ns
 ======  ====  ===============  ===============  =======
 
 The tree is built on global-route parasitics at the tree stage, trimmed on
 the routing stage's extraction, and trimmed again in each closing round on
 the sign-off's extraction (runs l2_clock_2 and l2_route_4). The clock
-gates' own clock pins, which the table leaves out, arrive from 1.780 ns
+gates' own clock pins, which the table leaves out, arrive from 1.779 ns
 rising at slow.
 
 14.5 Power and static drop
@@ -738,13 +740,15 @@ writes the flow's own Liberty views beside the final database.
 14.7 Closing rounds
 -------------------
 
-The derivative's final database comes from two closing rounds on its
+The derivative's final database comes from three closing rounds on its
 routed database, each on the sign-off's own extraction of the round before
-(flow_l2/close.tcl and l2/finish.tcl). The instances that each round added,
-resized, moved or removed are listed in l2/close_1_touched.txt and
-l2/close_2_touched.txt, written by l2/finish.tcl in run l2_route_4. Their
-slack at slow in func, on each round's own timing before the reroute of the
-touched nets, is given below.
+(flow_l2/close.tcl and l2/finish.tcl). The first two start with a clock
+trim, and the last repairs timing alone. The instances that each round
+added, resized, moved or removed are listed in l2/close_1_touched.txt,
+l2/close_2_touched.txt and l2/close_3_touched.txt, written by
+l2/finish.tcl (runs l2_route_4 and l2_close_2). Their slack at slow in
+func, on each round's own timing before the reroute of the touched nets,
+is given below.
 
 =======  ===========================  ==========================  ======================================
 Round    Setup wns before, after      Hold wns before, after      Instances
@@ -753,9 +757,12 @@ close_1  -0.813, +0.052 ns            +0.003, +0.032 ns           77 added (50 c
                                                                   resized, 12 moved; 159 nets rerouted
 close_2  -0.450, +0.063 ns            +0.019, +0.032 ns           52 added (42 clock trim buffers), 7
                                                                   resized, 2 moved; 107 nets rerouted
+close_3  -0.144, +0.042 ns            +0.014, +0.031 ns           2 added, 5 resized, 3 moved; 13 nets
+                                                                  rerouted
 =======  ===========================  ==========================  ======================================
 
-Each round starts with a clock trim, and the setup miss before its repair
-is the trim's. Shift mode kept +15.6 ns of setup in both rounds and
-+0.036 and +0.032 ns of hold. The two rounds added or moved 143 of 97,788 cells
-(0.146%).
+The setup miss before the repair of the first two rounds is their own
+trim's, and close_3 starts from the sign-off's reading of close_2
+(``u_fma.s2_flush``, -0.144 ns). Shift mode kept +15.6 ns of setup and at
+least +0.031 ns of hold in every round. The three rounds added or moved
+147 of 97,788 cells (0.150%).

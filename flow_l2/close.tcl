@@ -99,10 +99,13 @@ proc repair_extracted_limits {} {
 # rerouting can move a branch again. In run l2_route_3 the gate branch of
 # state pair 3 came 0.43 ns earlier once the detailed router had taken its
 # 3,000 um detour back to 1,725 um. Branches that the sign-off's extraction
-# shows early get the rest here, the same way.
+# shows early get the rest here, the same way. The last round repairs
+# timing alone: in run l2_route_4 the second round's trim delayed the launch
+# of u_fma.s2_flush, and the sign-off's extraction after its reroute read
+# -0.144 ns there against +0.063 ns on the round's own timing.
 file delete -force $out_dir/trimmed
 set trim_buffers 0
-if {$mode eq "func"} {
+if {$mode eq "func" && $::env(CLOCK_TRIM)} {
     source $root/flow_l2/clock_balance.tcl
     set trim_window 0.30
     set trim_step   0.14

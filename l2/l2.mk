@@ -155,9 +155,9 @@ l2-eco: $(L2_FLOW)/eco/bsf_chip.odb
 
 $(eval $(call l2_stage,routed,$(L2_FLOW)/eco/bsf_chip.odb))
 
-# Last repair on the sign-off's own extraction, in two rounds, as for the
-# base: $(1) round, $(2) its folder, $(3) the folder it repairs, $(4) the
-# earlier rounds' touched lists
+# Last repair on the sign-off's own extraction, in three rounds: $(1) round,
+# $(2) its folder, $(3) the folder it repairs, $(4) the earlier rounds'
+# touched lists, $(5) 1 where the round trims the clock first
 l2_close_inputs := flow_l2/close.tcl l2/eco_lib.tcl l2/finish.tcl eco/base_cells.py \
                    $(L2_COMMON) constraints/shift.sdc
 
@@ -172,7 +172,7 @@ $(2)/bsf_chip.odb: $(2)/inputs.sha
 	  > $(2)/so_parasitics.log 2>&1 || (tail -5 $(2)/so_parasitics.log; exit 1)
 	grep -q '^PASS  parasitics' $(2)/so_parasitics.log
 	for mode in func shift; do \
-	  ECO_MODE=$$$$mode ECO_PERIOD=7.5188 IN_DB=$(3)/bsf_chip.odb OUT_DIR=$(2) \
+	  ECO_MODE=$$$$mode ECO_PERIOD=7.5188 IN_DB=$(3)/bsf_chip.odb OUT_DIR=$(2) CLOCK_TRIM=$(5) \
 	    SPEF_DIR=$(2)/so_parasitics/parasitics \
 	    openroad -exit -no_init -threads $(L2_THREADS) flow_l2/close.tcl > $(2)/close_$$$$mode.log 2>&1 \
 	    || { tail -20 $(2)/close_$$$$mode.log; exit 1; }; \
@@ -188,10 +188,12 @@ $(2)/bsf_chip.odb: $(2)/inputs.sha
 	cat $(2)/repair_func.rpt $(2)/repair_shift.rpt $(2)/count.rpt
 endef
 
-$(eval $(call l2_close_round,1,$(L2_FLOW)/close_1,$(L2_FLOW)/routed,))
-$(eval $(call l2_close_round,2,$(L2_FLOW)/final,$(L2_FLOW)/close_1,$(L2_FLOW)/close_1/touched.txt))
+$(eval $(call l2_close_round,1,$(L2_FLOW)/close_1,$(L2_FLOW)/routed,,1))
+$(eval $(call l2_close_round,2,$(L2_FLOW)/close_2,$(L2_FLOW)/close_1,$(L2_FLOW)/close_1/touched.txt,1))
+$(eval $(call l2_close_round,3,$(L2_FLOW)/final,$(L2_FLOW)/close_2,$(L2_FLOW)/close_1/touched.txt $(L2_FLOW)/close_2/touched.txt,0))
 
 l2-close_1: $(L2_FLOW)/close_1/bsf_chip.odb
+l2-close_2: $(L2_FLOW)/close_2/bsf_chip.odb
 l2-final:   $(L2_FLOW)/final/bsf_chip.odb
 
 # ------------------------------------------------------------------------------

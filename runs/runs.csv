@@ -81,3 +81,5 @@ l2_fill_1,2026-12-27,df669b3,gds,2,7.5188,,,,,,,,Metal4 gap fill on l2_close_1's
 l2_route_4,2026-12-27,df669b3,groute,2,7.5188,0.119,0.000,,0,,95785,1503651,tree with buf_4 leaves balanced on global-route parasitics; 1% of sinks before 2.593 and after 2.872 ns on the global route
 l2_route_4,2026-12-27,df669b3,close_2 (failed),2,7.5188,0.050,,0.030,0,,,,closing rounds with area recovery: close_1 at 54.56% and skew 0.429 / 0.504 ns at slow; close_2 read -1.613 ns and its reroute stopped on DRT-1231; recovery taken out
 l2_route_4,2026-12-27,3a5b2fa,final,2,7.5188,0.063,0.000,0.032,0,0,97057,1526549,two closing rounds with the residue trim: skew 0.346 / 0.399 ns and falling insertion 3.402 ns at slow; utilization 54.77%; own IR 2.211 / 2.333%; no sign-off
+l2_signoff_3,2026-12-27,575d6e7,signoff part,2,7.5188,-0.144,,0.014,,,,,sign-off's timing and layout groups on l2_route_4's final: slack fails at u_fma.s2_flush (-0.144 ns) after the second round's trim; antenna electrical clocks pass; routing tool row
+l2_close_2,2026-12-27,575d6e7,final,2,7.5188,0.070,0.000,0.031,0,0,97058,1526638,third closing round without a trim: setup -0.144 to +0.042 on its own timing and +0.070 ns on the sign-off's extraction; slack electrical antenna clocks pass; skew 0.346 / 0.399 ns at slow; utilization 54.77%

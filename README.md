@@ -150,14 +150,18 @@ every file that their release run reads to release 1.2 by hash.
 <img src="doc/images/l2_routed.png" width="360" alt="Final bsf_chip_l2 after its closing rounds (run l2_route_4): state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
 
 The derivative is **not signed off**. Its final database of run
-l2_route_4 meets every own check, clock and utilization included, but no
-whole sign-off has been run on it yet. The last whole sign-off, run
+l2_close_2 (three closing rounds on run l2_route_4's routed database)
+meets every own check, clock and utilization included, and the sign-off's
+timing and layout groups pass on it but for the routing tool row (setup
++0.070 ns at slow, hold +0.031 ns at fast), but no whole sign-off has been
+run on it yet. The last whole sign-off, run
 l2_signoff_2 on the earlier final database of run l2_close_1, gave SIGNOFF
 FAIL with 27 groups passed: drc failed on Metal4 fill coverage in two
 windows, which the GDS step now fixes (run l2_fill_1), record failed
 because no run with `--record` had been made, and routing stands open on
 its tool row. Its RTL is frozen at the commit given below. The figures in
-the table below come from run l2_route_4 where the run column says so.
+the table below come from runs l2_route_4 and l2_close_2 where the run
+column says so.
 
 | Target | Limit | bsf_chip_l2 | Run |
 |---|---|---|---|
@@ -167,24 +171,25 @@ the table below come from run l2_route_4 where the run column says so.
 | Outline | square core at 54% +/- 1, die at most 8,110,000 um2 | core 2,086.56 um, die 2,847 um (8,105,409 um2), planned 54.35% | l2_floorplan_1 |
 | Placed setup, slow, OCV and uncertainty | func >= -0.376 ns, shift met | +0.131 ns func, +17.18 ns shift, TNS 0 | l2_place_1 |
 | Global route | no overflow | 0, and no overflowing tile in the routed stage's reroute | l2_route_4 |
-| Detailed route | clean | 0 DRC violations and 0 antenna nets after the closing rounds | l2_route_4 |
-| clk_core insertion, slow, extracted | <= 3.5 ns both edges | 2.743 ns rising, 3.402 ns falling | l2_route_4 |
-| clk_core skew, extracted | <= 0.6 ns every corner | 0.346 / 0.399 ns slow, 0.213 / 0.247 typical, 0.173 / 0.194 fast | l2_route_4 |
+| Detailed route | clean | 0 DRC violations and 0 antenna nets after the closing rounds | l2_close_2 |
+| clk_core insertion, slow, extracted | <= 3.5 ns both edges | 2.743 ns rising, 3.402 ns falling | l2_route_4, l2_close_2 |
+| clk_core skew, extracted | <= 0.6 ns every corner | 0.346 / 0.399 ns slow, 0.213 / 0.247 typical, 0.173 / 0.195 fast | l2_close_2 |
 | Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467, shift simulation passes | l2_route_4 |
 | Spares | half a point of the core | 91 clusters, 1,729 cells, 20,309 um2 (0.466%) | l2_floorplan_1, spec 12.8 |
-| Core utilization, own check | 54% +/- 1 | 54.77% (55.19% before the fixes of run l2_area_1) | l2_route_4 |
+| Core utilization, own check | 54% +/- 1 | 54.77% (55.19% before the fixes of run l2_area_1) | l2_close_2 |
 | Static IR drop, own check | <= 3% | 2.211% VDD, 2.333% VSS | l2_route_4 |
 | Pin margins | >= 0 | 2.622 ns least setup (result outputs, slow), 0.601 ns least hold (ring inputs, fast) | l2_route_4 |
-| Setup, hold, last closing round's own timing | >= 0 | +0.063 ns setup at slow, +0.032 ns hold at fast in func, +0.032 ns hold in shift | l2_route_4 |
-| Setup, hold, electrical, antenna (sign-off) | pass | +0.057 ns setup at slow and +0.037 ns hold at fast in func, +0.042 ns hold in shift; electrical and antenna pass (earlier database) | l2_signoff_2 |
-| Whole sign-off | SIGNOFF PASS | not run on run l2_route_4's database; SIGNOFF FAIL with 27 passed on the earlier one; power 85.05 mW there | l2_signoff_2 |
+| Setup, hold, sign-off's timing groups | pass | +0.070 ns setup at slow, +0.031 ns hold at fast; slack, electrical, antenna and clocks pass | l2_close_2 |
+| Whole sign-off | SIGNOFF PASS | not run on run l2_close_2's database; SIGNOFF FAIL with 27 passed on the earlier one of run l2_close_1, power 85.05 mW there | l2_signoff_2 |
 
 The stage-by-stage area (``make l2-area``) and the fixes that took
 utilization from 55.19% to 54.77% are in runs l2_area_1 and l2_route_4. The
 aim of 54.7% is missed by 0.07 point. The clock was read from the pad in
 run l2_clock_2: the routed trim had balanced the tree against a routing
-detour that its own reroute took back, so the closing rounds now trim the
-residue on the sign-off's extraction. `make handoff-l2` writes the
+detour that its own reroute took back, so the first two closing rounds now
+trim the residue on the sign-off's extraction, and a third round without a
+trim repairs what the second round's trim moved (-0.144 ns at slow on the
+sign-off's extraction before it, run l2_signoff_3). `make handoff-l2` writes the
 derivative's hand-off views (integration notes 14.6). The release run's
 memory schedule is in run memory_1, and neither release run of 2.0 has been
 made yet.
