@@ -223,9 +223,9 @@ P47   medium    Metal4 and its fill covered 24.2% and 24.4% of the two      The 
                 central 800 um windows, under the kit's 25% (M4Fil.h),      fill in its second pass, as Metal1 to Metal3 have               density and filler tables pass; the whole
                 because 1.2 um squares fill little of the narrow room                                                                       sign-off's drc group is still to run
                 between Metal4 routes
-P48   low       Recovery from the core reset synchronizer to state pair     Each closing round repairs setup to its 0.05 ns margin after    Run l2_route_4: +0.063 ns at slow on the last
-                0's capture flops had +0.057 ns at slow, and the clock and  its clock trim; a reset stage retimed near the state column is  round's own timing; the whole sign-off is still to
-                area work could take it below zero                          kept for a miss                                                 run
+P48   low       Recovery from the core reset synchronizer to state pair     Each closing round repairs setup after its clock trim, and a    Runs l2_signoff_3 and l2_close_2: -0.144 ns at
+                0's capture flops had +0.057 ns at slow, and the clock and  third round without a trim repairs what the second trim moved;  u_fma.s2_flush after two rounds, +0.070 ns at slow
+                area work could take it below zero                          a reset stage retimed near the state column is kept for a miss  on the sign-off's extraction after the third
 P49   high      Neither release run of the derivative and of the five       Both release runs are made from clean checkouts of one commit,  Not run yet (signoff/pending: release_wall_time)
                 one-lane revisions has been made on the project's own       one after the other or in different sessions, each with its
                 machine, and the derivative's sign-off alone takes 2 h 8    memory record

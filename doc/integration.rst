@@ -721,7 +721,8 @@ rising at slow.
 
 The project's own static check (``make ir`` with the derivative's
 variables, 7.5188 ns) gives 2.211% on VDD (26.53 mV) and 2.333% on VSS
-(28.00 mV) against the 3% limit on the final database of run l2_route_4,
+(28.00 mV) against the 3% limit on the final databases of runs l2_route_4
+and l2_close_2,
 through the same supply pads as the one-lane part. The sign-off's power
 and static-drop checks have not been run on that database. On the earlier
 final database of run l2_close_1 they passed, with 85.05 mW in the

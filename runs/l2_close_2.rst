@@ -1,7 +1,7 @@
 Run l2_close_2: a third closing round without a clock trim
 ==========================================================
 
-The run is ``make l2-gds`` at the working tree of commit 575d6e7 with the
+The run is ``make l2-gds`` with the flow of commit e8069c0, which holds the
 third closing round (flow_l2/close.tcl takes ``CLOCK_TRIM``, l2/l2.mk runs
 close_1 and close_2 with the trim and the last round, in
 build/l2/flow/final, without it), on the routed database of run
@@ -60,3 +60,26 @@ Setup is +0.070 ns at slow and hold +0.031 ns at fast on the sign-off's
 extraction. The groups that take hours (bench, coverage, mutants,
 gatesim, rtl, macros, power, ir, drc, lvs) and the record have not been
 run on this database.
+
+Every own check ran on build/l2/final_3 with its bad-input target (the
+floorplan check reads the grid stage's database, which this run did not
+change, and passed earlier the same day), and every one passed:
+
+.. code-block:: text
+
+   RESET_X PASS (rtl)
+   RESET_X PASS (netlist)
+   SCAN_SHIFT PASS chain 0 length 3410
+   SCAN_SHIFT PASS chain 1 length 3410
+   SCAN_SHIFT PASS chain 2 length 3408
+   SCAN_SHIFT PASS chain 3 length 467
+   UTILIZATION 54.77
+   IR_DROP VDD 2.211 26.53
+   IR_DROP VSS 2.333 28.00
+   TM2 spacing PASS
+   TOP_LAYER PASS 96537 signal and clock nets read, 55 bond pad terminals allowed, no wiring above Metal5
+   clock check PASS at slow, typ, fast
+   CHAINS PASS (0 misses)
+
+The pin margins and the hand-off folder were made on run l2_route_4's final
+database, before this round, and not again.

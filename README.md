@@ -174,11 +174,11 @@ column says so.
 | Detailed route | clean | 0 DRC violations and 0 antenna nets after the closing rounds | l2_close_2 |
 | clk_core insertion, slow, extracted | <= 3.5 ns both edges | 2.743 ns rising, 3.402 ns falling | l2_route_4, l2_close_2 |
 | clk_core skew, extracted | <= 0.6 ns every corner | 0.346 / 0.399 ns slow, 0.213 / 0.247 typical, 0.173 / 0.195 fast | l2_close_2 |
-| Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467, shift simulation passes | l2_route_4 |
+| Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467, shift simulation passes | l2_close_2 |
 | Spares | half a point of the core | 91 clusters, 1,729 cells, 20,309 um2 (0.466%) | l2_floorplan_1, spec 12.8 |
 | Core utilization, own check | 54% +/- 1 | 54.77% (55.19% before the fixes of run l2_area_1) | l2_close_2 |
-| Static IR drop, own check | <= 3% | 2.211% VDD, 2.333% VSS | l2_route_4 |
-| Pin margins | >= 0 | 2.622 ns least setup (result outputs, slow), 0.601 ns least hold (ring inputs, fast) | l2_route_4 |
+| Static IR drop, own check | <= 3% | 2.211% VDD, 2.333% VSS | l2_close_2 |
+| Pin margins | >= 0 | 2.622 ns least setup (result outputs, slow), 0.601 ns least hold (ring inputs, fast), before the third closing round | l2_route_4 |
 | Setup, hold, sign-off's timing groups | pass | +0.070 ns setup at slow, +0.031 ns hold at fast; slack, electrical, antenna and clocks pass | l2_close_2 |
 | Whole sign-off | SIGNOFF PASS | not run on run l2_close_2's database; SIGNOFF FAIL with 27 passed on the earlier one of run l2_close_1, power 85.05 mW there | l2_signoff_2 |
 
