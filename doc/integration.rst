@@ -672,9 +672,11 @@ West   21     230.0   402.0   spec_data[0]        sg13g2_IOPadIn
 
 The worst setup and hold slack of each port group of the derivative
 against the budgets of section 9.1 is given below in ns. The figures come
-from ``l2/pin_timing.tcl`` on the final database of run l2_route_4 with the
-sign-off's extraction of it (``make l2-pin-timing``), before the third
-closing round of run l2_close_2, which rerouted 13 nets inside the core. Every group keeps at
+from ``l2/pin_timing.tcl`` on the final database of run l2_close_2
+(build/l2/final_3) with the sign-off's extraction of it (``make
+l2-pin-timing L2_REV=build/l2/final_3``). They equal those of run
+l2_route_4's final database, before the third closing round, to the
+picosecond but for the typical setup of the ring inputs (55.956 ns there). Every group keeps at
 least 0.6 ns at every corner, and the result outputs, whose data leave the
 state column's far end, have the least setup margin.
 
@@ -685,7 +687,7 @@ spec_data, spec_valid, spec_last  in    4.807       2.133      7.221      1.206 
 spec_ready                        out   5.179       5.599      7.725      3.228     8.993       2.105
 res_data, res_valid, res_last     out   2.622       5.463      5.860      3.183     7.625       2.103
 res_ready                         in    5.150       2.905      7.339      1.683     8.541       1.047
-ring_din, ring_load               in    53.441      1.544      55.956     0.935     57.295      0.601
+ring_din, ring_load               in    53.441      1.544      55.955     0.935     57.295      0.601
 ring_dout                         out   53.275      5.176      55.821     2.947     57.108      1.907
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 
@@ -736,7 +738,13 @@ from its final database: the GDS, DEF, abstract LEF and netlist, the
 sign-off's extraction at each corner, a Liberty timing view a corner (each
 in a session of its own at 7.5188 ns) and the SDC of each mode, with a
 manifest that gives each file's size, hash and origin. ``make l2-views``
-writes the flow's own Liberty views beside the final database.
+writes the flow's own Liberty views beside the final database. Written
+with ``L2_REV=build/l2/final_3`` on the final database of run l2_close_2,
+the GDS, DEF and netlist hashes in the manifest (a9bafb56, 0041bb1c,
+b5c7f5bb) are those of that run. The first rising entry of res_data[0]'s
+arc from clk_if reads 7.587 ns in the slow view, 4.725 ns in the typical
+and 3.257 ns in the fast one, so that the fast view does not carry the
+slow corner's clock-to-output.
 
 14.7 Closing rounds
 -------------------

@@ -12,7 +12,8 @@ L2_THREADS  := 12
 L2_FLOW     := $(L2)/flow
 L2_CHECKS   := build/checks_l2
 
-.PHONY: l2-source l2-function l2-bench-only l2-units l2-synth l2-signoff-run l2-own-checks-run signoff-l2 l2-own-checks l2-ci \
+.PHONY: l2-source l2-function l2-bench-only l2-units l2-synth l2-signoff-run l2-own-checks-run l2-release-run signoff-l2 \
+        l2-own-checks l2-ci \
         handoff-l2 l2-area
 
 # ------------------------------------------------------------------------------
@@ -313,8 +314,8 @@ l2-own-checks: $(L2_FLOW)/final/bsf_chip.gds
 # ------------------------------------------------------------------------------
 
 # The derivative alone, from a clean checkout: the flow to GDS, then the
-# whole sign-off run beside every own check, with the memory of each job and
-# of the two together recorded
+# whole sign-off run with --record beside every own check, then the release
+# bars, with the memory of each job and of the two together recorded
 L2_MEMORY_LOG := $(L2)/memory.log
 L2_JOB        := python3 scripts/release_job.py --log $(L2_MEMORY_LOG)
 
@@ -326,12 +327,22 @@ l2-own-checks-run: $(L2_FLOW)/final/bsf_chip.gds
 	$(L2_JOB) --name l2-own-checks -- $(MAKE) --no-print-directory l2-own-checks > $(L2)/own_checks.log 2>&1; \
 	  status=$$?; grep -E '^(own check failed|[A-Z_]+ (PASS|FAIL))' $(L2)/own_checks.log; exit $$status
 
+# The release bars on the same database, once the recorded run has written
+# its figures to runs/signoff.csv, which the bars' record item reads
+l2-release-run: $(L2_FLOW)/final/bsf_chip.gds
+	$(L2_JOB) --name l2-release -- signoff run $(L2_CONFIG) --release -j $(L2_THREADS) --out $(L2)/signoff_release \
+	  > $(L2)/signoff_release.log 2>&1; status=$$?; tail -4 $(L2)/signoff_release.log; exit $$status
+
+# The release bars run even where the recorded run or an own check did not
+# pass, and the status is that of the last of them that did not
 signoff-l2:
 	mkdir -p $(L2)
 	rm -f $(L2_MEMORY_LOG)
 	$(L2_JOB) --name l2-flow -- $(MAKE) --no-print-directory l2-flow l2-views
 	$(L2_JOB) --name l2-signoff-and-checks -- $(MAKE) --no-print-directory -k -j 2 l2-signoff-run l2-own-checks-run; \
-	  status=$$?; cat $(L2_MEMORY_LOG); exit $$status
+	  status=$$?; \
+	  $(MAKE) --no-print-directory l2-release-run || status=$$?; \
+	  cat $(L2_MEMORY_LOG); exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration

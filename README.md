@@ -149,23 +149,20 @@ every file that their release run reads to release 1.2 by hash.
 
 <img src="doc/images/l2_routed.png" width="360" alt="Final bsf_chip_l2 after its closing rounds (run l2_route_4): state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
 
-The derivative is **not signed off**. Its final database of run
-l2_close_2 (three closing rounds on run l2_route_4's routed database)
-meets every own check, clock and utilization included, and the sign-off's
-timing and layout groups pass on it but for the routing tool row (setup
-+0.070 ns at slow, hold +0.031 ns at fast), but no whole sign-off has been
-run on it yet. The last whole sign-off, run
-l2_signoff_2 on the earlier final database of run l2_close_1, gave SIGNOFF
-FAIL with 27 groups passed: drc failed on Metal4 fill coverage in two
-windows, which the GDS step now fixes (run l2_fill_1), record failed
-because no run with `--record` had been made, and routing stands open on
-its tool row. Its RTL is frozen at the commit given below. The figures in
-the table below come from runs l2_route_4 and l2_close_2 where the run
-column says so.
+The derivative is **not signed off**: its whole sign-off gives SIGNOFF
+OPEN, with 28 groups passed and routing open on its tool row alone (run
+l2_signoff_4, on the final database of run l2_close_2: three closing
+rounds on run l2_route_4's routed database). Every own check passes on the
+same database (run l2_close_2). The earlier whole sign-off, run
+l2_signoff_2 on run l2_close_1's final database, failed drc on Metal4 fill
+coverage in two windows, which the GDS step now fixes (run l2_fill_1), and
+record, which a run with `--record` now writes. Its RTL is frozen at the
+commit given below. The figures in the table below come from the runs that
+the run column names.
 
 | Target | Limit | bsf_chip_l2 | Run |
 |---|---|---|---|
-| Bench, locked testbench | 12 runs pass | 12 of 12, `FIGURE lanes 2`, 4,608 cycles per position, 70.96 ms a profile | l2-function, l2_signoff_2 |
+| Bench, locked testbench | 12 runs pass | 12 of 12, `FIGURE lanes 2`, 4,608 cycles per position, 70.96 ms a profile | l2-function, l2_signoff_4 |
 | Coverage, mutants | signoff bars | 99.68% lines, 99.37% branches; 27 of 30 and 18 of 20 caught, survivor 92 proved unseen | l2-function, extra-proof-lane |
 | Synthesis | at most 96,000 cells | 75,535 cells, 1.10 mm2, 10,695 flops, 61 clock gates | l2_synth_1 |
 | Outline | square core at 54% +/- 1, die at most 8,110,000 um2 | core 2,086.56 um, die 2,847 um (8,105,409 um2), planned 54.35% | l2_floorplan_1 |
@@ -178,9 +175,11 @@ column says so.
 | Spares | half a point of the core | 91 clusters, 1,729 cells, 20,309 um2 (0.466%) | l2_floorplan_1, spec 12.8 |
 | Core utilization, own check | 54% +/- 1 | 54.77% (55.19% before the fixes of run l2_area_1) | l2_close_2 |
 | Static IR drop, own check | <= 3% | 2.211% VDD, 2.333% VSS | l2_close_2 |
-| Pin margins | >= 0 | 2.622 ns least setup (result outputs, slow), 0.601 ns least hold (ring inputs, fast), before the third closing round | l2_route_4 |
-| Setup, hold, sign-off's timing groups | pass | +0.070 ns setup at slow, +0.031 ns hold at fast; slack, electrical, antenna and clocks pass | l2_close_2 |
-| Whole sign-off | SIGNOFF PASS | not run on run l2_close_2's database; SIGNOFF FAIL with 27 passed on the earlier one of run l2_close_1, power 85.05 mW there | l2_signoff_2 |
+| Pin margins | >= 0 | 2.622 ns least setup (result outputs, slow), 0.601 ns least hold (ring inputs, fast) | l2-pin-timing on l2_close_2 |
+| Setup, hold, sign-off | WNS >= 0, func and shift, all corners | +0.070 ns setup at slow (func), +0.031 ns hold at fast (func and shift), every corner and mode met | l2_signoff_4 |
+| DRC, LVS, antennas (sign-off) | clean | 0 markers counted on 863 rules and density (799 Pad.fR markers inside the kit's pad cells not counted), LVS and antennas clean | l2_signoff_4 |
+| Power (sign-off, workload, typical) | reported | 80.79 mW | l2_signoff_4 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, routing open on its tool row | l2_signoff_4 |
 
 The stage-by-stage area (``make l2-area``) and the fixes that took
 utilization from 55.19% to 54.77% are in runs l2_area_1 and l2_route_4. The
