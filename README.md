@@ -246,7 +246,7 @@ Other targets:
 | `make check-release-sources` | every file of release 1.2 that `make signoff` reads for the five one-lane revisions against its committed hash (eco/release_1_2_sources.sha256, written by scripts/release_sources.py); its bad target changes a copy of one script |
 | `make release-schedule` | the release run's memory schedule against its budget of 40 GB; its bad target is run closure_7's schedule |
 | `make l2-source`, `l2-function`, `l2-flow` | the two-lane derivative: its patched copy of the sources, its function checks, and its flow to GDS in build/l2/flow (l2/l2.mk, flow_l2/) |
-| `make signoff-l2` | the derivative alone: flow, views, the whole sign-off run and every own check, with the memory of each recorded in build/l2/memory.log |
+| `make signoff-l2` | the derivative alone: flow, views, the whole sign-off run with `--record` beside every own check, then `signoff run --release` on the same database, with the memory of each recorded in build/l2/memory.log |
 | `make handoff-l2`, `l2-area` | the derivative's hand-off folder build/handoff/l2 (GDS, DEF, LEF, netlist, SPEF and Liberty per corner, SDC per mode, manifest), and its cells and area added by stage and purpose |
 | `make l2-pin-timing`, `l2-views`, `l2-own-checks` | the derivative's pin margins on the sign-off's extraction, its Liberty views a corner a session, and its own checks with their bad-input targets, on build/l2/flow/final (`L2_REV=FOLDER` for another copy) |
 | `make extra-checks`, `extra-proof` | the port bench of odd profiles and a held host on r133m and the derivative, its mutants, and the proofs that the loader mutant of verification 7.3 cannot be seen |
