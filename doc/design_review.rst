@@ -220,9 +220,9 @@ P46   medium    Utilization 55.19% against 55%: the stages added 205,737    Leav
                 um2 to the netlist, 107,131 of it electrical repair and     paths was tried and taken out, since it shrank the state        54.77%, the aim of 54.7% missed by 0.07 point
                 96,468 the clock tree                                       channels' buffers to buf_1 and the next round read -1.6 ns
 P47   medium    Metal4 and its fill covered 24.2% and 24.4% of the two      The derivative's GDS step (flow_l2/gds.py) gives Metal4 gap     Run l2_fill_1: 37.7% least window, the kit's
-                central 800 um windows, under the kit's 25% (M4Fil.h),      fill in its second pass, as Metal1 to Metal3 have               density and filler tables pass; the whole
-                because 1.2 um squares fill little of the narrow room                                                                       sign-off's drc group is still to run
-                between Metal4 routes
+                central 800 um windows, under the kit's 25% (M4Fil.h),      fill in its second pass, as Metal1 to Metal3 have               density and filler tables pass; run l2_signoff_4:
+                because 1.2 um squares fill little of the narrow room                                                                       the whole sign-off's drc group passes, no marker
+                between Metal4 routes                                                                                                       counted
 P48   low       Recovery from the core reset synchronizer to state pair     Each closing round repairs setup after its clock trim, and a    Runs l2_signoff_3 and l2_close_2: -0.144 ns at
                 0's capture flops had +0.057 ns at slow, and the clock and  third round without a trim repairs what the second trim moved;  u_fma.s2_flush after two rounds, +0.070 ns at slow
                 area work could take it below zero                          a reset stage retimed near the state column is kept for a miss  on the sign-off's extraction after the third
@@ -230,6 +230,9 @@ P49   high      Neither release run of the derivative and of the five       Both
                 one-lane revisions has been made on the project's own       one after the other or in different sessions, each with its
                 machine, and the derivative's sign-off alone takes 2 h 8    memory record
                 min with the kit's deck on one thread
+P50   high      The derivative's whole sign-off gave SIGNOFF FAIL with 27   Metal4 gap fill (P47), the closing rounds of P45 and P48,       Run l2_signoff_4: SIGNOFF OPEN, 28 passed, routing
+                groups passed: drc on Metal4 fill coverage, record for      and a whole sign-off with ``--record`` on the final             open on its tool row alone
+                want of a recorded run (run l2_signoff_2)                   database
 
 ====  ========  ==========================================================  ==============================================================  ==================================================
 
