@@ -121,3 +121,27 @@ Own checks
 
 Every own check with its bad-input target ran on the same copy in run
 l2_close_2 and passed; they were not run again here.
+
+Release bars
+------------
+
+``signoff run signoff/bsf_chip_l2.toml -D revision=build/l2/final_3 -j 4
+--release`` ran on the same copy after the recorded run, with the
+derivative's figures as that run wrote them to runs/signoff.csv, to time
+the last step of ``make signoff-l2`` and measure its memory:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1271 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL bsf_chip_l2 (not signed off): 29 passed; failed: routing;
+     not applicable: frozen, rebuilt, levels, faults
+   MEMORY l2-release-final3  peak 17.2 GB at 958 s of 2465 s, status 1 (largest: python3 8.1, openroad.bin 4.5, klayout.bin 3.0)
+
+The release bars take no open row, so the routing tool row fails there, as
+on the one-lane revisions in release 1.2. Every other group passed, and the
+record item compared 20 figures with runs/signoff.csv. The kit's extra DRC
+rules were left out, as for any release of over 10,000 cells ("the kit's
+extra rules were not run: this is a release of over 10,000 cells"), and drc
+took 1,168 s. The run took 2,465 s (41 min) beside the derivative's release
+flow at 12 threads.
