@@ -226,9 +226,9 @@ P47   medium    Metal4 and its fill covered 24.2% and 24.4% of the two      The 
 P48   low       Recovery from the core reset synchronizer to state pair     Each closing round repairs setup after its clock trim, and a    Runs l2_signoff_3 and l2_close_2: -0.144 ns at
                 0's capture flops had +0.057 ns at slow, and the clock and  third round without a trim repairs what the second trim moved;  u_fma.s2_flush after two rounds, +0.070 ns at slow
                 area work could take it below zero                          a reset stage retimed near the state column is kept for a miss  on the sign-off's extraction after the third
-P49   high      Neither release run of the derivative and of the five       Both release runs are made from clean checkouts of one commit,  Not run yet (signoff/pending: release_wall_time)
-                one-lane revisions has been made on the project's own       one after the other or in different sessions, each with its
-                machine, and the derivative's sign-off alone takes 2 h 8    memory record
+P49   high      Neither release run of the derivative and of the five       Both release runs are made from clean checkouts of one commit,  Run l2_release_1 (derivative, commit aee379b): 3 h
+                one-lane revisions has been made on the project's own       one after the other or in different sessions, each with its     41 min, peak 27.7 GB, no swap. The one-lane run is
+                machine, and the derivative's sign-off alone takes 2 h 8    memory record                                                   not made yet (signoff/pending: release_wall_time)
                 min with the kit's deck on one thread
 P50   high      The derivative's whole sign-off gave SIGNOFF FAIL with 27   Metal4 gap fill (P47), the closing rounds of P45 and P48,       Run l2_signoff_4: SIGNOFF OPEN, 28 passed, routing
                 groups passed: drc on Metal4 fill coverage, record for      and a whole sign-off with ``--record`` on the final             open on its tool row alone

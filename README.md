@@ -62,6 +62,7 @@ every own check.
 | 1.0 | 18f4967 | closure_5 (runs/closure_5.rst) | base, r133 | SIGNOFF OPEN, SIGNOFF OPEN (routing tool row) |
 | 1.1 | 40cafe8 | closure_6 (runs/closure_6.rst) | base, r133, r133b | SIGNOFF OPEN, SIGNOFF OPEN, SIGNOFF OPEN (routing tool row) |
 | 1.2 | 21a4c11 | closure_7 (runs/closure_7.rst) | base, r133, r133b, r133s, r133m | SIGNOFF OPEN for all five (routing tool row) |
+| 2.0 | aee379b | l2_release_1 (runs/l2_release_1.rst) for bsf_chip_l2; the one-lane `make signoff` not yet made | bsf_chip_l2; base, r133, r133b, r133s, r133m to follow | SIGNOFF OPEN for bsf_chip_l2 (routing tool row), SIGNOFF FAIL under the release bars (routing the only failed check) |
 
 Release 1.1's run started from commit 820bbda and was moved on to 40cafe8,
 which changes only r133b's power table, before any step had read that
@@ -153,7 +154,13 @@ The derivative is **not signed off**: its whole sign-off gives SIGNOFF
 OPEN, with 28 groups passed and routing open on its tool row alone (run
 l2_signoff_4, on the final database of run l2_close_2: three closing
 rounds on run l2_route_4's routed database). Every own check passes on the
-same database (run l2_close_2). The earlier whole sign-off, run
+same database (run l2_close_2). Release 2.0's run of the derivative, `make
+signoff-l2` from a clean clone of commit aee379b (run l2_release_1),
+rebuilt that database byte for byte in 2 h 1 min, gave the same verdict
+with the same figures, passed every own check, and gave SIGNOFF FAIL under
+the release bars with the routing tool row the only failed check; it took
+3 h 41 min with a memory peak of 27.7 GB and no swap. The one-lane
+revisions' release run of 2.0 has not been made yet. The earlier whole sign-off, run
 l2_signoff_2 on run l2_close_1's final database, failed drc on Metal4 fill
 coverage in two windows, which the GDS step now fixes (run l2_fill_1), and
 record, which a run with `--record` now writes. Its RTL is frozen at the
@@ -189,9 +196,17 @@ detour that its own reroute took back, so the first two closing rounds now
 trim the residue on the sign-off's extraction, and a third round without a
 trim repairs what the second round's trim moved (-0.144 ns at slow on the
 sign-off's extraction before it, run l2_signoff_3). `make handoff-l2` writes the
-derivative's hand-off views (integration notes 14.6). The release run's
-memory schedule is in run memory_1, and neither release run of 2.0 has been
-made yet.
+derivative's hand-off views (integration notes 14.6). The one-lane release
+run's memory schedule is in run memory_1; that run of release 2.0 has not
+been made, and its estimate of about 5.5 hours (signoff/pending,
+release_wall_time) stands unmeasured.
+
+CI (`.ci/run`) passed in 978 s (16 min 18 s) on commit 1bc19e5, under the
+aim of 20 minutes, with every check in it. That time comes from the CI
+run's own report; whether its machine was idle is not known, and it was not
+timed again here. The pending row
+l2_ci_time, which gives 1,717 s at commit 41893a7, stays in signoff/pending
+until both release runs of 2.0 have read that file.
 
 ## Tools
 
