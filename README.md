@@ -201,10 +201,11 @@ run's memory schedule is in run memory_1; that run of release 2.0 has not
 been made, and its estimate of about 5.5 hours (signoff/pending,
 release_wall_time) stands unmeasured.
 
-CI (`.ci/run`) passed in 978 s (16 min 18 s) on commit 1bc19e5, under the
-aim of 20 minutes, with every check in it. That time comes from the CI
-run's own report; whether its machine was idle is not known, and it was not
-timed again here. The pending row
+CI (`.ci/run`) passed in 1,012 s (16 min 52 s) with an empty HOME from a
+clean clone of commit 61d6f95, with build/ linked to an empty folder, on
+this machine while idle (load 0.6 at its start), under the aim of 20
+minutes and with every check in it; the CI run of commit 1bc19e5 reported
+978 s. The pending row
 l2_ci_time, which gives 1,717 s at commit 41893a7, stays in signoff/pending
 until both release runs of 2.0 have read that file.
 
