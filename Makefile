@@ -23,7 +23,7 @@ export QT_QPA_PLATFORM := offscreen
         check-floorplan check-floorplan-bad check-chains check-chains-bad \
         scan-shift scan-shift-bad utilization utilization-bad ir ir-bad final-clock-check views lanes units signoff \
         signoff-base signoff-r133 signoff-r133b own-checks-base own-checks-r133 own-checks-r133b release-schedule release-schedule-bad \
-        release-jobs check-release-sources check-release-sources-bad check-paths check-paths-bad clean FORCE \
+        release-jobs release-job-check release-job-check-bad check-release-sources check-release-sources-bad check-paths check-paths-bad clean FORCE \
         synth floorplan pdn place_global place_detail cts groute route eco routed close_1 final gds check-tm2 check-tm2-bad top-layer top-layer-bad views images
 
 all: flow
@@ -32,7 +32,8 @@ all: flow
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: check-paths check-paths-bad check-release-sources check-release-sources-bad function ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad \
+ci: check-paths check-paths-bad check-release-sources check-release-sources-bad \
+    release-schedule release-schedule-bad release-job-check release-job-check-bad function ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad \
     r133b-function r133b-unit r133b-mutants r133b-mutants-bad \
     r133m-function r133m-unit r133m-mutants r133m-mutants-bad \
     l2-ci extra-checks extra-proof extra-proof-bad
@@ -521,54 +522,79 @@ own-checks-r133b: r133b-source r133b
 # Release run schedule
 # ------------------------------------------------------------------------------
 
-# Each revision's sign-off and own checks start as soon as its database is
+# The base's flow and views come first, with r133m's function checks beside
+# them, since every ECO step reads the base's final database in place. Then
+# each revision's sign-off and own checks start as soon as its database is
 # ready and its share of memory is free, beside the ECO steps of the later
-# revisions, and r133m's function checks start once its synthesis is made.
-# The ECO steps are the serial path, so they take no share and the checks run
-# at a lower priority. Every other job holds one token of a shared pool for
-# each GB of its measured peak until it ends (scripts/release_job.py).
+# revisions. The ECO steps are the serial path, so they take no share and the
+# checks run at a lower priority. Every other job holds one token of a shared
+# pool for each GB of its measured peak until it ends (scripts/release_job.py).
 RELEASE_SIGNOFFS := signoff-base signoff-r133 signoff-r133b signoff-r133s signoff-r133m
 RELEASE_CHECKS   := own-checks-base own-checks-r133 own-checks-r133b own-checks-r133s own-checks-r133m
-RELEASE_JOBS     := $(RELEASE_SIGNOFFS) $(RELEASE_CHECKS) r133m-function-release
+RELEASE_JOBS     := $(RELEASE_SIGNOFFS) $(RELEASE_CHECKS) serial-end
 CHECK_NICE       := nice -n 10
 MEMORY_LOG       := build/memory.log
 MEMORY_POOL      := build/memory_pool
+SERIAL_END       := $(MEMORY_POOL)/serial_path_ended
 
 # Peaks in GB: proportional resident and swapped memory of the job's
-# process tree, sampled every 5 s, alone on the machine (run memory_1). A
-# whole sign-off at three threads peaked at 16.5 GB, 7.4 of them in the
-# sign-off's own process, and at five threads at 20.8 GB. The own checks of
-# r133m peaked at 1.9 GB and an ECO or routing session of the one-lane part at
-# 5.1 GB (the router's own peak). r133m's function checks were not measured
-# and are given the share of a small sign-off.
-PEAK_SIGNOFF_GB  := 16.5
-PEAK_CHECKS_GB   := 1.9
-PEAK_SERIAL_GB   := 5.1
-SO_THREADS       := 3
-SIGNOFF_TOKENS   := 17
-CHECK_TOKENS     := 2
-FUNCTION_TOKENS  := 8
-SERIAL_GB        := 6
-MEMORY_BUDGET_GB := 40
-POOL_GB          := $(shell echo $$(( $(MEMORY_BUDGET_GB) - $(SERIAL_GB) )))
+# process tree, sampled every 5 s (run memory_1, alone on the machine, and
+# run closure_8). A whole sign-off at three threads peaked at 16.5 GB, 7.4
+# of them in the sign-off's own process, and at five threads at 20.8 GB. The
+# own checks peaked at 2.0 GB (the base's), r133m's function checks at 1.9 GB,
+# and an ECO or routing session of the one-lane part at 5.1 GB (the router's
+# own peak).
+PEAK_SIGNOFF_GB      := 16.5
+PEAK_SIGNOFF_WIDE_GB := 20.8
+PEAK_CHECKS_GB       := 2.0
+PEAK_FUNCTION_GB     := 1.9
+PEAK_SERIAL_GB       := 5.1
+SO_THREADS           := 3
+SO_WIDE_THREADS      := 5
+SIGNOFF_TOKENS       := 17
+SIGNOFF_WIDE_TOKENS  := 21
+CHECK_TOKENS         := 2
+FUNCTION_TOKENS      := 2
+SERIAL_GB            := 6
+MEMORY_BUDGET_GB     := 40
+POOL_GB              := $(shell echo $$(( $(MEMORY_BUDGET_GB) - $(SERIAL_GB) )))
 
-# The pool and the serial path's reserve stay within the budget, every share
-# covers its job's peak, and two sign-offs fit the pool at once
+# While the serial path runs, the pool is the budget less its reserve, and
+# two sign-offs at three threads fill it. Once r133m's ECO has ended, the
+# pool is the whole budget, and a sign-off that starts then runs at five
+# threads where its larger share is free, beside one at three threads.
 release-schedule:
 	@awk 'BEGIN { \
-	  printf "release schedule: pool %d GB for two sign-offs of %d, checks of %d and function checks of %d, serial path %d GB, budget %d GB\n", \
-	    $(POOL_GB), $(SIGNOFF_TOKENS), $(CHECK_TOKENS), $(FUNCTION_TOKENS), $(SERIAL_GB), $(MEMORY_BUDGET_GB); \
+	  printf "release schedule: pool %d GB for two sign-offs of %d, checks of %d and function checks of %d, serial path %d GB; then %d GB, sign-offs of %d at %d threads beside %d; budget %d GB\n", \
+	    $(POOL_GB), $(SIGNOFF_TOKENS), $(CHECK_TOKENS), $(FUNCTION_TOKENS), $(SERIAL_GB), \
+	    $(MEMORY_BUDGET_GB), $(SIGNOFF_WIDE_TOKENS), $(SO_WIDE_THREADS), $(SIGNOFF_TOKENS), $(MEMORY_BUDGET_GB); \
 	  bad = ($(POOL_GB) + $(SERIAL_GB) > $(MEMORY_BUDGET_GB)) || ($(SIGNOFF_TOKENS) < $(PEAK_SIGNOFF_GB)) \
-	     || ($(CHECK_TOKENS) < $(PEAK_CHECKS_GB)) || ($(SERIAL_GB) < $(PEAK_SERIAL_GB)) \
-	     || (2 * $(SIGNOFF_TOKENS) > $(POOL_GB)); \
+	     || ($(SIGNOFF_WIDE_TOKENS) < $(PEAK_SIGNOFF_WIDE_GB)) || ($(CHECK_TOKENS) < $(PEAK_CHECKS_GB)) \
+	     || ($(FUNCTION_TOKENS) < $(PEAK_FUNCTION_GB)) || ($(SERIAL_GB) < $(PEAK_SERIAL_GB)) \
+	     || (2 * $(SIGNOFF_TOKENS) > $(POOL_GB)) || ($(SIGNOFF_WIDE_TOKENS) + $(SIGNOFF_TOKENS) > $(MEMORY_BUDGET_GB)); \
 	  if (bad) print "MISS release schedule over its budget or under a measured peak"; exit bad }'
 
-# Run closure_7's schedule, the five sign-offs at five threads at once,
+# Run closure_7's schedule, the five sign-offs at five threads at once, a
+# share under a measured peak and two five-thread sign-offs in the budget
 # must fail
 release-schedule-bad:
 	! $(MAKE) --no-print-directory release-schedule POOL_GB=105 SIGNOFF_TOKENS=21
 	! $(MAKE) --no-print-directory release-schedule SIGNOFF_TOKENS=16
-	@echo "release-schedule-bad: five sign-offs at once and a share under the measured peak failed the check"
+	! $(MAKE) --no-print-directory release-schedule SIGNOFF_WIDE_TOKENS=20
+	! $(MAKE) --no-print-directory release-schedule SIGNOFF_TOKENS=21 POOL_GB=40 SERIAL_GB=0
+	@echo "release-schedule-bad: five sign-offs at once, shares under the measured peaks and two wide sign-offs failed the check"
+
+# The pool on stand-in jobs: shares before and after it grows, the larger
+# share kept apart, and a share over the pool refused. The bad target gives
+# the jobs a marker that never appears.
+release-job-check:
+	python3 scripts/release_job_check.py --out build/release_job_check
+
+release-job-check-bad:
+	python3 scripts/release_job_check.py --out build/release_job_check_bad --fault no_growth \
+	  > build/release_job_check_bad.log 2>&1; test $$? -eq 1
+	grep -q '^MISS after growth' build/release_job_check_bad.log
+	@echo "release-job-check-bad: the pool that never grew failed the check"
 
 # release-JOB waits here for its database, then for its share, and makes JOB
 release-signoff-base:           flow views
@@ -580,14 +606,16 @@ release-own-checks-base:        flow views
 release-own-checks-r133:        r133
 release-own-checks-r133b:       r133b-source r133b
 release-own-checks-r133s:       r133b-source r133s
-release-r133m-function-release: r133m-synth
 release-own-checks-r133m:       r133m-source r133m
+release-r133m-function-release: r133m-synth
 
 RELEASE_JOB = python3 scripts/release_job.py --name $(@:release-%=%) --log $(MEMORY_LOG) --pool $(POOL_GB) \
-              --pool-dir $(MEMORY_POOL)
+              --pool-dir $(MEMORY_POOL) --grown-pool $(MEMORY_BUDGET_GB) --grown-after $(SERIAL_END)
 
 $(RELEASE_SIGNOFFS:%=release-%):
-	$(RELEASE_JOB) --tokens $(SIGNOFF_TOKENS) -- $(MAKE) --no-print-directory $(@:release-%=%)
+	$(RELEASE_JOB) --tokens $(SIGNOFF_TOKENS) --threads $(SO_THREADS) \
+	  --wide-tokens $(SIGNOFF_WIDE_TOKENS) --wide-threads $(SO_WIDE_THREADS) -- \
+	  $(MAKE) --no-print-directory $(@:release-%=%) SO_THREADS=@THREADS@
 
 $(RELEASE_CHECKS:%=release-%):
 	$(RELEASE_JOB) --tokens $(CHECK_TOKENS) -- $(MAKE) --no-print-directory $(@:release-%=%)
@@ -595,17 +623,30 @@ $(RELEASE_CHECKS:%=release-%):
 release-r133m-function-release:
 	$(RELEASE_JOB) --tokens $(FUNCTION_TOKENS) -- $(MAKE) --no-print-directory r133m-function-release
 
-.PHONY: $(RELEASE_JOBS:%=release-%)
+# The serial path has ended once r133m's ECO is made
+release-serial-end: r133m
+	mkdir -p $(MEMORY_POOL); touch $(SERIAL_END)
+
+.PHONY: $(RELEASE_JOBS:%=release-%) release-r133m-function-release release-base release-run
+
+release-base: flow views release-r133m-function-release
 
 release-jobs: $(RELEASE_JOBS:%=release-%)
 
 # A job waiting for its share holds one of make's, so make gets a job for
-# each of the eleven and more for the serial path. The whole run is sampled
-# too, and its peak closes the memory record.
+# each of them and more for the serial path. Each phase goes on past a
+# failed job, and the run fails if either did. The whole run is sampled too,
+# and its peak closes the memory record.
+release-run:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 16 release-base || status=1; \
+	$(MAKE) --no-print-directory -k -j 16 release-jobs || status=1; \
+	exit $$status
+
 signoff: release-schedule
-	mkdir -p build; rm -f $(MEMORY_LOG)
+	mkdir -p build; rm -f $(MEMORY_LOG) $(SERIAL_END)
 	python3 scripts/release_job.py --name release-run --log $(MEMORY_LOG) -- \
-	  $(MAKE) --no-print-directory -k -j 16 release-jobs
+	  $(MAKE) --no-print-directory release-run
 	cat $(MEMORY_LOG)
 
 clean:
