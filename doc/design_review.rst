@@ -226,10 +226,13 @@ P47   medium    Metal4 and its fill covered 24.2% and 24.4% of the two      The 
 P48   low       Recovery from the core reset synchronizer to state pair     Each closing round repairs setup after its clock trim, and a    Runs l2_signoff_3 and l2_close_2: -0.144 ns at
                 0's capture flops had +0.057 ns at slow, and the clock and  third round without a trim repairs what the second trim moved;  u_fma.s2_flush after two rounds, +0.070 ns at slow
                 area work could take it below zero                          a reset stage retimed near the state column is kept for a miss  on the sign-off's extraction after the third
-P49   high      Neither release run of the derivative and of the five       Both release runs are made from clean checkouts of one commit,  Run l2_release_1 (derivative, commit aee379b): 3 h
-                one-lane revisions has been made on the project's own       one after the other or in different sessions, each with its     41 min, peak 27.7 GB, no swap. The one-lane run is
-                machine, and the derivative's sign-off alone takes 2 h 8    memory record                                                   not made yet (signoff/pending: release_wall_time)
-                min with the kit's deck on one thread
+P49   high      Neither release run of the derivative and of the five       Both release runs are made from clean checkouts of one commit,  Run l2_release_1 (derivative, aee379b): 3 h 41
+                one-lane revisions has been made on the project's own       one after the other or in different sessions, each with its     min, peak 27.7 GB, no swap. Run closure_8
+                machine, and the derivative's sign-off alone takes 2 h 8    memory record; make signoff builds the base's flow first and    (one-lane, aee379b): r133's ECO steps failed at
+                min with the kit's deck on one thread                       lets the pool grow after the ECO steps (commit fc02c78)         once on the missing base database, run stopped.
+                                                                                                                                            Both runs are made again from fc02c78: run
+                                                                                                                                            l2_release_2 (derivative); the one-lane run is not
+                                                                                                                                            made yet (signoff/pending: release_wall_time)
 P50   high      The derivative's whole sign-off gave SIGNOFF FAIL with 27   Metal4 gap fill (P47), the closing rounds of P45 and P48,       Run l2_signoff_4: SIGNOFF OPEN, 28 passed, routing
                 groups passed: drc on Metal4 fill coverage, record for      and a whole sign-off with ``--record`` on the final             open on its tool row alone
                 want of a recorded run (run l2_signoff_2)                   database
@@ -345,10 +348,12 @@ D1    high      The falling clk_core insertion cannot meet 3.5 ns on the    The 
                                                                             12.7)                                                           l2_route_1)
 D2    high      A grid scaled to the core reads above 3% IR: about 1.4      Strap pitch 90 um against 120, core ring 20 um, pad straps      Own IR check of the routed database (run
                 times the current through the same pads gives about 3.4%    30 um, derived from r133m's measured drop (plan 12.6)           l2_route_1)
-D3    high      make signoff needed 67 GB of memory and swap in run         Each release job holds a share of a 34 GB pool from its         Run memory_1; make release-schedule and its bad
-                closure_7 and stops at a 72 GB gate, so it cannot run on    measured peak, with 6 GB for the serial path, and make          target; the memory record of the next release
-                the machine's 47 GB                                         signoff-l2 runs alone and records its peak (run memory_1).      run (not run yet). Wall time estimated at 5.5 h,
-                                                                            Two sign-offs at three threads fill the pool                    over the aim of five (signoff/pending)
+D3    high      make signoff needed 67 GB of memory and swap in run         Each release job holds a share of a 34 GB pool from its         Run memory_1; make release-schedule and make
+                closure_7 and stops at a 72 GB gate, so it cannot run on    measured peak, with 6 GB for the serial path, and make          release-job-check with their bad targets; the
+                the machine's 47 GB                                         signoff-l2 runs alone and records its peak (run memory_1). Two  memory record of the next release run (not run
+                                                                            sign-offs at three threads fill the pool; once the ECO steps    yet; run closure_8 stopped). Wall time estimated
+                                                                            have ended the pool is 40 GB and a sign-off can take 21 GB at   at 4.9 h, under the aim of five by little
+                                                                            five threads (run closure_8)                                    (signoff/pending)
 D4    medium    Four chains of about 2,650 flops need clk_core flops        Three chains of about 3,400 clk_core flops and one of about     Chain check and scan shift of the derivative
                 behind a second lockup latch, which the chain check         470 (plan 12.8)                                                 (run l2_signoff_1)
                 forbids

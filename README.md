@@ -62,7 +62,15 @@ every own check.
 | 1.0 | 18f4967 | closure_5 (runs/closure_5.rst) | base, r133 | SIGNOFF OPEN, SIGNOFF OPEN (routing tool row) |
 | 1.1 | 40cafe8 | closure_6 (runs/closure_6.rst) | base, r133, r133b | SIGNOFF OPEN, SIGNOFF OPEN, SIGNOFF OPEN (routing tool row) |
 | 1.2 | 21a4c11 | closure_7 (runs/closure_7.rst) | base, r133, r133b, r133s, r133m | SIGNOFF OPEN for all five (routing tool row) |
-| 2.0 | aee379b | l2_release_1 (runs/l2_release_1.rst) for bsf_chip_l2; the one-lane `make signoff` not yet made | bsf_chip_l2; base, r133, r133b, r133s, r133m to follow | SIGNOFF OPEN for bsf_chip_l2 (routing tool row), SIGNOFF FAIL under the release bars (routing the only failed check) |
+| 2.0 | fc02c78 | l2_release_2 (runs/l2_release_2.rst) for bsf_chip_l2 (RESULT_L2); the one-lane `make signoff` not yet made | bsf_chip_l2; base, r133, r133b, r133s, r133m to follow | VERDICT_L2 |
+
+Release 2.0 first stood at commit aee379b. Its derivative run (run
+l2_release_1) passed, but its one-lane `make signoff` (run closure_8)
+started r133's ECO steps before the base's flow had ended, so every ECO
+revision failed at once and the run was stopped; the base's netlists and
+DEFs it rebuilt equal release 1.2's by hash. Commit fc02c78 mends the
+target and changes files that both runs read, so both are made again from
+fc02c78.
 
 Release 1.1's run started from commit 820bbda and was moved on to 40cafe8,
 which changes only r133b's power table, before any step had read that
@@ -197,17 +205,19 @@ trim the residue on the sign-off's extraction, and a third round without a
 trim repairs what the second round's trim moved (-0.144 ns at slow on the
 sign-off's extraction before it, run l2_signoff_3). `make handoff-l2` writes the
 derivative's hand-off views (integration notes 14.6). The one-lane release
-run's memory schedule is in run memory_1; that run of release 2.0 has not
-been made, and its estimate of about 5.5 hours (signoff/pending,
+run's memory schedule is in runs memory_1 and closure_8; that run of release 2.0 has not
+been made, and its estimate of about 4.9 hours (signoff/pending,
 release_wall_time) stands unmeasured.
 
 CI (`.ci/run`) passed in 1,012 s (16 min 52 s) with an empty HOME from a
 clean clone of commit 61d6f95, with build/ linked to an empty folder, on
 this machine while idle (load 0.6 at its start), under the aim of 20
 minutes and with every check in it; the CI run of commit 1bc19e5 reported
-978 s. The pending row
-l2_ci_time, which gives 1,717 s at commit 41893a7, stays in signoff/pending
-until both release runs of 2.0 have read that file.
+978 s. Commit fc02c78 added the release schedule's checks to `make ci`:
+`make release-job-check` and its bad target took about 22 s each, run
+alone, and the schedule's checks under a second. CI has not been timed on
+an idle machine since. The pending row for CI's time was removed at
+fc02c78.
 
 ## Tools
 
@@ -236,7 +246,9 @@ placement (which stops on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, the floorplan check and the chain check,
 each with its planted faults, and `make check-paths`, which holds every
-tracked path to printable ASCII in a known folder, with its bad target.
+tracked path to printable ASCII in a known folder, with its bad target,
+and the release run's memory schedule checks (`make release-schedule` and
+`make release-job-check`), with theirs.
 Other targets:
 
 | Target | Result |
@@ -249,7 +261,7 @@ Other targets:
 | `make flow` | synthesis, floorplan, grid, placement with scan stitching and shared ties, clock trees, global and detailed routing, the routed ECO, two closing rounds on the sign-off's extraction, the final database and the GDS, each stage in build/flow |
 | `make views` | Liberty views at slow, typical and fast; `make final` also writes the netlist, DEF, LEF, SPEF and SDC |
 | `make images` | doc/images/placed.png, routed.png, congestion.png, clock_tree.png and spares.png, and the derivative's l2_placed.png, l2_routed.png, l2_units.png, l2_congestion.png and l2_clock_tree.png (after its clock check) |
-| `make signoff` | the memory schedule's check, then the flow, the views, the ECO rounds and the r133b, r133s and r133m ECOs, whole `signoff run --record` runs of the five configurations, and every own check with its bad-input target on the five revisions (`REV=build/r133` points a check at a revision); each sign-off and check starts when its database is ready and its share of a 34 GB memory pool is free (run memory_1), and build/memory.log records each job's peak |
+| `make signoff` | the memory schedule's check, then the flow and the views with r133m's function checks beside them, then the ECO rounds and the r133b, r133s and r133m ECOs, whole `signoff run --record` runs of the five configurations, and every own check with its bad-input target on the five revisions (`REV=build/r133` points a check at a revision); each sign-off and check starts when its database is ready and its share of a 34 GB memory pool is free, the pool grows to 40 GB once r133m's ECO has ended and a sign-off that starts then runs at five threads where 21 GB are free (runs memory_1 and closure_8), and build/memory.log records each job's peak |
 | `make r133` | the ECO rounds of the 133 MHz revision on the base's final database (eco/eco.mk) |
 | `make r133b` | revision r133b on r133's final database (eco/r133b.mk): the patched copy of the sources, its synthesis, the derived patch, its edits, repair and routing, and the timing before and after |
 | `make r133b-bench`, `r133b-unit`, `r133b-mutants` | r133b's chip bench, unit benches and mutants of the changed lines, on the patched copy |
@@ -260,7 +272,8 @@ Other targets:
 | `make check-release-1-1`, `check-r133s-hashes` | the earlier revisions' netlists and DEFs against release 1.1's hashes, and r133s's against its committed ones |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of the three revisions, with a manifest, in build/handoff |
 | `make check-release-sources` | every file of release 1.2 that `make signoff` reads for the five one-lane revisions against its committed hash (eco/release_1_2_sources.sha256, written by scripts/release_sources.py); its bad target changes a copy of one script |
-| `make release-schedule` | the release run's memory schedule against its budget of 40 GB; its bad target is run closure_7's schedule |
+| `make release-schedule` | the release run's memory schedule against its budget of 40 GB and the measured peaks; its bad target is run closure_7's schedule, shares under the peaks and two five-thread sign-offs |
+| `make release-job-check` | the memory pool of scripts/release_job.py on stand-in jobs: shares before and after the pool grows, five-token jobs kept apart, a share over the pool refused; its bad target is a pool that never grows |
 | `make l2-source`, `l2-function`, `l2-flow` | the two-lane derivative: its patched copy of the sources, its function checks, and its flow to GDS in build/l2/flow (l2/l2.mk, flow_l2/) |
 | `make signoff-l2` | the derivative alone: flow, views, the whole sign-off run with `--record` beside every own check, then `signoff run --release` on the same database, with the memory of each recorded in build/l2/memory.log |
 | `make handoff-l2`, `l2-area` | the derivative's hand-off folder build/handoff/l2 (GDS, DEF, LEF, netlist, SPEF and Liberty per corner, SDC per mode, manifest), and its cells and area added by stage and purpose |
