@@ -62,7 +62,7 @@ every own check.
 | 1.0 | 18f4967 | closure_5 (runs/closure_5.rst) | base, r133 | SIGNOFF OPEN, SIGNOFF OPEN (routing tool row) |
 | 1.1 | 40cafe8 | closure_6 (runs/closure_6.rst) | base, r133, r133b | SIGNOFF OPEN, SIGNOFF OPEN, SIGNOFF OPEN (routing tool row) |
 | 1.2 | 21a4c11 | closure_7 (runs/closure_7.rst) | base, r133, r133b, r133s, r133m | SIGNOFF OPEN for all five (routing tool row) |
-| 2.0 | fc02c78 | l2_release_2 (runs/l2_release_2.rst) for bsf_chip_l2 (RESULT_L2); the one-lane `make signoff` not yet made | bsf_chip_l2; base, r133, r133b, r133s, r133m to follow | VERDICT_L2 |
+| 2.0 | fc02c78 | l2_release_2 for bsf_chip_l2, not ended at this commit; the one-lane `make signoff` not yet made | bsf_chip_l2; base, r133, r133b, r133s, r133m to follow | none yet from fc02c78; at aee379b the derivative gave SIGNOFF OPEN (routing tool row) and SIGNOFF FAIL under the release bars (routing the only failed check), run l2_release_1 |
 
 Release 2.0 first stood at commit aee379b. Its derivative run (run
 l2_release_1) passed, but its one-lane `make signoff` (run closure_8)
