@@ -113,6 +113,11 @@ checks after growth:
    PASS a share of 7 in a pool of 4 stopped before the job ran (status 1)
    RELEASE JOB FAIL (2 misses)
 
+``make -n release-signoff-r133m`` with the pool in a scratch folder runs the
+job for real and its sub-make as a dry run: it took 17 of 34 tokens and
+gave ``signoff run signoff/bsf_chip_133m.toml -j 3``, and with the
+marker in place 21 of 40 tokens and ``-j 5``.
+
 Both checks and the schedule checks are now in ``make ci`` (about 22 s
 each for the stand-in checks, run alone).
 
