@@ -230,9 +230,10 @@ P49   high      Neither release run of the derivative and of the five       Both
                 one-lane revisions has been made on the project's own       one after the other or in different sessions, each with its     min, peak 27.7 GB, no swap. Run closure_8
                 machine, and the derivative's sign-off alone takes 2 h 8    memory record; make signoff builds the base's flow first and    (one-lane, aee379b): r133's ECO steps failed at
                 min with the kit's deck on one thread                       lets the pool grow after the ECO steps (commit fc02c78)         once on the missing base database, run stopped.
-                                                                                                                                            Both runs are made again from fc02c78: run
-                                                                                                                                            l2_release_2 (derivative); the one-lane run is not
-                                                                                                                                            made yet (signoff/pending: release_wall_time)
+                                                                                                                                            From fc02c78: run l2_release_2 (derivative) 3 h 49
+                                                                                                                                            min, peak 27.3 GB, no swap, SIGNOFF OPEN; the
+                                                                                                                                            one-lane run is not made yet (signoff/pending:
+                                                                                                                                            release_wall_time)
 P50   high      The derivative's whole sign-off gave SIGNOFF FAIL with 27   Metal4 gap fill (P47), the closing rounds of P45 and P48,       Run l2_signoff_4: SIGNOFF OPEN, 28 passed, routing
                 groups passed: drc on Metal4 fill coverage, record for      and a whole sign-off with ``--record`` on the final             open on its tool row alone
                 want of a recorded run (run l2_signoff_2)                   database

@@ -88,3 +88,4 @@ l2_rebuild_1,2026-12-27,1bc19e5,flow (clean clone),2,7.5188,,,,,,,,the derivativ
 l2_signoff_4,2026-12-27,1bc19e5,release bars,2,7.5188,0.070,0.000,0.031,0,0,97058,1531320,signoff run --release on the same copy: SIGNOFF FAIL with 29 passed and routing (tool row) the only failed check; record compared 20 figures and passed; 2465 s at -j 4; peak 17.2 GB
 l2_release_1,2026-12-27,aee379b,release run (make signoff-l2),2,7.5188,0.070,0.000,0.031,0,0,97058,1531320,release 2.0 run of the derivative from a clean clone: final odb/netlist/DEF equal to l2_signoff_4's by hash; SIGNOFF OPEN with 27 passed (routing tool row open; lock not applicable outside the project folder); own checks pass; release bars SIGNOFF FAIL with routing the only failed check; 13257 s; peak 27.7 GB without swap
 closure_8,2026-12-28,aee379b,release run (make signoff),1,7.8125,,,,,,,,one-lane release run of aee379b: r133's ECO steps started before the base's flow had ended and failed at once (eco: no base database); the base's flow rebuilt its netlists and DEFs equal to release 1.2's by hash in 72 min; stopped during the base's sign-off; make signoff mended in fc02c78 (flow first; pool grows to 40 GB after the ECO steps; five-thread sign-offs)
+l2_release_2,2026-12-28,fc02c78,release run (make signoff-l2),2,7.5188,0.070,0.000,0.031,0,0,97058,1531320,release 2.0 run of the derivative from a clean clone beside the checkout: final odb/netlist/DEF equal to l2_signoff_4's by hash; SIGNOFF OPEN with 28 passed (routing tool row open; lock passes); own checks pass; release bars SIGNOFF FAIL with routing the only failed check; 13760 s; peak 27.3 GB without swap

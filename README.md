@@ -62,7 +62,7 @@ every own check.
 | 1.0 | 18f4967 | closure_5 (runs/closure_5.rst) | base, r133 | SIGNOFF OPEN, SIGNOFF OPEN (routing tool row) |
 | 1.1 | 40cafe8 | closure_6 (runs/closure_6.rst) | base, r133, r133b | SIGNOFF OPEN, SIGNOFF OPEN, SIGNOFF OPEN (routing tool row) |
 | 1.2 | 21a4c11 | closure_7 (runs/closure_7.rst) | base, r133, r133b, r133s, r133m | SIGNOFF OPEN for all five (routing tool row) |
-| 2.0 | fc02c78 | l2_release_2 for bsf_chip_l2, not ended at this commit; the one-lane `make signoff` not yet made | bsf_chip_l2; base, r133, r133b, r133s, r133m to follow | none yet from fc02c78; at aee379b the derivative gave SIGNOFF OPEN (routing tool row) and SIGNOFF FAIL under the release bars (routing the only failed check), run l2_release_1 |
+| 2.0 | fc02c78 | l2_release_2 (runs/l2_release_2.rst) for bsf_chip_l2: 3 h 49 min, peak 27.3 GB; the one-lane `make signoff` not yet made (run closure_8 of aee379b stopped) | bsf_chip_l2; base, r133, r133b, r133s, r133m to follow | SIGNOFF OPEN for bsf_chip_l2 (routing tool row), SIGNOFF FAIL under the release bars (routing the only failed check) |
 
 Release 2.0 first stood at commit aee379b. Its derivative run (run
 l2_release_1) passed, but its one-lane `make signoff` (run closure_8)
@@ -163,11 +163,13 @@ OPEN, with 28 groups passed and routing open on its tool row alone (run
 l2_signoff_4, on the final database of run l2_close_2: three closing
 rounds on run l2_route_4's routed database). Every own check passes on the
 same database (run l2_close_2). Release 2.0's run of the derivative, `make
-signoff-l2` from a clean clone of commit aee379b (run l2_release_1),
-rebuilt that database byte for byte in 2 h 1 min, gave the same verdict
-with the same figures, passed every own check, and gave SIGNOFF FAIL under
-the release bars with the routing tool row the only failed check; it took
-3 h 41 min with a memory peak of 27.7 GB and no swap. The one-lane
+signoff-l2` from a clean clone of commit fc02c78 beside the checkout (run
+l2_release_2), rebuilt that database byte for byte in 2 h 5 min, gave the
+same verdict and figures (but the bench's own time; lock passed), passed every
+own check, and gave SIGNOFF FAIL under the release bars with the routing
+tool row the only failed check; it took 3 h 49 min with a memory peak of
+27.3 GB and no swap. Run l2_release_1 did the same from aee379b in 3 h 41
+min (peak 27.7 GB). The one-lane
 revisions' release run of 2.0 has not been made yet. The earlier whole sign-off, run
 l2_signoff_2 on run l2_close_1's final database, failed drc on Metal4 fill
 coverage in two windows, which the GDS step now fixes (run l2_fill_1), and
