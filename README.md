@@ -215,11 +215,12 @@ CI (`.ci/run`) passed in 1,012 s (16 min 52 s) with an empty HOME from a
 clean clone of commit 61d6f95, with build/ linked to an empty folder, on
 this machine while idle (load 0.6 at its start), under the aim of 20
 minutes and with every check in it; the CI run of commit 1bc19e5 reported
-978 s. Commit fc02c78 added the release schedule's checks to `make ci`:
-`make release-job-check` and its bad target took about 22 s each, run
-alone, and the schedule's checks under a second. CI has not been timed on
-an idle machine since. The pending row for CI's time was removed at
-fc02c78.
+978 s. Commit fc02c78 added the release schedule's checks to `make ci`
+(`make release-job-check` and `make release-schedule` with their bad
+targets). With them, CI passed in 1,015 s (16 min 55 s) from a clean clone
+of commit e9d8c74 with an empty HOME and build/ linked to an empty folder,
+on this machine while idle (load 0.2 at its start). The pending row for
+CI's time was removed at fc02c78.
 
 ## Tools
 
