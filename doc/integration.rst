@@ -227,8 +227,10 @@ and hold uncertainty 0.05 ns on every clock.
 ``rst_n`` is the only reset and is asynchronous. It must be held low for
 at least 400 ns, which resets all three domains. Each domain asserts its
 reset at once and releases it on the second rising edge of its own clock
-after ``rst_n`` rises, so a domain leaves reset only once its clock runs. The ports during and after reset are given
-below.
+after ``rst_n`` rises. In mode ``func`` a clock may be stopped only while
+``rst_n`` is low, and may start after ``rst_n`` has risen. Its domain then
+leaves reset on the second rising edge of that clock. The ports during and
+after reset are given below.
 
 ==============  ==================================================================
 Port            Value during and after reset
@@ -317,11 +319,13 @@ the shift register, so the next 48 shifts return the status image, bit 47
 first, while the next word goes in. In a chain of N chips the host shifts
 48 N bits, the last chip's word first, and loads all chips with one edge.
 
-The configuration reaches the core about three ring cycles after the load,
-so loads must be at least four ring cycles apart. An earlier load still
-returns the status image, with bit 24 (busy) set, but its configuration is
-discarded. The fields of both images are listed in section 7 of the
-specification, and status bits 33:26 differ by revision (section 1).
+The configuration reaches the core about three ring cycles after the load.
+Loads must be at least four ring cycles apart. A load that finds the
+previous transfer still pending, which at the rated clocks is one or two
+ring cycles after it, returns bit 24 (busy) set, and its configuration is
+discarded. A load that returns bit 24 clear has been applied. The fields of
+both images are listed in section 7 of the specification, and status bits
+33:26 differ by revision (section 1).
 
 9. Timing at the pins
 =====================

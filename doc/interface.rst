@@ -82,9 +82,12 @@ In a chain of N chips the host shifts 48 N bits, the last chip's word first,
 and loads all chips with one edge of ``ring_load``.
 
 The configuration reaches the core about three ring cycles after the load.
-Loads should be at least four ring cycles apart. A load that comes earlier
-still returns the status image, with bit 24 (busy) set, but its configuration
-is discarded.
+Loads must be at least four ring cycles apart. A load that finds the previous
+transfer still pending, which at the rated clocks is one or two ring cycles
+after it, returns bit 24 (busy) set, and its configuration is discarded. A
+load that returns bit 24 clear has been applied. A load while the core domain
+is in reset returns bit 25 clear, and its configuration reaches the core when
+the core leaves reset. The transfer is pending until then.
 
 On r133b and later revisions, status bits 33:26 count the results with
 status bit 5 (failed) set since the last ``rst_n``. The count stops at 255 and only ``rst_n`` clears
@@ -97,9 +100,12 @@ status image can be at a load.
 
 On r133m, status bit 34 (``waited``) is set once a pair start has been held
 back because the result FIFO had no room for the current pair's results
-(section 5), and only ``rst_n`` clears it. It comes from the same snapshot
-as the counts, so a read gives the counts and the bit of one instant, and a
-hold that began less than six ring cycles before the load may not show yet.
+(section 5), and only ``rst_n`` clears it. With ``warm_enable`` set, a hold
+while the current pair's first result waits to be written keeps the next
+start values from loading and does not set the bit. It comes from the same
+snapshot as the counts, so a read gives the counts and the bit of one
+instant, and a hold that began less than six ring cycles before the load may
+not show yet.
 A host that sees it set knows that it has, at some time since reset, taken
 results more slowly than the chip made them. Status bit 35 reads 1 at every
 load on r133m, the first after reset included, and 0 on every earlier
@@ -135,7 +141,9 @@ State-bank clear and the first pair         The first pair waits until the clear
 Result backpressure and the pair schedule   A pair starts only when the result FIFO has room for the current
                                             pair's results not yet written. Otherwise the lanes wait in whole
                                             slots. No result is lost, repeated or reordered. On r133m the
-                                            first such wait sets status bit 34 (section 4)
+                                            first such wait sets status bit 34, except with
+                                            ``warm_enable`` set while the pair's first result waits
+                                            (section 4).
 State write and read of one position        In a profile of one or two positions the next fit of a position
                                             reads the word that its previous fit wrote.
 Reset during a transfer                     A beat or word in flight is lost, and no transfer happens while
@@ -200,9 +208,9 @@ before the second pair change after it, ``19 * PASS - 54`` cycles after its
 fifth word is written.
 
 The longest hold of ``res_ready`` that keeps bit 34 clear is given in the
-table below, for fits that run to the pass limit L. A pair then takes
-``T_pair = 2 * L * PASS`` core cycles, and the times are for L = 9 at
-7.5188 ns.
+table below, for fits that run to the pass limit L with ``warm_enable`` 0.
+A pair then takes ``T_pair = 2 * L * PASS`` core cycles, and the times are
+for L = 9 at 7.5188 ns.
 
 ==========================================  ========================  ===========  ===========
 Hold of ``res_ready`` counted from          Bound (core cycles)       bsf_chip_l2  r133m
@@ -214,11 +222,15 @@ The cycle in which a result is written      ``T_pair + PASS - 54``    72.74 us  
 The bounds are the times to the pair change that would wait. By then the
 host must have taken the three words that free five entries, and the
 FIFO's read pointer needs a few core cycles to reach the core, so a host
-keeps at least 0.1 us below them. The second row holds only if at most one
-earlier result is waiting when the hold starts: with both results of the
-previous pair untaken, the next change after a write comes ``PASS - 54``
-cycles later (3.44 us). The table covers pairs of two positions. A pair of
-one position (a one-position profile or the odd end of a profile) starts
+keeps at least 0.1 us below them. The second row holds for a hold that
+starts when the first result of a pair is written with at most one earlier
+result waiting, or when the second result is written with none waiting.
+With both results of the previous pair untaken, the next change after the
+first result's write comes ``PASS - 54`` cycles later (3.44 us). A hold that
+starts when the second result is written while the first still waits must
+end within ``T_pair - 54`` cycles (68.89 us on bsf_chip_l2, 138.18 us on
+r133m). The table covers pairs of two positions. A pair of one position (a
+one-position profile or the odd end of a profile) starts
 after one spectrum and owes one result, and the rule in results holds for
 it (verification 7.3, held_single). The first pair of two positions starts
 only once two spectra are stored, at least 10.24 us after reset at one beat

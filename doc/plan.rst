@@ -183,8 +183,10 @@ Module               Clock                   Function
 ------------
 
 A lane takes four core cycles per bin, so a pass over the lane's bins takes
-``PASS = 4 * 256 / LANES`` cycles (512 with two lanes). A pass reads one bin
-every four cycles, starting at a slot boundary. The two positions of a pair
+``PASS = 4 * 256 / LANES`` cycles (512 with two lanes). Slot boundaries fall
+every ``PASS`` core cycles, the first in the first core cycle after the
+state-bank clear has finished (status bit 25). A pass reads one bin every
+four cycles, starting at a slot boundary. The two positions of a pair
 alternate: pass k of A in the A slot, then pass k of B in the B slot, then
 pass k+1 of A. A round is one A slot followed by one B slot.
 
@@ -210,6 +212,12 @@ slot boundary at which
 * the result FIFO has room for the current pair's results not yet written, and
 * the next pair's A start values are loaded.
 
+With no pair running, the loader reports a bank set complete at most 6 core
+cycles after the ``clk_if`` edge that takes its last beat (5 when every
+synchronizer stage resolves at once, as in RTL simulation), and the next
+pair's A start values are loaded 21 core cycles after that report (25 with
+``warm_enable`` set).
+
 A pair never changes at the boundary that ends an A slot in which bins were
 read, because the lanes still hold that slot's last bins when the new start
 values would be broadcast. The change then waits for the next boundary.
@@ -226,14 +234,14 @@ The loader runs a coarse peak search on every spectrum as it arrives. It keeps
 the largest bin value ``ymax``, the index ``xpk`` of its first occurrence and
 the smallest bin value ``ymin``. The peak-search start values are
 
-=========  =============================================
+=========  =============================================================
 Parameter  Start value
-=========  =============================================
+=========  =============================================================
 center     ``xpk * 256``
-width      ``start_width`` from the configuration, at least 512
+width      ``start_width`` from the configuration, read as 512 if lower
 peak       ``ymax - ymin``
 offset     ``ymin``
-=========  =============================================
+=========  =============================================================
 
 When ``warm_enable`` is set, the state-bank word of the position is read
 before the position's first pass. The stored word (section 5.2) is used as the
@@ -613,7 +621,10 @@ through ``clock_gate``.
 its reset asynchronously and releases it on the second rising edge of its own
 clock after ``rst_n`` rises. ``rst_n`` must be held low for at least 400 ns,
 four periods of the slowest clock, which covers the two-stage release of every
-domain and the longest handshake (the ring's configuration toggle).
+domain and the longest handshake (the ring's configuration toggle). In mode
+``func`` a clock may be stopped only while ``rst_n`` is low, and may start
+after ``rst_n`` has risen. Its domain then leaves reset on the second rising
+edge of that clock.
 
 The table below gives what a reset does in each domain.
 
@@ -692,9 +703,12 @@ copied into the shift register.
 The configuration image is carried to the core by a toggle handshake and
 takes about three ring cycles. A load while a transfer is still pending
 updates the status read but not the configuration, and status bit 24 is then
-captured as 1. Iteration control samples the configuration at every pair
-start, and the loader samples ``profile_length`` at every profile start, so a
-load during a running fit changes nothing until the next pair.
+captured as 1. A load while the core domain is in reset returns bit 25 clear,
+and its configuration reaches the core when the core leaves reset. The
+transfer is pending until then. Iteration control samples the configuration
+at every pair start, and the loader samples ``profile_length`` at every
+profile start, so a load during a running fit changes nothing until the next
+pair.
 
 The configuration fields are given in the table below.
 
@@ -705,7 +719,8 @@ Bits     Field               Reset    Meaning
 4:1      pass_limit          9        Passes per fit, 1 to 9; 0 and above 9 mean 9
 9:5      conv_shift          10       Convergence threshold; 0 disables the test
 14:10    lambda_start        -4       Signed start exponent of the damping
-30:15    start_width         4096     Peak-search start width, Q8.8, at least 512
+30:15    start_width         4096     Peak-search start width, Q8.8, read as 512
+                                      if lower
 41:31    profile_length      0        Positions per profile; 0 means 2,048
 47:42    (reserved)          0        Ignored
 =======  ==================  =======  ===============================================
