@@ -36,6 +36,7 @@ ci: check-paths check-paths-bad check-release-sources check-release-sources-bad 
     release-schedule release-schedule-bad release-job-check release-job-check-bad function ci-flow early check-floorplan check-floorplan-bad check-chains check-chains-bad \
     r133b-function r133b-unit r133b-mutants r133b-mutants-bad \
     r133m-function r133m-unit r133m-mutants r133m-mutants-bad \
+    r133c-function r133c-unit r133c-mutants r133c-mutants-bad \
     l2-ci extra-checks extra-proof extra-proof-bad
 
 # ------------------------------------------------------------------------------
@@ -459,17 +460,21 @@ REV_CHECKS  := reset-x reset-x-bad scan-shift scan-shift-bad utilization utiliza
                check-tm2 check-tm2-bad top-layer top-layer-bad final-clock-check
 BASE_CHECKS := check-floorplan check-floorplan-bad check-chains check-chains-bad clock-check-bad
 
-# Every corner on the revision's extraction
-final-clock-check: $(REV)/bsf_chip.odb
+# Every corner on the sign-off's own extraction of the revision, so that
+# each corner's parasitics carry its capacitance factor. The base's is the
+# one that r133's first round starts from.
+CLOCK_SO ?= $(R133)/round_1/so_parasitics
+
+final-clock-check: $(REV)/bsf_chip.odb $(CLOCK_SO)/report.json
 	python3 scripts/clock_check.py $(REV)/bsf_chip.odb --corners slow,typ,fast \
-	  --spef slow=$(REV)/bsf_chip.spef --spef typ=$(REV)/bsf_chip.spef --spef fast=$(REV)/bsf_chip.spef \
-	  --out $(CHECKS)/clock_check
+	  --spef slow=$(CLOCK_SO)/parasitics/slow_1p08V_125C.spef --spef typ=$(CLOCK_SO)/parasitics/typ_1p20V_25C.spef \
+	  --spef fast=$(CLOCK_SO)/parasitics/fast_1p32V_m40C.spef --out $(CHECKS)/clock_check
 
 # Sign-off runs of each revision and the variables of its own checks. The
 # release run's schedule (below) sets the sign-offs' threads.
-R133_CHECK_VARS  = REV=$(R133) REV_NETLIST=$(R133)/bsf_chip.v CHECKS=build/checks_r133 \
+R133_CHECK_VARS  = REV=$(R133) REV_NETLIST=$(R133)/bsf_chip.v CHECKS=build/checks_r133 CLOCK_SO=$(R133)/so_parasitics \
                    IR_ENV="IR_PERIOD=7.5188 IR_LIMIT=3"
-R133B_CHECK_VARS = REV=$(R133B) REV_NETLIST=$(R133B)/bsf_chip.v CHECKS=build/checks_r133b \
+R133B_CHECK_VARS = REV=$(R133B) REV_NETLIST=$(R133B)/bsf_chip.v CHECKS=build/checks_r133b CLOCK_SO=$(R133B)/so_parasitics \
                    IR_ENV="IR_PERIOD=7.5188 IR_LIMIT=3" SCAN_ARGS="--chains $(R133B)/scan_chains.rpt" \
                    RESET_X=$(R133B_SRC)/tests/reset_x/run_reset_x.py \
                    CHAINS_DB=$(R133B)/bsf_chip.odb CHAINS_LOGS=build/checks_r133b
@@ -522,15 +527,17 @@ own-checks-r133b: r133b-source r133b
 # Release run schedule
 # ------------------------------------------------------------------------------
 
-# The base's flow and views come first, with r133m's function checks beside
-# them, since every ECO step reads the base's final database in place. Then
-# each revision's sign-off and own checks start as soon as its database is
-# ready and its share of memory is free, beside the ECO steps of the later
-# revisions. The ECO steps are the serial path, so they take no share and the
-# checks run at a lower priority. Every other job holds one token of a shared
-# pool for each GB of its measured peak until it ends (scripts/release_job.py).
-RELEASE_SIGNOFFS := signoff-base signoff-r133 signoff-r133b signoff-r133s signoff-r133m
-RELEASE_CHECKS   := own-checks-base own-checks-r133 own-checks-r133b own-checks-r133s own-checks-r133m
+# The base's flow and views come first, with the function checks of r133m and
+# r133c beside them, since every ECO step reads the base's final database in
+# place. Then each revision's sign-off and own checks start as soon as its
+# database is ready and its share of memory is free, beside the ECO steps of
+# the later revisions. The ECO steps are the serial path, so they take no
+# share and the checks run at a lower priority. Every other job holds one
+# token of a shared pool for each GB of its measured peak until it ends
+# (scripts/release_job.py).
+RELEASE_SIGNOFFS := signoff-base signoff-r133 signoff-r133b signoff-r133s signoff-r133m signoff-r133c
+RELEASE_CHECKS   := own-checks-base own-checks-r133 own-checks-r133b own-checks-r133s own-checks-r133m \
+                    own-checks-r133c
 RELEASE_JOBS     := $(RELEASE_SIGNOFFS) $(RELEASE_CHECKS) serial-end
 CHECK_NICE       := nice -n 10
 MEMORY_LOG       := build/memory.log
@@ -560,9 +567,9 @@ MEMORY_BUDGET_GB     := 40
 POOL_GB              := $(shell echo $$(( $(MEMORY_BUDGET_GB) - $(SERIAL_GB) )))
 
 # While the serial path runs, the pool is the budget less its reserve, and
-# two sign-offs at three threads fill it. Once r133m's ECO has ended, the
-# pool is the whole budget, and a sign-off that starts then runs at five
-# threads where its larger share is free, beside one at three threads.
+# two sign-offs at three threads fill it. Once the ECOs of r133m and r133c
+# have ended, the pool is the whole budget, and a sign-off that starts then
+# runs at five threads where its larger share is free, beside one at three.
 release-schedule:
 	@awk 'BEGIN { \
 	  printf "release schedule: pool %d GB for two sign-offs of %d, checks of %d and function checks of %d, serial path %d GB; then %d GB, sign-offs of %d at %d threads beside %d; budget %d GB\n", \
@@ -602,12 +609,15 @@ release-signoff-r133:           r133
 release-signoff-r133b:          r133b
 release-signoff-r133s:          r133s
 release-signoff-r133m:          r133m
+release-signoff-r133c:          r133c
 release-own-checks-base:        flow views
 release-own-checks-r133:        r133
 release-own-checks-r133b:       r133b-source r133b
 release-own-checks-r133s:       r133b-source r133s
 release-own-checks-r133m:       r133m-source r133m
+release-own-checks-r133c:       r133c-source r133c
 release-r133m-function-release: r133m-synth
+release-r133c-function-release: r133c-synth
 
 RELEASE_JOB = python3 scripts/release_job.py --name $(@:release-%=%) --log $(MEMORY_LOG) --pool $(POOL_GB) \
               --pool-dir $(MEMORY_POOL) --grown-pool $(MEMORY_BUDGET_GB) --grown-after $(SERIAL_END)
@@ -623,13 +633,16 @@ $(RELEASE_CHECKS:%=release-%):
 release-r133m-function-release:
 	$(RELEASE_JOB) --tokens $(FUNCTION_TOKENS) -- $(MAKE) --no-print-directory r133m-function-release
 
-# The serial path has ended once r133m's ECO is made
-release-serial-end: r133m
+release-r133c-function-release:
+	$(RELEASE_JOB) --tokens $(FUNCTION_TOKENS) -- $(MAKE) --no-print-directory r133c-function-release
+
+# The serial path has ended once the ECOs of r133m and r133c are made
+release-serial-end: r133m r133c
 	mkdir -p $(MEMORY_POOL); touch $(SERIAL_END)
 
-.PHONY: $(RELEASE_JOBS:%=release-%) release-r133m-function-release release-base release-run
+.PHONY: $(RELEASE_JOBS:%=release-%) release-r133m-function-release release-r133c-function-release release-base release-run
 
-release-base: flow views release-r133m-function-release
+release-base: flow views release-r133m-function-release release-r133c-function-release
 
 release-jobs: $(RELEASE_JOBS:%=release-%)
 
@@ -692,6 +705,13 @@ include eco/r133b_function.mk
 include eco/r133s.mk
 include eco/r133m.mk
 include eco/r133m_function.mk
+include eco/r133c.mk
+include eco/r133c_function.mk
+
+# The frozen revisions' clock checks read their sign-off extraction
+R133S_CHECK_VARS += CLOCK_SO=$(R133S)/so_parasitics
+R133M_CHECK_VARS += CLOCK_SO=$(R133M)/so_parasitics
+
 include l2/l2.mk
 include tests/extra/extra.mk
 include tests/extra/proof/proof.mk

@@ -44,9 +44,12 @@ Revision r133b is made from the routed r133 database by a functional ECO
 33:26 of the status image (section 7). Revision r133s adds spare cells to
 r133b (section 11.5) and keeps its function. Revision r133m is made from the
 routed r133s database in metal and via layers alone (section 11.6) and adds
-status bits 34 and 35 (section 7). Apart from the core clock and these
-changes, the configuration fields, ports, pads and all behavior are the
-same in every revision. The new registers of r133b join the scan
+status bits 34 and 35 (section 7). Revision r133c is made in the same way
+from r133s (section 11.7) and carries r133m's change and one more: every
+field of a pair's configuration is the one in force at its pair start
+(section 2.3). Apart from the core clock and these changes, the
+configuration fields, ports, pads and all behavior are the same in every
+revision. The new registers of r133b join the scan
 chains (section 6.3), and its pin margins and power are given in the tables
 of *Brillouin Spectrum Fitter: Integration Notes*. The revisions are given
 in the table below.
@@ -59,13 +62,22 @@ r133      1.0      133 MHz     ``{8'h00, status}``         Zero               Ze
 r133b     1.1      133 MHz     ``{4'h0, passes, status}``  ``failed``         Zero
 r133s     1.2      133 MHz     ``{4'h0, passes, status}``  ``failed``         Zero
 r133m     1.2      133 MHz     ``{4'h0, passes, status}``  ``failed``         ``{1, waited}``
+r133c     2.1      133 MHz     ``{4'h0, passes, status}``  ``failed``         ``{1, waited}``
 ========  =======  ==========  ==========================  =================  ===================
 
 A host tells an r133b part from a release 1.0 part by the first result it
 reads: bits 11:8 of the fifth word are never zero on r133b and always zero on
 the base and r133. It tells an r133m part from every earlier revision by any
-status read, since bit 35 reads 1 on r133m and 0 on the others. r133s reads
-the same as r133b at every port.
+status read, since bit 35 reads 1 on r133m and r133c and 0 on the others.
+r133s reads the same as r133b at every port, and r133c the same as r133m.
+
+Revisions base to r133m take ``start_width`` and ``warm_enable`` for a pair
+when its A start values are prepared, which can be up to about 15 slots
+before the pair start when the current pair's first fit ends early, and the
+other fields at the pair start. A ring load that reaches the core in between
+gives that pair the new pass limit, convergence shift and damping with the
+old start width or warm-start setting, for A and B. r133c and the derivative
+of section 12 take every field at the pair start.
 
 2. Function
 ===========
@@ -210,13 +222,18 @@ slot boundary at which
   pass count of the one still running has reached the pass limit,
 * the loader reports the next bank set complete,
 * the result FIFO has room for the current pair's results not yet written, and
-* the next pair's A start values are loaded.
+* the next pair's A start values are loaded, under the ``start_width`` and
+  ``warm_enable`` now in force.
 
 With no pair running, the loader reports a bank set complete at most 6 core
 cycles after the ``clk_if`` edge that takes its last beat (5 when every
 synchronizer stage resolves at once, as in RTL simulation), and the next
 pair's A start values are loaded 21 core cycles after that report (25 with
-``warm_enable`` set).
+``warm_enable`` set). A ring load that changes ``start_width`` or
+``warm_enable`` after they are loaded has them loaded again under the new
+fields, in the same time, and with ``warm_enable`` set only once the current
+pair's A result is written. A pair change due in that time waits for the next
+slot boundary, so such a load can delay a pair by one slot.
 
 A pair never changes at the boundary that ends an A slot in which bins were
 read, because the lanes still hold that slot's last bins when the new start
@@ -706,7 +723,8 @@ updates the status read but not the configuration, and status bit 24 is then
 captured as 1. A load while the core domain is in reset returns bit 25 clear,
 and its configuration reaches the core when the core leaves reset. The
 transfer is pending until then. Iteration control samples the configuration
-at every pair start, and the loader samples ``profile_length`` at every
+at every pair start (in r133c and the derivative; section 1.1 gives the
+earlier revisions), and the loader samples ``profile_length`` at every
 profile start, so a load during a running fit changes nothing until the next
 pair.
 
@@ -1166,11 +1184,24 @@ in metal and via layers alone, under the rules below.
   The changed metal and via layers are the masks of the change.
 * The timing, electrical, clock and static IR limits are those of r133s.
 
+11.7 Metal-only ECO of r133c
+----------------------------
+
+Revision r133c is made from the routed r133s database, as r133m is, under
+the rules of section 11.6. Its RTL is r133m's with one more patch, which has
+the next pair's A start values prepared again when ``start_width`` or
+``warm_enable`` differs from the value that they were prepared with, and
+holds the pair change until they match (section 2.3). The cone of both
+patches is derived against r133s's netlist and built from r133s's spares in
+one step, so r133c shares r133s's base layers with r133m and differs from it
+in metal and via layers only. Its sign-off configuration is
+signoff/bsf_chip_133c.toml, and its design file design_133c.json.
+
 
 12. Two-lane derivative
 =======================
 
-The derivative ``bsf_chip_l2`` is revision r133m built with two lanes
+The derivative ``bsf_chip_l2`` is revision r133c built with two lanes
 (``LANES = 2`` in ``bsf_pkg``). It reaches the statement of work's rate of
 4,608 core cycles per position, 70.96 ms for a profile of 2,048 positions at
 7.5188 ns, where the 133 MHz one-lane revisions take 9,216 cycles and
@@ -1180,27 +1211,27 @@ new set of masks made by the flow from RTL at 7.5188 ns, not an ECO. Its
 sign-off configuration is signoff/bsf_chip_l2.toml with the limits of
 signoff/bsf_chip_l2.limits.toml, for the top ``bsf_chip`` in modes ``func``
 and ``shift`` at the corners, clocks and port budgets of the one-lane part.
-The five one-lane revisions stay as released in 1.2.
+The one-lane revisions base to r133m stay as released in 1.2.
 
 12.1 Function
 -------------
 
-The function is r133m's: the fifth result word ``{4'h0, passes, status}``,
+The function is r133c's: the fifth result word ``{4'h0, passes, status}``,
 status bits 33:26 (``failed``), 34 (``waited``) and 35 (the revision mark,
 1). Lane 0 evaluates bins 0 to 127 and lane 1 bins 128 to 255 (section 2.1),
 and the solver adds the two lanes' 40-bit sums (section 3.3) into the 41-bit
 sums of section 4.1, which one lane forms alone. The addition is exact, and the peak
-search does not depend on the lane count, so the result words equal r133m's
+search does not depend on the lane count, so the result words equal r133c's
 for the same spectra, reset history and configuration at each pair start.
 Only the times at which they are offered differ. The configuration is
 sampled at each pair start, and pairs start at other times on the two parts,
 so a ring load during a profile can apply from another pair on each.
 
-The status image is r133m's bit for bit, bit 35 included, so a status read
-does not tell the derivative from r133m, and the package marking does. The
+The status image is r133c's bit for bit, bit 35 included, so a status read
+does not tell the derivative from r133c, and the package marking does. The
 counts and bit 34 follow the derivative's own timing. A host that holds
 ``res_ready`` low for a fixed time can see bit 34 set on the derivative where
-r133m leaves it clear, since the same hold spans twice as many pairs. The
+r133c leaves it clear, since the same hold spans twice as many pairs. The
 bound on the hold under which bit 34 stays clear is given in section 7 of
 *Brillouin Spectrum Fitter: Interface Guide*.
 
@@ -1245,22 +1276,25 @@ every chip bench run, at 7.8125 ns and at 7.5188 ns.
 12.3 Sources
 ------------
 
-The derivative's sources are r133m's, that is the base RTL with the r133b
-and r133m patches, and one more patch, l2/rtl.patch, which make applies to a
-copy (``make l2-source``, design file design_l2.json). The patch sets
+The derivative's sources are r133c's, that is the base RTL with the r133b,
+r133m and r133c patches, and one more patch, l2/rtl.patch, which make applies
+to a copy (``make l2-source``, design file design_l2.json). The patch sets
 ``LANES = 2`` and nothing else, since the placed timing of section 12.4 met
-the gate without an RTL change. The derivative's RTL is frozen with the
-patch of commit ad79872 from its first whole sign-off (run l2_signoff_1),
-and a later change needs a reason from a report, a review or a failing
-test. rtl/ and every file that a released revision
-reads stay as they are, and ``make check-release-sources`` holds them to
-release 1.2 by hash. The flow is flow_l2/, a copy of flow/ in which the
+the gate without an RTL change. The derivative's RTL was frozen with the patch
+of commit ad79872 from its first whole sign-off (run l2_signoff_1), and a
+later change needs a reason from a report, a review or a failing test. The
+r133c patch is such a change, for the failing port runs load_width_mid_pair
+and load_warm_mid_pair (section 1.1). rtl/ and every file that a released
+revision of 1.2 reads stay as they are, and ``make check-release-sources``
+holds them to release 1.2 by hash. The flow is flow_l2/, a copy of flow/ in which the
 settings, the floorplan, the grid, the placement and the clock tree differ
 (sections 12.4 to 12.7), and the own checks that need the derivative's
 settings are in l2/.
 
 The chip testbench, its cases and the model are those of r133m, unchanged,
-and run on the derivative's RTL in all twelve runs.
+and run on the derivative's RTL in all twelve runs. The port runs of
+*Brillouin Spectrum Fitter: Chip Verification* section 7.3 run on r133c's
+RTL and on the derivative's.
 
 12.4 Size and outline
 ---------------------

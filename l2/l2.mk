@@ -5,7 +5,7 @@
 L2          ?= build/l2
 L2_SRC      := $(L2)/src
 L2_RTL      := $(subst rtl/,$(L2_SRC)/rtl/,$(RTL))
-L2_PATCH    := $(R133M_PATCH) l2/rtl.patch
+L2_PATCH    := $(R133C_PATCH) l2/rtl.patch
 L2_DESIGN   := design_l2.json
 L2_CONFIG   := signoff/bsf_chip_l2.toml
 L2_THREADS  := 12
@@ -266,7 +266,7 @@ l2-early: $(L2_FLOW)/place_global/bsf_chip.odb
 # derivative's final database. The four-state reset check has its own
 # targets, since the main one first makes the base's synthesis.
 L2_REV        := $(L2_FLOW)/final
-L2_CHECK_VARS  = REV=$(L2_REV) REV_NETLIST=$(L2_REV)/bsf_chip.v CHECKS=$(L2_CHECKS) \
+L2_CHECK_VARS  = REV=$(L2_REV) REV_NETLIST=$(L2_REV)/bsf_chip.v CHECKS=$(L2_CHECKS) CLOCK_SO=$(L2)/handoff_parasitics \
                  IR_ENV="IR_PERIOD=7.5188 IR_LIMIT=3" \
                  SCAN_ARGS="--chains $(L2_FLOW)/place_global/scan_chains.rpt --spares 'spare_*'" \
                  CHAINS_DB=$(L2_REV)/bsf_chip.odb CHAINS_LOGS=$(L2_CHECKS) CHAINS_SPARES='spare_*'

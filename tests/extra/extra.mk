@@ -12,9 +12,9 @@ EXTRA_VFLAGS   := --binary --timing --assert -j $(EXTRA_THREADS) --timescale 1ns
 EXTRA_MUTANTS  := python3 eco/r133b/mutants.py --design tests/extra/design_r133m.json --source $(R133M_SRC) \
                   --threads $(EXTRA_THREADS)
 
-.PHONY: extra-checks extra-r133m extra-l2 extra-bench-bad extra-mutants extra-mutants-bad
+.PHONY: extra-checks extra-r133m extra-r133c extra-l2 extra-r133m-fault extra-bench-bad extra-mutants extra-mutants-bad
 
-extra-checks: extra-r133m extra-l2 extra-bench-bad extra-mutants extra-mutants-bad
+extra-checks: extra-r133m extra-r133c extra-l2 extra-r133m-fault extra-bench-bad extra-mutants extra-mutants-bad
 
 # ------------------------------------------------------------------------------
 # Cases
@@ -28,6 +28,14 @@ $(EXTRA)/r133m/cases/ready: $(R133M_SRC)/ready tests/extra/gen_port_cases.py
 	$(EXTRA_CASES) --source $(R133M_SRC) --lanes 1 --out $(EXTRA)/r133m/cases > $(EXTRA)/r133m/cases.log 2>&1 \
 	  || (cat $(EXTRA)/r133m/cases.log; exit 1)
 	cat $(EXTRA)/r133m/cases.log
+	touch $@
+
+$(EXTRA)/r133c/cases/ready: export PYTHONDONTWRITEBYTECODE := 1
+$(EXTRA)/r133c/cases/ready: $(R133C_SRC)/ready tests/extra/gen_port_cases.py
+	mkdir -p $(EXTRA)/r133c
+	$(EXTRA_CASES) --source $(R133C_SRC) --lanes 1 --out $(EXTRA)/r133c/cases > $(EXTRA)/r133c/cases.log 2>&1 \
+	  || (cat $(EXTRA)/r133c/cases.log; exit 1)
+	cat $(EXTRA)/r133c/cases.log
 	touch $@
 
 $(EXTRA)/l2/cases/ready: export PYTHONDONTWRITEBYTECODE := 1
@@ -49,6 +57,12 @@ $(EXTRA)/r133m/obj/Vport_tb: $(R133M_SRC)/ready $(EXTRA_BENCH)
 	  > $(EXTRA)/r133m/build.log 2>&1 || (tail -40 $(EXTRA)/r133m/build.log; exit 1)
 	touch $@
 
+$(EXTRA)/r133c/obj/Vport_tb: $(R133C_SRC)/ready $(EXTRA_BENCH)
+	mkdir -p $(EXTRA)/r133c
+	verilator $(EXTRA_VFLAGS) -Mdir $(EXTRA)/r133c/obj $(R133C_RTL) $(EXTRA_BENCH) $(R133B_MODELS) \
+	  > $(EXTRA)/r133c/build.log 2>&1 || (tail -40 $(EXTRA)/r133c/build.log; exit 1)
+	touch $@
+
 $(EXTRA)/l2/obj/Vport_tb: $(L2_SRC)/ready $(EXTRA_BENCH)
 	mkdir -p $(EXTRA)/l2
 	verilator $(EXTRA_VFLAGS) -Mdir $(EXTRA)/l2/obj $(L2_RTL) $(EXTRA_BENCH) $(R133B_MODELS) \
@@ -58,8 +72,23 @@ $(EXTRA)/l2/obj/Vport_tb: $(L2_SRC)/ready $(EXTRA_BENCH)
 extra-r133m: $(EXTRA)/r133m/obj/Vport_tb $(EXTRA)/r133m/cases/ready
 	python3 tb/run_bench.py --design tests/extra/design_r133m.json --sim $< --build $(EXTRA)/r133m --limit 120
 
+extra-r133c: $(EXTRA)/r133c/obj/Vport_tb $(EXTRA)/r133c/cases/ready
+	python3 tb/run_bench.py --design tests/extra/design_r133c.json --sim $< --build $(EXTRA)/r133c --limit 120
+
 extra-l2: $(EXTRA)/l2/obj/Vport_tb $(EXTRA)/l2/cases/ready
 	python3 tb/run_bench.py --design tests/extra/design_l2.json --sim $< --build $(EXTRA)/l2 --limit 120
+
+# r133m samples start_width and warm_enable when it prepares the next pair's
+# start values, so both loads between that and the pair start must fail there
+extra-r133m-fault: $(EXTRA)/r133m/obj/Vport_tb $(EXTRA)/r133m/cases/ready
+	mkdir -p $(EXTRA)/fault
+	for name in load_width_mid_pair load_warm_mid_pair; do \
+	  $< +test=$$name +cases=$(EXTRA)/r133m/cases +period_ns=$(EXTRA_PERIOD) > $(EXTRA)/fault/$$name.log 2>&1 \
+	    || { tail -20 $(EXTRA)/fault/$$name.log; exit 1; }; \
+	done
+	grep -q '^BENCH FAIL: 8 errors in case load_width_mid_pair$$' $(EXTRA)/fault/load_width_mid_pair.log
+	grep -q '^BENCH FAIL: 2 errors in case load_warm_mid_pair$$' $(EXTRA)/fault/load_warm_mid_pair.log
+	@echo "extra-r133m-fault: both loads between the start-value preparation and the pair start failed on r133m"
 
 # Both reads inside a hold expect the opposite waited bit, and each must fail
 extra-bench-bad: export PYTHONDONTWRITEBYTECODE := 1

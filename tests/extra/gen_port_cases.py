@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# gen_port_cases.py    Cases of the odd-profile and held-result port runs
+# gen_port_cases.py    Cases of odd-profile, held-result and ring-load port runs
 # ==============================================================================
 
 import argparse
@@ -24,6 +24,8 @@ IMAGE_AGE_NS = 6 * RING_NS
 DRAIN_NS     = 50000
 STATUS_ALL   = (1 << 48) - 1
 RESULT_FIFO  = 3
+LOAD_NS      = 51 * RING_NS
+LOAD_WAIT_NS = 1000
 
 
 def stop(text):
@@ -116,6 +118,7 @@ class Case:
         self.owed_pairs = 0
         self.budget_ns = 0.0
         self.steps = 0
+        self.words = 0
 
     # --------------------------------------------------------------------------
     # Timing bounds
@@ -168,8 +171,28 @@ class Case:
         self.lines.append("send %d" % index)
         for number, word in enumerate(words):
             self.lines.append("word %04x %d" % (word, int(number % 5 == 4)))
+        self.words += len(words)
         self.owed_pairs += len(self.chip.pairs) - pairs_before
         self.budget_ns += SPECTRUM_NS
+
+    def stage(self, **fields):
+        """Configuration that the model applies from the next pair it forms
+        and that load() later sends over the ring, with results owed."""
+        check("profile_length" not in fields, "%s: profile length staged mid-profile" % self.name)
+        self.config.update(fields)
+        word = self.model.config_to_word(self.config)
+        self.chip.configure(word)
+        return word
+
+    def load(self, word):
+        self.lines.append("config %012x" % word)
+        self.budget_ns += ACCESS_NS
+
+    def await_word(self, number, timeout_ns):
+        """Wait until result word `number` of the case, counted from 0, is
+        offered."""
+        self.lines.append("await %d %d" % (number, int(timeout_ns)))
+        self.budget_ns += timeout_ns
 
     def host(self, mode):
         self.lines.append("host %s" % mode)
@@ -366,6 +389,100 @@ def run_held_single(model, lanes, period, flip_waited):
 
 
 # ==============================================================================
+# Ring loads while a pair runs
+# ==============================================================================
+
+def fit_words(model, fit):
+    return model.result_words(fit["params"], fit["status"], fit["passes"])
+
+
+def run_load(model, lanes, period, name, title, change, after_prep):
+    """Two profiles of four positions, the second with a ring load while pair
+    (0, 1) runs. Position 0 converges early and position 1 runs to the pass
+    limit, so the load can land either before position 0's result or after
+    the start values of position 2 are prepared, and still before the start
+    of pair (2, 3). That pair must run wholly under the loaded configuration,
+    for slot A and slot B."""
+    case = Case(model, name, title, lanes, period)
+    spectra = [case.spectrum(bins) for bins in spread(4, 32)]
+    pass_ns = case.pass_ns
+
+    # The second profile's warm starts read the first profile's fits
+    case.step("reset, one profile of four positions under the first configuration")
+    case.reset()
+    case.configure(warm_enable=0, pass_limit=9, conv_shift=12, lambda_start=-4,
+                   start_width=4096, profile_length=4)
+    for index in spectra:
+        case.send(index)
+    case.drain()
+    case.status()
+
+    # Pair (2, 3) with the start values of the configuration in force and the
+    # rest of the loaded one
+    loaded = dict(case.config, **change)
+    mixed = []
+    for position in (2, 3):
+        bins = case.spectra[spectra[position]]
+        start, warm = model.start_values(bins, case.config, case.chip.state[position])
+        mixed.append(fit_words(model, model.fit_position(bins, start, loaded, lanes, warm)))
+
+    case.step("the same profile at full rate, %s loaded %s position 0's result" % (
+        ", ".join("%s %d" % item for item in sorted(change.items())),
+        "after" if after_prep else "before"))
+    awaited = case.words
+    case.send(spectra[0])
+    case.send(spectra[1])
+    running = case.chip.pairs[-1]
+    first_fit = case.chip.fits[-2]
+    check(first_fit["position"] == 0 and first_fit["slot"] == "A",
+          "%s: word %d is not position 0's first word" % (name, awaited))
+
+    staged = case.stage(**change)
+    case.send(spectra[2])
+    case.send(spectra[3])
+    expected = [fit_words(model, fit) for fit in case.chip.fits[-2:]]
+    check(all(fit["position"] == position for fit, position in zip(case.chip.fits[-2:], (2, 3))),
+          "%s: pair (2, 3) not formed" % name)
+
+    # Times from the start of pair (0, 1). Position 0 ends at its decision in
+    # the slot after its last pass, and pair (2, 3) starts at the model's
+    # pair time.
+    passes_a, passes_b = running["passes"]
+    a_end_min = (2 * passes_a - 1) * pass_ns
+    a_end_max = 2 * passes_a * pass_ns
+    next_start = model.cycles_per_pair(passes_a, passes_b, lanes, running["pass_limit"]) * period
+    if after_prep:
+        # Positions 2 and 3 follow position 1 at the full rate, so the set of
+        # pair (2, 3) is full when position 0's fit ends and its start values
+        # are prepared then
+        check(2 * SPECTRUM_NS + SETTLE_NS < a_end_min,
+              "%s: set of pair (2, 3) filled after position 0's fit" % name)
+        landing = a_end_max + SETTLE_NS + LOAD_WAIT_NS + LOAD_NS
+        check(landing + pass_ns < next_start,
+              "%s: load at %.0f ns not a slot before the next pair start at %.0f ns" % (
+                  name, landing, next_start))
+        case.await_word(awaited, 2 * SPECTRUM_NS + a_end_max + pass_ns + DRAIN_NS)
+        case.wait(LOAD_WAIT_NS)
+    else:
+        # Times from the sends. Pair (0, 1) starts at the first slot
+        # boundary after position 1 is stored and its start values are ready.
+        start_max = 2 * SPECTRUM_NS + pass_ns + SETTLE_NS
+        check(start_max + LOAD_NS < 2 * SPECTRUM_NS + a_end_min,
+              "%s: load at %.0f ns after position 0's fit ends at %.0f ns" % (
+                  name, start_max + LOAD_NS, 2 * SPECTRUM_NS + a_end_min))
+        case.wait(start_max)
+    case.load(staged)
+    case.drain()
+    case.status()
+
+    # Without the load's start values the pair would return other words
+    for slot, words, other in zip("AB", expected, mixed):
+        check(words != other, "%s: slot %s returns the same words under both start values" % (
+            name, slot))
+    return case
+
+
+# ==============================================================================
 # Main
 # ==============================================================================
 
@@ -387,14 +504,23 @@ def main():
 
     cases = [run_odd(model, args.lanes, args.period, 0),
              run_odd(model, args.lanes, args.period, 1),
-             run_held_single(model, args.lanes, args.period, args.flip_waited)]
+             run_held_single(model, args.lanes, args.period, args.flip_waited),
+             run_load(model, args.lanes, args.period, "load_width_mid_pair",
+                      "start width loaded after the next pair's start values are taken",
+                      dict(start_width=1200), after_prep=True),
+             run_load(model, args.lanes, args.period, "load_warm_mid_pair",
+                      "warm start loaded after the next pair's start values are taken",
+                      dict(warm_enable=1), after_prep=True),
+             run_load(model, args.lanes, args.period, "load_width_before_result",
+                      "start width under 512 loaded before the running pair's first result",
+                      dict(start_width=300), after_prep=False)]
 
     os.makedirs(args.out, exist_ok=True)
     for case in cases:
         with open(os.path.join(args.out, case.name + ".case"), "w") as handle:
             handle.write(case.text())
         statuses = [fit["status"] for fit in case.chip.fits]
-        print("%-12s %3d results since the last reset, %d failed, watchdog %.0f us" % (
+        print("%-24s %3d results since the last reset, %d failed, watchdog %.0f us" % (
             case.name, len(statuses), sum(bool(s & model.ST_FAILED) for s in statuses),
             (case.budget_ns * 1.5 + 200000) / 1000))
     return 0

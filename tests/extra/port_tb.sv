@@ -1,5 +1,5 @@
 // ==============================================================================
-// port_tb.sv    Chip bench of odd profiles and held results
+// port_tb.sv    Chip bench of odd profiles, held results, ring loads
 // ==============================================================================
 
 `timescale 1ns / 1ps
@@ -351,6 +351,28 @@ module port_tb;
                      expect_queue.size(), timeout_ns, results_taken));
   endtask
 
+  // Words count from the start of the case. The result host counts a word at
+  // the edge that takes it, a skew before res_valid is sampled here, so the
+  // count always belongs to the word on offer.
+  task automatic wait_offered(input longint word, input longint timeout_ns);
+    realtime deadline;
+    bit      seen;
+    deadline = $realtime + real'(timeout_ns);
+    seen = 1'b0;
+    while (!seen && words_checked <= word && $realtime < deadline) begin
+      @(posedge clk_if);
+      #(IF_SKEW);
+      seen = res_valid === 1'b1 && words_checked == word;
+    end
+    if (seen)
+      $display("note: %0.1f ns result word %0d offered", $realtime, word);
+    else if (words_checked > word)
+      fail($sformatf("result word %0d taken before its offer was awaited", word));
+    else
+      fail($sformatf("result word %0d not offered after %0d ns, %0d words taken", word, timeout_ns,
+                     words_checked));
+  endtask
+
   task automatic wait_sent(input longint timeout_ns);
     realtime deadline;
     deadline = $realtime + real'(timeout_ns);
@@ -531,6 +553,9 @@ module port_tb;
       end else if (op == "drain") begin
         number = read_decimal(op);
         wait_drained(number);
+      end else if (op == "await") begin
+        number = read_decimal(op);
+        wait_offered(number, read_decimal(op));
       end else if (op == "offered") begin
         check_offered();
       end else if (op == "backed") begin
