@@ -215,11 +215,25 @@ clk_ring  South 3     100        100        100         40          Ring shift r
 The clk_core tree reaches its sinks 2.87 ns after the pad input at the slow
 corner, 1.84 ns at typical and 1.24 ns at the fast corner (mean arrival in
 the base sign-off of run closure_5). The latest register and SRAM clock pin
-sees the rising edge 2.803 ns and the falling edge 3.492 ns after the pad
-input at the slow corner (make final-clock-check). In r133b, whose 32 new
-registers sit on existing leaves, the latest pin sees them 2.793 ns and
-3.483 ns after the pad input (run closure_6). Setup uncertainty is 0.25 ns
-and hold uncertainty 0.05 ns on every clock.
+sees the edges after the pad input at the slow corner as given below, from
+``make final-clock-check`` on the sign-off's own extraction of each
+database, which carries 1.12 times the wire capacitance at slow (run
+clock_corner_1). The falling edge is over the 3.5 ns limit in every
+one-lane revision, by 31 to 41 ps. The rising edge, and the skew of at most
+0.508 ns at slow, 0.340 ns at typical and 0.247 ns at fast, meet their
+limits.
+
+=========  ===========  ============
+Revision   Rising (ns)  Falling (ns)
+=========  ===========  ============
+base       2.858        3.541
+r133       2.851        3.535
+r133b      2.847        3.531
+r133s      2.847        3.532
+r133m      2.847        3.532
+=========  ===========  ============
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock.
 
 5. Reset
 ========
@@ -698,12 +712,15 @@ ring_dout                         out   53.275      5.176      55.821     2.947 
 14.4 Clocks
 -----------
 
-The clk_core tree of the derivative, measured by the project's clock check
-on the final database of run l2_close_2 with its own extraction and without
-derates, is given below. The sinks are the register and SRAM clock pins.
-Every corner meets the 3.5 ns insertion and 0.6 ns skew of section 4 on
+The clk_core tree of the derivative of release 2.0, measured by the
+project's clock check on the final database of run l2_close_2 with the
+flow's own nominal extraction at every corner and without derates, is given
+below. The sinks are the register and SRAM clock pins. On that extraction
+every corner meets the 3.5 ns insertion and 0.6 ns skew of section 4 on
 both edges, with at least 0.2 ns of skew margin and 98 ps of insertion
-margin on the falling edge at slow.
+margin on the falling edge at slow. The check on the sign-off's per-corner
+parasitics, which raise the one-lane part's slow insertion by about 50 ps
+(section 4), has not been run on this layout.
 
 ======  ====  ===============  ===============  =======
 Corner  Edge  Earliest sink    Latest sink      Skew

@@ -11,8 +11,9 @@ fields and the status image are listed in the specification (sections 7 and
 8 of *Brillouin Spectrum Fitter: Specification and Floorplan*), and its
 section 1.1 lists the revisions. The guide holds for every revision
 except for the status word and status bits 33:26 from revision r133b, and
-status bits 35:34 of revision r133m (sections 3 and 4 below). r133s behaves
-as r133b at every port. All transfers are system-synchronous: inputs are
+status bits 35:34 of revision r133m (sections 3 and 4 below), and the row
+on ring loads in section 5. r133s behaves as r133b at every port, and r133c
+as r133m. All transfers are system-synchronous: inputs are
 sampled and outputs change on the rising edge of their clock.
 
 2. Spectrum input
@@ -118,7 +119,8 @@ after the first result has shown an r133b part (section 3). In a chain, the
 status images return in the same order as the configuration words were
 written, the last chip's first. The revision of each chip is known from its
 own result port, which separates r133b and later parts from the base and
-r133, and from bit 35 of its own status image, which separates r133m.
+r133, and from bit 35 of its own status image, which separates r133m and
+r133c.
 
 5. Where requests meet
 ======================
@@ -135,7 +137,10 @@ Loader and lanes on one bank set            Never at once. The loader writes onl
                                             ``spec_ready`` falls when the FIFO fills.
 Ring load during a running fit              The fit finishes with the configuration it started with. The new
                                             configuration applies from the next pair start, and
-                                            ``profile_length`` from the next profile start.
+                                            ``profile_length`` from the next profile start. Up to r133m,
+                                            ``start_width`` and ``warm_enable`` apply from the pair after
+                                            it if the next pair's start values were prepared before the
+                                            load reached the core (specification section 1.1).
 State-bank clear and the first pair         The first pair waits until the clear has finished (256 core
                                             cycles after reset). Spectra are accepted meanwhile.
 Result backpressure and the pair schedule   A pair starts only when the result FIFO has room for the current
@@ -178,9 +183,9 @@ again from its first position.
 ======================
 
 The two-lane derivative ``bsf_chip_l2`` (section 12 of the specification)
-has the ports, pads, configuration fields and status image of r133m, and
-every section above holds for it as for r133m. It returns the same five
-result words as r133m for the same spectra, reset history and configuration
+has the ports, pads, configuration fields and status image of r133c, and
+every section above holds for it as for r133c. It returns the same five
+result words as r133c for the same spectra, reset history and configuration
 at each pair start, and only the times at which they are offered differ.
 The configuration is sampled at each pair start, which falls at other times
 on the two parts, so a ring load during a profile can apply from another
@@ -191,7 +196,7 @@ a pair enters the result FIFO ``17 * PASS + 54`` cycles after the pair
 starts, 65.85 us against 131.29 us, and bank sets are freed and waiting
 spectra accepted sooner in the same proportion.
 
-The status image is r133m's bit for bit, and bit 35 reads 1 at every load,
+The status image is r133c's bit for bit, and bit 35 reads 1 at every load,
 so a status read does not tell the two parts apart. The counts and bit 34
 follow the part's own timing.
 
@@ -212,34 +217,33 @@ table below, for fits that run to the pass limit L with ``warm_enable`` 0.
 A pair then takes ``T_pair = 2 * L * PASS`` core cycles, and the times are
 for L = 9 at 7.5188 ns.
 
-==========================================  ========================  ===========  ===========
-Hold of ``res_ready`` counted from          Bound (core cycles)       bsf_chip_l2  r133m
-==========================================  ========================  ===========  ===========
+==========================================  ========================  ===========  ==============
+Hold of ``res_ready`` counted from          Bound (core cycles)       bsf_chip_l2  r133m, r133c
+==========================================  ========================  ===========  ==============
 The first pair start, low from reset        ``2 * T_pair``            138.59 us    277.17 us
 The cycle in which a result is written      ``T_pair + PASS - 54``    72.74 us     145.88 us
-==========================================  ========================  ===========  ===========
+==========================================  ========================  ===========  ==============
 
 The bounds are the times to the pair change that would wait. By then the
-host must have taken the three words that free five entries, and the
-FIFO's read pointer needs a few core cycles to reach the core, so a host
-keeps at least 0.1 us below them. The second row holds for a hold that
-starts when the first result of a pair is written with at most one earlier
-result waiting, or when the second result is written with none waiting.
-With both results of the previous pair untaken, the next change after the
-first result's write comes ``PASS - 54`` cycles later (3.44 us). A hold that
+host must have taken the three words that free five entries, and the FIFO's
+read pointer needs a few core cycles to reach the core, so a host keeps at
+least 0.1 us below them. The second row holds for a hold that starts when
+the first result of a pair is written with at most one earlier result
+waiting, or when the second result is written with none waiting. With both
+results of the previous pair untaken, the next change after the first
+result's write comes ``PASS - 54`` cycles later (3.44 us). A hold that
 starts when the second result is written while the first still waits must
 end within ``T_pair - 54`` cycles (68.89 us on bsf_chip_l2, 138.18 us on
-r133m). The table covers pairs of two positions. A pair of one position (a
-one-position profile or the odd end of a profile) starts
-after one spectrum and owes one result, and the rule in results holds for
-it (verification 7.3, held_single). The first pair of two positions starts
-only once two spectra are stored, at least 10.24 us after reset at one beat
-per interface cycle, so a hold from reset shorter than ``2 * T_pair`` never
-sets bit 34 with nine-pass fits. Fits that end
-before the pass limit make shorter pairs and shorter bounds, while the rule
-in results holds for any pass count. A host that keeps to r133m's bound can
-set bit 34 on the derivative, because the same hold spans twice as many
-pairs.
+r133m and r133c). The table covers pairs of two positions. A pair of one
+position (a one-position profile or the odd end of a profile) starts after
+one spectrum and owes one result, and the rule in results holds for it
+(verification 7.3, held_single). The first pair of two positions starts only
+once two spectra are stored, at least 10.24 us after reset at one beat per
+interface cycle, so a hold from reset shorter than ``2 * T_pair`` never sets
+bit 34 with nine-pass fits. Fits that end before the pass limit make shorter
+pairs and shorter bounds, while the rule in results holds for any pass
+count. A host that keeps to r133m's bound can set bit 34 on the derivative,
+because the same hold spans twice as many pairs.
 
 In an RTL simulation of both parts at 7.5188 ns with the reset
 configuration, six spectra whose fits run nine passes and ``res_ready`` held

@@ -6,7 +6,7 @@ Sections 1 to 4 record the verification of the frozen RTL, which the base
 and r133 (release 1.0) share. Section 6 records revision r133b (release 1.1),
 and section 5 gives the misses and limits of all three revisions. Section 7
 records r133s and r133m (release 1.2) with the port bench and the proofs,
-and section 8 the two-lane derivative.
+and r133c, and section 8 the two-lane derivative.
 
 1. Testbench
 ============
@@ -789,8 +789,9 @@ case files, which tests/extra/gen_port_cases.py writes from the model of the
 revision's copy, and checks every result word and ``res_last`` bit-exact and
 in order, that no word arrives when none is owed, that an offered word holds
 until it is taken, the ports' reset values, and all 48 bits of every status
-read. It runs on r133m's copy and on the derivative's, at 7.5188 ns, in
-three runs.
+read. It runs on the copies of r133m, r133c and the derivative, at
+7.5188 ns, in the runs below. The three runs with a ring load are listed in
+section 7.4.
 
 ==============  ======================================================================
 Run             Case
@@ -833,24 +834,90 @@ fails.
 
 The runs below were made on 2026-12-27 on this machine.
 
-=========================  ===========================================================
-Command                    Verdict
-=========================  ===========================================================
-``make extra-r133m``       3 of 3 runs pass on r133m
-``make extra-l2``          3 of 3 runs pass on the derivative
-``make extra-mutants``     2 of 2 caught, each by its own set's run
-``make extra-bench-bad``   both reads inside the holds fail on the opposite bit
-``make extra-proof``       both proofs pass on r133m's copy (1 min 54 s with the bad
-                           target)
-``make extra-proof-bad``   both planted faults fail the proofs
-``make extra-proof-l2``    both proofs and both planted faults on the derivative's copy,
-                           with the same failing steps (1 min 48 s)
-=========================  ===========================================================
+===========================  =============================================================
+Command                      Verdict
+===========================  =============================================================
+``make extra-r133m``         3 of 3 runs pass on r133m
+``make extra-r133c``         6 of 6 runs pass on r133c (2026-12-28)
+``make extra-r133m-fault``   load_width_mid_pair and load_warm_mid_pair fail on r133m,
+                             with 8 and 2 errors (2026-12-28)
+``make extra-l2``            6 of 6 runs pass on the derivative's copy with the r133c
+                             patch (2026-12-28)
+``make extra-mutants``       2 of 2 caught, each by its own set's run
+``make extra-bench-bad``     both reads inside the holds fail on the opposite bit
+``make extra-proof``         both proofs pass on r133m's copy (1 min 54 s with the bad
+                             target)
+``make extra-proof-bad``     both planted faults fail the proofs
+``make extra-proof-l2``      both proofs and both planted faults on the derivative's copy,
+                             with the same failing steps (1 min 48 s)
+===========================  =============================================================
+
+7.4 Revision r133c
+------------------
+
+Revision r133c's RTL change is eco/r133c/rtl.patch, applied after r133m's
+patches to a copy in build/r133c/src (``make r133c-source``). Its bench,
+model and unit tests are r133m's, and design_133c.json names the copy. The
+change has the next pair's A start values prepared again when the clamped
+``start_width`` or ``warm_enable`` differs from the value that they were
+prepared with, and the pair change and the waited hold wait until they
+match. Three port runs hold the rule that every field of a pair's
+configuration is the one in force at its pair start. Their expected words
+come from the model of the copy, with the pair after the load fitted wholly
+under the loaded configuration, and each run's generator checks from the
+lane count and period that the load lands where the run says.
+
+========================  ========================================================
+Run                       Case
+========================  ========================================================
+load_width_mid_pair       Reset, configuration x (warm_enable 0, pass_limit 9,
+                          conv_shift 12, lambda_start -4, start_width 4096,
+                          profile_length 4), a profile of four spectra whose
+                          position 0 converges early and position 1 runs nine
+                          passes. The same profile at full rate, and 1 us after
+                          position 0's first result word is offered, a load of
+                          x with start_width 1200, which reaches the core after
+                          pair (2, 3)'s start values are prepared and a slot or
+                          more before its start
+load_warm_mid_pair        The same with warm_enable 1 loaded, the state banks
+                          holding the first profile's fits
+load_width_before_result  The same with start_width 300 (read as 512) loaded
+                          after pair (0, 1) starts and before position 0's fit
+                          ends
+========================  ========================================================
+
+On r133m the first two runs fail: pair (2, 3) runs with the loaded pass
+limit, convergence shift and damping and the earlier start width (8 errors,
+among them the failed count of the status read), or a cold start where the
+loaded configuration gives a warm one (2 errors). The third passes on every
+revision. The four mutants of the changed lines (eco/r133c/mutants.toml) are
+each caught by the port runs, and a do-nothing mutant survives. Two more are
+not in the list, the pair change and the waited hold on ``a_ready`` in
+place of ``a_valid``, because they differ from the design only when the
+load reaches the core in the very cycle of a slot boundary at which the
+pair could change, and no run places a load on that cycle. That is a known
+weakness of the list.
+
+The runs below were made on 2026-12-28 on this machine.
+
+=============================  ===========================================================
+Command                        Verdict
+=============================  ===========================================================
+``make extra-r133c``           6 of 6 runs pass
+``make extra-r133m-fault``     both mid-pair loads fail on r133m
+``make r133c-mutants``         4 of 4 caught
+``make r133c-mutants-bad``     the do-nothing mutant survives, the runner exits 1
+``make r133c-function``        lock, design, bench (12 runs), coverage and mutants pass
+                               (228 s at six threads)
+``make r133c-unit``            model tests, status, control and ring unit benches pass
+                               on the r133c copy
+=============================  ===========================================================
+
 
 8. Two-lane derivative
 ======================
 
-The derivative's sources are r133m's with l2/rtl.patch (``LANES = 2``) in a
+The derivative's sources are r133c's with l2/rtl.patch (``LANES = 2``) in a
 copy, build/l2/src, named by design_l2.json. The chip testbench, its cases,
 the model and the test patches are r133m's, unchanged. ``make l2-function``
 runs ``signoff run signoff/bsf_chip_l2.toml --only

@@ -108,6 +108,13 @@ for {set round 1} {$round <= 3} {incr round} {
         set tie [[$diode findITerm A] getNet]
         [$diode findITerm A] disconnect
         if {[$tie getWire] ne "NULL"} { odb::dbWire_destroy [$tie getWire] }
+
+        # A tie net whose last diode is taken has only its driver left, which
+        # the router cannot reach, so it goes as in apply.tcl
+        if {[llength [lmap iterm [$tie getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]] == 0} {
+            lappend removed [$tie getName]
+            odb::dbNet_destroy $tie
+        }
         [$diode findITerm A] connect $net
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         lappend diode_report [format "%-20s %-40s %s/%s, %.0f um" [$diode getName] $net_name $inst_name $term \
@@ -115,7 +122,22 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     route_changed [expr {$round + 1}]
 }
-if {[check_antennas -report_file $out_dir/antenna.rpt] > 0} { error "r133c: antenna violations left after three rounds" }
+# A gate whose Metal2 stays over the ratio once the nearby diodes are taken
+# gets layer jumpers on its own net, the one repair that adds no cell
+if {[check_antennas -report_file $out_dir/antenna_jumper.rpt] > 0} {
+    foreach item [antenna_pins $out_dir/antenna_jumper.rpt] {
+        set net [$block findNet [lindex $item 0]]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion_jumper.rpt
+    repair_antennas -jumper_only
+    detailed_route \
+        -output_drc      $out_dir/drc_jumper.rpt \
+        -droute_end_iter $droute_end_iter \
+        -or_seed         $droute_seed \
+        -verbose 1
+}
+if {[check_antennas -report_file $out_dir/antenna.rpt] > 0} { error "r133c: antenna violations left after three rounds and jumpers" }
 
 set rerouted {}
 foreach net [$block getNets] {

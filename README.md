@@ -10,7 +10,12 @@ adds the pass count to the fifth result word and a failed-fit count to the
 status image. r133s is r133b with 70 clusters of tied spare cells, the
 stepping whose base layers are made, and r133m is a change made on it in
 metal and via layers alone, from those spares, that adds a result
-backpressure bit and a revision mark to the status image. The specification is doc/plan.rst, doc/interface.rst gives
+backpressure bit and a revision mark to the status image. r133c is made on
+r133s in the same way with r133m's change and one more: every field of a
+pair's configuration is the one in force at its pair start. Up to r133m a
+ring load between the next pair's start-value preparation and its pair
+start gave that pair the new pass limit, convergence shift and damping with
+the old start width or warm-start setting (specification 1.1). The specification is doc/plan.rst, doc/interface.rst gives
 what a host sees at the ports, and doc/integration.rst gives what chip
 integration needs, by revision.
 
@@ -22,8 +27,11 @@ release 1.2 (record runs/closure_7.rst), every check of the five
 sign-off configurations passed except the routing item, which stands open
 as a tool row: the sign-off counts the ports' pins on the bond pads'
 TopMetal2 as signal wiring above Metal5. Every own check passed on the
-five revisions, clock insertion and skew at every corner on both edges
-and utilization included. r133 is made by two ECO rounds on the base (one
+five revisions in that run, utilization included. The clock check then
+read the flow's nominal extraction at every corner. On the sign-off's own
+per-corner parasitics (1.12 times the capacitance at slow) it fails on the
+falling edge at slow in every one-lane revision (run clock_corner_1, next
+paragraph). r133 is made by two ECO rounds on the base (one
 cell added and three moved of 64,876; runs/r133_2.rst). r133b is made by a
 functional ECO on r133's routed database: the changed RTL's cone, derived
 from the two syntheses with every reused net proved, 32 new scan registers
@@ -34,10 +42,14 @@ netlist proved equivalent to the changed RTL's synthesis (runs/r133b_3.rst).
 Two further items stay open in signoff/pending because the data they need
 is not available: the predecessor part's package pin list, against which
 the pad order must be checked, and a package model for the simultaneous
-switching of the 18 east outputs into 5 pF. The falling clk_core insertion
-meets its 3.5 ns limit by only 8 ps at the slow corner in the base and by
-17 ps in r133b, since the clock pad alone falls 0.65 ns later than it
-rises (plan 11.1).
+switching of the 18 east outputs into 5 pF. A third is the falling
+clk_core insertion at slow, 3.541 ns in the base, 3.535 ns in r133 and
+3.531 to 3.532 ns in r133b, r133s and r133m against 3.5 ns on the
+sign-off's parasitics (run clock_corner_1), where the nominal extraction
+gave 3.483 to 3.492 ns. The clock pad alone falls 0.65 ns later than it
+rises (plan 11.1). The released trees are kept, and the miss is listed as
+`clock_insertion_slow`. The rising edge and every skew meet at every
+corner.
 
 Revisions r133s and r133m are released in 1.2 (their records are
 runs/r133s_1.rst and runs/r133m_1.rst). r133s adds 1,330 spare cells in
@@ -102,16 +114,18 @@ failed check (run closure_7).
 
 The table below gives each target of the specification against the
 measurement of run closure_6, the release run of release 1.1. Its base and
-r133 files equal those of run closure_5 (release 1.0) by hash. Runs are
-recorded in runs/ (runs.csv and one record per run).
+r133 files equal those of run closure_5 (release 1.0) by hash. The clock
+rows come from run clock_corner_1, on the same netlists and DEFs rebuilt
+from committed files. Runs are recorded in runs/ (runs.csv and one record
+per run).
 
 | Target | Limit | Base, 7.8125 ns | r133, 7.5188 ns | r133b, 7.5188 ns |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (routing, tool row) | SIGNOFF OPEN (routing, tool row) | SIGNOFF OPEN (routing, tool row) |
 | Setup, extracted, sign-off | WNS >= 0, func and shift, all corners | +0.248 ns at slow (func), all corners and modes met | +0.065 ns at slow (func), all corners and modes met | +0.084 ns at slow (func), all corners and modes met |
 | Hold, extracted, sign-off | WNS >= 0, func and shift, all corners | +0.043 ns at fast, all corners and modes met | +0.043 ns at fast, all corners and modes met | +0.043 ns at fast, all corners and modes met |
-| clk_core insertion from the pad, slow | <= 3.5 ns both edges | 2.803 ns rising, 3.492 ns falling | 2.797 ns rising, 3.487 ns falling (tree frozen) | 2.793 ns rising, 3.483 ns falling (32 sinks added on existing leaves) |
-| clk_core skew, register and SRAM pins | <= 0.6 ns every corner | 0.427 / 0.531 ns at slow, 0.248 / 0.340 ns at typical, 0.206 / 0.244 ns at fast (rising / falling) | 0.425 / 0.529 ns at slow, 0.250 / 0.340 ns at typical, 0.207 / 0.244 ns at fast | 0.422 / 0.525 ns at slow, 0.255 / 0.337 ns at typical, 0.214 / 0.244 ns at fast |
+| clk_core insertion from the pad, slow, sign-off parasitics (run clock_corner_1) | <= 3.5 ns both edges | 2.858 ns rising, **3.541 ns falling, over** | 2.851 ns rising, **3.535 ns falling, over** (tree frozen) | 2.847 ns rising, **3.531 ns falling, over** (32 sinks added on existing leaves) |
+| clk_core skew, register and SRAM pins, sign-off parasitics (run clock_corner_1) | <= 0.6 ns every corner | 0.411 / 0.508 ns at slow, 0.248 / 0.340 ns at typical, 0.205 / 0.247 ns at fast (rising / falling) | 0.408 / 0.506 ns at slow, 0.250 / 0.340 ns at typical, 0.206 / 0.247 ns at fast | 0.403 / 0.501 ns at slow, 0.255 / 0.337 ns at typical, 0.203 / 0.247 ns at fast |
 | Clock pin slew at typical (sign-off) | <= 150 ps | pass | pass (130 ps) | pass |
 | Slew, capacitance and fanout (sign-off) | Liberty and SDC limits, 1.12 x C at slow | no pin over | no pin over | no pin over |
 | DRC on the kit deck, LVS, antennas | clean | 0 markers counted (799 Pad.fR markers inside the kit pad cells are not counted by the sign-off), LVS and antennas clean | 0 markers counted, LVS and antennas clean | 0 markers counted, LVS and antennas clean |
@@ -138,12 +152,24 @@ and sign-off figures.
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing (tool row) only; 29 passed, frozen (logic and placement included) and goals | SIGNOFF OPEN: routing (tool row) only; 29 passed, frozen with base layers, equiv and goals included |
 | Change | r133s: spares in free sites, nothing of r133b moved; r133m: metal only | 70 clusters, 1,330 cells, 15,622 um2 (0.444% of the core, budget 0.5 point); 0 moved, resized or removed | 22 spares and 2 spare diodes used, 61 nets; no cell added, removed, resized or moved |
 | Setup, hold (plain STA, own extraction) | >= 0 | +0.084 ns, +0.043 ns | +0.073 ns, +0.043 ns |
-| clk_core insertion, slow | <= 3.5 ns both edges | 2.794 / 3.484 ns | 2.794 / 3.484 ns |
-| clk_core skew | <= 0.6 ns every corner | 0.421 / 0.525 ns slow | 0.421 / 0.525 ns slow |
+| clk_core insertion, slow, sign-off parasitics (run clock_corner_1) | <= 3.5 ns both edges | 2.847 / **3.532 ns, over** | 2.847 / **3.532 ns, over** |
+| clk_core skew, sign-off parasitics | <= 0.6 ns every corner | 0.403 / 0.501 ns slow, 0.255 / 0.337 typical, 0.203 / 0.247 fast | 0.403 / 0.500 ns slow, 0.247 / 0.337 typical, 0.203 / 0.247 fast |
 | Core utilization | 54% +/- 1 | 54.75% (sign-off 54.83%) | same cells |
 | Static IR drop, own check | <= 3% | 2.433% VDD, 2.333% VSS | 2.433% VDD, 2.328% VSS |
 | Scan chains | 4 chains, shift through each | r133b's, spares left off, pass | 2,493 / 2,492 / 2,491 / 467, pass |
 | Layers changed | r133m: none below Metal1 | all | Metal1 to Metal5 and vias (make r133m, masks.txt) |
+
+r133c (`make r133c`, eco/r133c.mk, sign-off configuration
+signoff/bsf_chip_133c.toml) is not released and not signed off yet. Its
+function checks pass: the chip bench, coverage and mutants of
+`make r133c-function`, the unit benches, 4 of 4 mutants of the changed
+lines, and the port runs that load the ring between a pair's start-value
+preparation and its start, which fail on r133m (`make extra-r133m-fault`).
+Its metal-only change is larger than r133m's: the changed pair-change term
+reaches 40 register inputs, so the cone of both patches takes 434 spares.
+Its first routes stopped on tie nets left without a load and on antenna
+ratios that the nearby spare diodes could not mend, and the state of its
+layout is given in run r133c_1.
 
 ## Two-lane derivative
 
@@ -151,10 +177,20 @@ and sign-off figures.
 its first run: 4,608 core cycles per position and 70.96 ms for a profile of
 2,048 positions, against 9,216 cycles and 142 ms on the one-lane
 revisions. It keeps the package, pinout and twelve SRAMs and has its own
-outline (specification section 12). Its sources are r133m's with one patch,
-l2/rtl.patch (`LANES = 2`), and its flow is flow_l2/. The five one-lane
-revisions stay as released in 1.2, and `make check-release-sources` holds
-every file that their release run reads to release 1.2 by hash.
+outline (specification section 12). Its sources are r133c's with one patch,
+l2/rtl.patch (`LANES = 2`), and its flow is flow_l2/. The one-lane
+revisions base to r133m stay as released in 1.2, and `make
+check-release-sources` holds every file that their release run reads to
+release 1.2 by hash.
+
+The derivative's sources now take the r133c patch, and its layout at the
+head of main is **not closed**: the flow with the patch missed setup at slow
+from detailed placement on, by 0.765 ns after the second closing round on
+the state-word register's path through the pair select, and its last
+closing round stopped in the resizer (run l2_rebuild_2). The table and the
+paragraphs below are those of release 2.0 (commit fc02c78), whose
+derivative takes a pair's start width and warm-start setting at its
+start-value preparation, as r133m does.
 
 <img src="doc/images/l2_routed.png" width="360" alt="Final bsf_chip_l2 after its closing rounds (run l2_route_4): state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
 
@@ -264,7 +300,7 @@ Other targets:
 | `make flow` | synthesis, floorplan, grid, placement with scan stitching and shared ties, clock trees, global and detailed routing, the routed ECO, two closing rounds on the sign-off's extraction, the final database and the GDS, each stage in build/flow |
 | `make views` | Liberty views at slow, typical and fast; `make final` also writes the netlist, DEF, LEF, SPEF and SDC |
 | `make images` | doc/images/placed.png, routed.png, congestion.png, clock_tree.png and spares.png, and the derivative's l2_placed.png, l2_routed.png, l2_units.png, l2_congestion.png and l2_clock_tree.png (after its clock check) |
-| `make signoff` | the memory schedule's check, then the flow and the views with r133m's function checks beside them, then the ECO rounds and the r133b, r133s and r133m ECOs, whole `signoff run --record` runs of the five configurations, and every own check with its bad-input target on the five revisions (`REV=build/r133` points a check at a revision); each sign-off and check starts when its database is ready and its share of a 34 GB memory pool is free, the pool grows to 40 GB once r133m's ECO has ended and a sign-off that starts then runs at five threads where 21 GB are free (runs memory_1 and closure_8), and build/memory.log records each job's peak |
+| `make signoff` | the memory schedule's check, then the flow and the views with the function checks of r133m and r133c beside them, then the ECO rounds and the r133b, r133s, r133m and r133c ECOs, whole `signoff run --record` runs of the six configurations, and every own check with its bad-input target on the six revisions (`REV=build/r133` points a check at a revision, and the clock check reads the sign-off extraction named by `CLOCK_SO`); each sign-off and check starts when its database is ready and its share of a 34 GB memory pool is free, the pool grows to 40 GB once the ECOs of r133m and r133c have ended and a sign-off that starts then runs at five threads where 21 GB are free (runs memory_1 and closure_8), and build/memory.log records each job's peak |
 | `make r133` | the ECO rounds of the 133 MHz revision on the base's final database (eco/eco.mk) |
 | `make r133b` | revision r133b on r133's final database (eco/r133b.mk): the patched copy of the sources, its synthesis, the derived patch, its edits, repair and routing, and the timing before and after |
 | `make r133b-bench`, `r133b-unit`, `r133b-mutants` | r133b's chip bench, unit benches and mutants of the changed lines, on the patched copy |
@@ -272,6 +308,8 @@ Other targets:
 | `make r133s` | revision r133s on r133b's final database (eco/r133s.mk): the spare clusters, the tie routing, the timing before and after |
 | `make r133m` | revision r133m on r133s's final database (eco/r133m.mk): the changed RTL's synthesis, the cone derived against r133s's netlist and mapped onto spare types, the edits on spares, the routing of the changed nets and the mask list |
 | `make r133m-bench`, `r133m-unit`, `r133m-mutants` | r133m's chip bench, unit benches and mutants of the changed lines |
+| `make r133c` | revision r133c on r133s's final database (eco/r133c.mk): r133m's and r133c's patches in one cone, derived against r133s's netlist, mapped onto spare types and routed in metal, with the timing before and after and the mask list |
+| `make r133c-function`, `r133c-unit`, `r133c-mutants` | r133c's function checks in the sign-off, its unit benches, and the mutants of its changed lines, caught by the port runs |
 | `make check-release-1-1`, `check-r133s-hashes` | the earlier revisions' netlists and DEFs against release 1.1's hashes, and r133s's against its committed ones |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of the three revisions, with a manifest, in build/handoff |
 | `make check-release-sources` | every file of release 1.2 that `make signoff` reads for the five one-lane revisions against its committed hash (eco/release_1_2_sources.sha256, written by scripts/release_sources.py); its bad target changes a copy of one script |
@@ -281,7 +319,7 @@ Other targets:
 | `make signoff-l2` | the derivative alone: flow, views, the whole sign-off run with `--record` beside every own check, then `signoff run --release` on the same database, with the memory of each recorded in build/l2/memory.log |
 | `make handoff-l2`, `l2-area` | the derivative's hand-off folder build/handoff/l2 (GDS, DEF, LEF, netlist, SPEF and Liberty per corner, SDC per mode, manifest), and its cells and area added by stage and purpose |
 | `make l2-pin-timing`, `l2-views`, `l2-own-checks` | the derivative's pin margins on the sign-off's extraction, its Liberty views a corner a session, and its own checks with their bad-input targets, on build/l2/flow/final (`L2_REV=FOLDER` for another copy) |
-| `make extra-checks`, `extra-proof` | the port bench of odd profiles and a held host on r133m and the derivative, its mutants, and the proofs that the loader mutant of verification 7.3 cannot be seen |
+| `make extra-checks`, `extra-proof` | the port bench of odd profiles, a held host and ring loads during a pair on r133m, r133c and the derivative (the two mid-pair loads must fail on r133m), its mutants, and the proofs that the loader mutant of verification 7.3 cannot be seen |
 
 Each stage reruns only when the content of its inputs changes, and the ECO
 rounds rerun when the base's database changes. `build/` may be a link to a
