@@ -59,20 +59,44 @@ with the final round's sign-off extraction at slow:
 
 The pair select (``pair_pick`` one-hot, the AND-OR over the four state-pair
 channels) and the ``stored`` register are spread over a long distance, and a
-nand4_1 drives a long net. In release 2.0 the same path met at placement.
-The patch adds a 16-bit comparison of ``prep_width`` with the clamped
-``start_width`` from the ring unit's core-side image and of ``warm_enable``,
-which ties iteration control's start-value registers to that image. Whether
-that pull moved the control unit's cells, and with them the pair select,
-has not been read from the placement yet. The closing rounds' setup repair
-runs under the utilization cap of run l2_area_1, which may also keep it from
-sizing the nand4_1 up; that was not checked either.
+nand4_1 drives a long net.
+
+Release 2.0's placement was rebuilt for comparison (``make
+build/l2/flow/place_detail/bsf_chip.odb`` in a clean clone of fc02c78, which
+gave the same +0.131 ns at detailed placement as run l2_place_1). The state
+SRAMs stand at x = 1,682 um in both. The register positions in um:
+
+=========================  ======================  ======================
+Instances                  Release 2.0             With the r133c patch
+=========================  ======================  ======================
+``pair_pick`` (6)          x 2,085..2,144,         x 2,044..2,126,
+                           y 503..665              y 382..484
+``stored`` (77 and 83)     x 1,299..2,433,         x 877..2,416,
+                           y 507..1,508            y 378..1,542
+``stored[49]``             2,110, 650              1,109, 1,327
+``stored[40]``             2,121, 586              1,649, 1,058
+``prep_width`` (16)        x 1,970..2,077          x 2,045..2,123
+ring ``config_core`` (42)  x 1,647..2,096          x 1,786..2,128
+=========================  ======================  ======================
+
+Bits 40 to 49 of ``stored``, which lie in the stored width and feed the
+near test and the warm start values that go to the lanes in the west, were
+pulled 500 to 1,000 um west of the state column, while the pair select that
+drives them moved 100 to 180 um south towards the ring unit. In release 2.0
+the same bits sat within 150 um of ``pair_pick``. The patch does not touch
+``stored``. Its comparison reads ``prep_width`` and the ring unit's
+``config_core``, and the changed netlist gave the global placer another
+balance for the state word between its sources in the east and its loads in
+the west. The closing rounds' setup repair, under the utilization cap of run
+l2_area_1, did not size the nand4_1 up, and whether the cap stopped it was
+not checked.
 
 Next
 ----
 
-Read the placed database's control unit, state column and ring unit against
-release 2.0's placement, and put the fix at its cause (placement of the
-pair select, or the comparison's inputs), then run the flow again. The
-derivative stays as signed off in release 2.0 (commit fc02c78) until then,
-and that layout carries the pair-configuration fault of specification 1.1.
+Hold the state-word register and the pair select near the state column in
+the derivative's placement (a region beside the column, as the flow's
+fences do for the lanes), check the placed slack against release 2.0's
++0.131 ns, and run the flow again. The derivative stays as signed off in
+release 2.0 (commit fc02c78) until then, and that layout carries the
+pair-configuration fault of specification 1.1.

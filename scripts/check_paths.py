@@ -10,7 +10,7 @@ import sys
 FOLDERS = (".ci", "constraints", "doc", "eco", "flow", "flow_l2", "l2", "model", "rtl", "runs",
            "scripts", "signoff", "tb", "tests")
 ROOT_FILES = (".gitignore", "Makefile", "README.md", "design.json", "design_133b.json",
-              "design_133m.json", "design_l2.json")
+              "design_133m.json", "design_133c.json", "design_l2.json")
 
 
 def problem(path):
