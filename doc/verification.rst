@@ -921,8 +921,8 @@ The derivative's sources are r133c's with l2/rtl.patch (``LANES = 2``) in a
 copy, build/l2/src, named by design_l2.json. The chip testbench, its cases,
 the model and the test patches are r133m's, unchanged. ``make l2-function``
 runs ``signoff run signoff/bsf_chip_l2.toml --only
-lock,design,bench,coverage,mutants``. Its results on 2026-12-27 are given
-below.
+lock,design,bench,coverage,mutants``. Its results on 2026-12-28, on the
+sources with the r133c patch, are given below (198 s at six threads).
 
 =========================  ===========================================================
 Check                      Result
@@ -930,7 +930,8 @@ Check                      Result
 bench                      12 of 12 runs pass, ``FIGURE lanes 2``, 4,608 cycles per
                            position; the window and held-pass assertions hold at
                            7.8125 and 7.5188 ns
-coverage                   99.68% of lines, 99.37% of branches
+coverage                   99.52% of lines, 99.17% of branches (99.68% and 99.37%
+                           before the r133c patch)
 mutants                    27 of 30 caught in the whole draw, 18 of 20 in control
 =========================  ===========================================================
 

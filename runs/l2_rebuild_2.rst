@@ -91,12 +91,23 @@ the west. The closing rounds' setup repair, under the utilization cap of run
 l2_area_1, did not size the nand4_1 up, and whether the cap stopped it was
 not checked.
 
+One trial at placement
+----------------------
+
+A region of type INCLUSIVE over x 2,000 to 2,450 um and y 430 to 700 um, the
+place of these bits in release 2.0, held the 136 ``stored`` and
+``pair_pick`` registers there (their y from 624 to 688 um). Detailed
+placement then read -0.371 ns at ``stored[63]``, worse than -0.233 ns
+without it, and the control unit's cells moved south as a whole (mean y from
+1,504 to 970 um), so the region was taken out again and the path of that
+trial was not read. A region for the registers alone is not the fix.
+
 Next
 ----
 
-Hold the state-word register and the pair select near the state column in
-the derivative's placement (a region beside the column, as the flow's
-fences do for the lanes), check the placed slack against release 2.0's
-+0.131 ns, and run the flow again. The derivative stays as signed off in
+Read the placed path of the patched netlist stage by stage against release
+2.0's (the pair select's AND-OR cells, which carry no register name, and
+the nets from the state pairs' read data), put the fix at what moved, check
+the placed slack against release 2.0's +0.131 ns, and run the flow again. The derivative stays as signed off in
 release 2.0 (commit fc02c78) until then, and that layout carries the
 pair-configuration fault of specification 1.1.

@@ -61,9 +61,19 @@ because the nearest free diodes lie far away and join the net above Metal2:
    Net: r133m_166    Pin: spare_2_2_9/A (sg13g2_nor2_1)
    Error: route.tcl, 125 r133c: antenna violations left after three rounds
 
-A third route gives the nets that the diodes leave over the ratio layer
+The third route gave the nets that the diodes leave over the ratio layer
 jumpers (``repair_antennas -jumper_only`` on their global routes), the one
-repair that adds no cell. Its outcome is given below.
+repair that adds no cell. The global route's estimate of the two nets was
+under the ratio, so no jumper was placed and the same two nets failed:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 0 antenna violations.
+   [INFO ANT-0002] Found 2 net violations.
+   Error: route.tcl, 140 r133c: antenna violations left after three rounds and jumpers
+
+A fourth route runs the jumper repair with a ratio margin of 50%, so that
+the estimate of those nets counts as over. Its outcome is given below.
 
 Note that the patch nets carry names such as ``r133m_221``, which
 eco/r133m/remap.py gives its cells and nets; they are r133c's nets.

@@ -91,3 +91,4 @@ closure_8,2026-12-28,aee379b,release run (make signoff),1,7.8125,,,,,,,,one-lane
 l2_release_2,2026-12-28,fc02c78,release run (make signoff-l2),2,7.5188,0.070,0.000,0.031,0,0,97058,1531320,release 2.0 run of the derivative from a clean clone beside the checkout: final odb/netlist/DEF equal to l2_signoff_4's by hash; SIGNOFF OPEN with 28 passed (routing tool row open; lock passes); own checks pass; release bars SIGNOFF FAIL with routing the only failed check; 13760 s; peak 27.3 GB without swap
 clock_corner_1,2026-12-28,120d6ef,own clock check on sign-off parasitics,1,7.5188,,,,,,,,make final-clock-check on each one-lane revision with the sign-off's per-corner SPEF (1.12 x C at slow): falling insertion at slow 3.541 (base) 3.535 (r133) 3.531 to 3.532 ns (r133b r133s r133m) against 3.5 ns; rising and every skew meet; base at 7.8125 ns; listed as clock_insertion_slow
 l2_rebuild_2,2026-12-28,120d6ef,closing round 2 (final round stopped),2,7.5188,-0.765,-1.244,0.045,0,,,,derivative flow with the r133c patch: 75718 synthesized cells; setup missed from detailed placement (-0.233) on the stored register's path through the pair select; final round stopped in repair_timing (RSZ-0074); stored bits 40 to 49 placed 500 to 1000 um west of the state column
+l2_place_2,2026-12-28,4b89520,place_detail (trial),2,7.5188,-0.371,-0.9,,,,,,trial recorded in runs/l2_rebuild_2.rst: an INCLUSIVE region held the stored and pair_pick registers where release 2.0 placed them; placed setup fell from -0.233 to -0.371 ns and the control unit moved south; region taken out

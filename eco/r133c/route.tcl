@@ -130,7 +130,10 @@ if {[check_antennas -report_file $out_dir/antenna_jumper.rpt] > 0} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion_jumper.rpt
-    repair_antennas -jumper_only
+
+    # The global route's estimate of these nets stays under the ratio that
+    # their detailed wires break (run r133c_1), hence the margin
+    repair_antennas -jumper_only -ratio_margin 50
     detailed_route \
         -output_drc      $out_dir/drc_jumper.rpt \
         -droute_end_iter $droute_end_iter \
