@@ -38,6 +38,18 @@ r133s     2.847 / 0.403          3.532 / 0.501          0.255 / 0.337    0.203 /
 r133m     2.847 / 0.403          3.532 / 0.500          0.247 / 0.337    0.203 / 0.247
 ========  =====================  =====================  ===============  ===========
 
+The latest sink at typical and fast, rising / falling, in ns:
+
+========  ===============  ===============
+Revision  Typical          Fast
+========  ===============  ===============
+base      1.815 / 2.273    1.246 / 1.527
+r133      1.813 / 2.270    1.245 / 1.525
+r133b     1.810 / 2.267    1.242 / 1.525
+r133s     1.810 / 2.268    1.243 / 1.526
+r133m     1.810 / 2.268    1.243 / 1.526
+========  ===============  ===============
+
 The check fails at slow on every one-lane revision:
 
 .. code-block:: text

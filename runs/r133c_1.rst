@@ -40,8 +40,8 @@ Routing
 -------
 
 The first route (eco/r133c/route.tcl, r133m's with r133c's names) routed
-732 nets with no DRC violation, but 72 nets broke the Metal2 antenna ratio,
-most of them long nets into far spares. The first round of spare diodes
+732 nets with no DRC violation, but 72 nets broke the antenna ratio, most
+of them long nets into far spares. The first round of spare diodes
 left 7. In the next round the reroute stopped:
 
 .. code-block:: text
@@ -52,8 +52,9 @@ left 7. In the next round the reroute stopped:
 Both diodes of some clusters had been taken, so their tie net kept only the
 tie cell's output. route.tcl now removes such a net, as apply.tcl does. The
 second route went through three diode rounds (72, 7 and 2 nets) and stopped
-on two nets whose gates keep a Metal2 cumulative ratio of 245 against 200,
-because the nearest free diodes lie far away and join the net above Metal2:
+on two nets whose gates keep a cumulative ratio of 245 against 200 at
+Metal4. The nearest free diodes lie far away and join the net above the
+gate's own Metal4 run:
 
 .. code-block:: text
 
@@ -72,13 +73,21 @@ under the ratio, so no jumper was placed and the same two nets failed:
    [INFO ANT-0002] Found 2 net violations.
    Error: route.tcl, 140 r133c: antenna violations left after three rounds and jumpers
 
-A fourth route runs the jumper repair with a ratio margin of 50%, so that
-the estimate of those nets counts as over. Its outcome is given below.
+A fourth route ran the jumper repair with a ratio margin of 50%, and the
+global route's estimate of the two nets still showed no violation, so the
+same two nets failed again at the same ratio. r133c therefore has no routed
+database yet, and its GDS, extraction, timing, clock check, sign-off and
+own checks were not run.
 
 Note that the patch nets carry names such as ``r133m_221``, which
 eco/r133m/remap.py gives its cells and nets; they are r133c's nets.
 
-Result
-------
+Next
+----
 
-Pending at the time of writing.
+The two gates are spare_5_6_10 (inv_1, net r133m_221) and spare_2_2_9
+(nor2_1, net r133m_166). Both gates see a long Metal4 run (partial ratio
+137 on r133m_221). Another spare for those two cells, or a detailed route of
+the two nets with the Metal4 run at the gate kept short, are the next
+steps. The size of the cone (40 endpoints) also puts r133c's setup at risk,
+which only its extracted timing will show.

@@ -92,3 +92,4 @@ l2_release_2,2026-12-28,fc02c78,release run (make signoff-l2),2,7.5188,0.070,0.0
 clock_corner_1,2026-12-28,120d6ef,own clock check on sign-off parasitics,1,7.5188,,,,,,,,make final-clock-check on each one-lane revision with the sign-off's per-corner SPEF (1.12 x C at slow): falling insertion at slow 3.541 (base) 3.535 (r133) 3.531 to 3.532 ns (r133b r133s r133m) against 3.5 ns; rising and every skew meet; base at 7.8125 ns; listed as clock_insertion_slow
 l2_rebuild_2,2026-12-28,120d6ef,closing round 2 (final round stopped),2,7.5188,-0.765,-1.244,0.045,0,,,,derivative flow with the r133c patch: 75718 synthesized cells; setup missed from detailed placement (-0.233) on the stored register's path through the pair select; final round stopped in repair_timing (RSZ-0074); stored bits 40 to 49 placed 500 to 1000 um west of the state column
 l2_place_2,2026-12-28,4b89520,place_detail (trial),2,7.5188,-0.371,-0.9,,,,,,trial recorded in runs/l2_rebuild_2.rst: an INCLUSIVE region held the stored and pair_pick registers where release 2.0 placed them; placed setup fell from -0.233 to -0.371 ns and the control unit moved south; region taken out
+r133c_1,2026-12-28,adbaaa4,ECO route (stopped),1,7.5188,,,,,,,,metal-only ECO of r133s with the r133m and r133c patches: 40 changed endpoints and 199 cone cells on 434 spares; route stopped first on tie nets left without a load (mended) and then on 2 nets over the antenna ratio (245 against 200 at Metal4) after three spare-diode rounds and a layer-jumper repair that found nothing on the global route

@@ -122,7 +122,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     route_changed [expr {$round + 1}]
 }
-# A gate whose Metal2 stays over the ratio once the nearby diodes are taken
+# A gate that stays over the ratio once the nearby diodes are taken
 # gets layer jumpers on its own net, the one repair that adds no cell
 if {[check_antennas -report_file $out_dir/antenna_jumper.rpt] > 0} {
     foreach item [antenna_pins $out_dir/antenna_jumper.rpt] {

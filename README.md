@@ -167,9 +167,11 @@ lines, and the port runs that load the ring between a pair's start-value
 preparation and its start, which fail on r133m (`make extra-r133m-fault`).
 Its metal-only change is larger than r133m's: the changed pair-change term
 reaches 40 register inputs, so the cone of both patches takes 434 spares.
-Its first routes stopped on tie nets left without a load and on antenna
-ratios that the nearby spare diodes could not mend, and the state of its
-layout is given in run r133c_1.
+Its routes stopped first on tie nets left without a load, which the route
+script now removes, and then on two nets whose gates stay over the antenna
+ratio (245 against 200 at Metal4) after three rounds of spare diodes and a
+layer-jumper repair, so r133c has no routed database yet and no sign-off
+(run r133c_1).
 
 ## Two-lane derivative
 
