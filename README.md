@@ -257,8 +257,12 @@ minutes and with every check in it; the CI run of commit 1bc19e5 reported
 (`make release-job-check` and `make release-schedule` with their bad
 targets). With them, CI passed in 1,015 s (16 min 55 s) from a clean clone
 of commit e9d8c74 with an empty HOME and build/ linked to an empty folder,
-on this machine while idle (load 0.2 at its start). The pending row for
-CI's time was removed at fc02c78.
+on this machine while idle (load 0.2 at its start). r133c's function
+checks, unit benches, mutants and port runs joined `make ci` at commit
+120d6ef. With them CI passed in 1,501 s (25 min 1 s) from a clean clone of
+commit cbea34f with an empty HOME and build/ linked to an empty folder, on
+this machine while idle (load 0.6 at its start), over the aim of 20
+minutes; signoff/pending lists it as `ci_time`.
 
 ## Tools
 
