@@ -333,7 +333,7 @@ the shift register, so the next 48 shifts return the status image, bit 47
 first, while the next word goes in. In a chain of N chips the host shifts
 48 N bits, the last chip's word first, and loads all chips with one edge.
 
-The configuration reaches the core about three ring cycles after the load.
+The configuration reaches the core within four core cycles of the load edge.
 Loads must be at least four ring cycles apart. A load that finds the
 previous transfer still pending, which at the rated clocks is one or two
 ring cycles after it, returns bit 24 (busy) set, and its configuration is

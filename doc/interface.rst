@@ -13,8 +13,9 @@ section 1.1 lists the revisions. The guide holds for every revision
 except for the status word and status bits 33:26 from revision r133b, and
 status bits 35:34 of revision r133m (sections 3 and 4 below), and the row
 on ring loads in section 5. r133s behaves as r133b at every port, and r133c
-as r133m. All transfers are system-synchronous: inputs are
-sampled and outputs change on the rising edge of their clock.
+as r133m except in the row on ring loads in section 5. All transfers are
+system-synchronous: inputs are sampled and outputs change on the rising edge
+of their clock.
 
 2. Spectrum input
 =================
@@ -82,7 +83,7 @@ status image with bit 47 first, while the next configuration word goes in.
 In a chain of N chips the host shifts 48 N bits, the last chip's word first,
 and loads all chips with one edge of ``ring_load``.
 
-The configuration reaches the core about three ring cycles after the load.
+The configuration reaches the core within four core cycles of the load edge.
 Loads must be at least four ring cycles apart. A load that finds the previous
 transfer still pending, which at the rated clocks is one or two ring cycles
 after it, returns bit 24 (busy) set, and its configuration is discarded. A

@@ -717,10 +717,11 @@ chips can be chained. On an edge with ``ring_load`` high, the shift register is
 copied into the configuration image and, in the same edge, the status image is
 copied into the shift register.
 
-The configuration image is carried to the core by a toggle handshake and
-takes about three ring cycles. A load while a transfer is still pending
-updates the status read but not the configuration, and status bit 24 is then
-captured as 1. A load while the core domain is in reset returns bit 25 clear,
+The configuration image is carried to the core by a toggle handshake. The
+core takes it within four core cycles of the load edge, and the
+acknowledgement ends the transfer on the second ring edge after the load. A
+load while a transfer is still pending updates the status read but not the
+configuration, and status bit 24 is then captured as 1. A load while the core domain is in reset returns bit 25 clear,
 and its configuration reaches the core when the core leaves reset. The
 transfer is pending until then. Iteration control samples the configuration
 at every pair start (in r133c and the derivative; section 1.1 gives the
