@@ -353,12 +353,13 @@ foreach inst [$block getInsts] {
 # Each state channel is an exclusive fence between its two banks' halos. Its
 # members are the cells that serve only that pair: the select gates on the
 # banks' outputs, the capture flops behind them, the pair's own registers and
-# clock gate, and the ties on the banks' and members' pins. Other logic stays
-# out. Cells that later stages add for the pair (the capture clock's buffers)
-# must join group state_pair_N before legalization, or they are moved out.
+# clock gate, the pair's bit of the pair select, and the ties on the banks'
+# and members' pins. Other logic stays out. Cells that later stages add for
+# the pair (the capture clock's buffers) must join group state_pair_N before
+# legalization, or they are moved out.
 # The mouth west of the channel gets a soft blockage, so global placement
 # leaves it to the routes and to the buffers that repair puts there.
-proc channel_members {lower upper prefix} {
+proc channel_members {lower upper prefix select} {
     set members [dict create]
 
     # Loads of the banks' outputs: select gates, or the capture flops themselves
@@ -393,6 +394,14 @@ proc channel_members {lower upper prefix} {
         if {$q ne "NULL" && [has_prefix [$q getName] $prefix]} {
             dict set members [$inst getName] $inst
         }
+    }
+
+    # The pair's bit of the pair select, whose 64 AND gates take the pair's
+    # read word at the mouth. Left to global placement it stays with the
+    # select logic south of the column, and its buffered net to the upper
+    # pairs is the worst path into the state word (run l2_rebuild_2).
+    foreach inst [$::block getInsts] {
+        if {[is_flop $inst] && [has_prefix [$inst getName] $select]} { dict set members [$inst getName] $inst }
     }
 
     # Ties on the banks' pins and on the members' pins
@@ -439,7 +448,7 @@ foreach channel $channels {
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region $left $bottom $right $top
     set group [odb::dbGroup_create $region $name]
-    set members [channel_members $lower $upper $prefix]
+    set members [channel_members $lower $upper $prefix "u_core.u_control.pair_pick\[$pair\]\$"]
     set member_area 0.0
     foreach cell $members {
         $group addInst $cell

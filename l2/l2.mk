@@ -132,7 +132,8 @@ l2-units: $(L2_SRC)/ready
 # its own, from a copy with SPEF-safe net names
 l2_eco_inputs    := $(L2_FLOW)/route/bsf_chip.odb flow_l2/eco_prep.tcl flow_l2/eco.tcl flow_l2/eco_route.tcl \
                     flow_l2/clock_slew.tcl flow_l2/clock_balance.tcl $(L2_COMMON) constraints/shift.sdc
-l2_routed_inputs := $(L2_FLOW)/eco/bsf_chip.odb flow_l2/routed.tcl $(L2_COMMON)
+l2_connect_inputs := $(L2_FLOW)/eco/bsf_chip.odb flow_l2/connect.tcl $(L2_COMMON)
+l2_routed_inputs  := $(L2_FLOW)/connect/bsf_chip.odb flow_l2/routed.tcl $(L2_COMMON)
 
 $(L2_FLOW)/eco/inputs.sha: $(l2_eco_inputs) FORCE
 	@mkdir -p $(L2_FLOW)/eco
@@ -154,7 +155,24 @@ $(L2_FLOW)/eco/bsf_chip.odb: $(L2_FLOW)/eco/inputs.sha
 
 l2-eco: $(L2_FLOW)/eco/bsf_chip.odb
 
-$(eval $(call l2_stage,routed,$(L2_FLOW)/eco/bsf_chip.odb))
+# Open nets, found on an extraction in a session of its own and routed again
+$(L2_FLOW)/connect/inputs.sha: $(l2_connect_inputs) FORCE
+	@mkdir -p $(L2_FLOW)/connect
+	@$(HASH) $@ $(l2_connect_inputs)
+
+$(L2_FLOW)/connect/bsf_chip.odb: $(L2_FLOW)/connect/inputs.sha
+	rm -f $@
+	for step in find route; do \
+	  CONNECT_STEP=$$step STAGE_DIR=$(L2_FLOW)/connect IN_DB=$(L2_FLOW)/eco/bsf_chip.odb \
+	    openroad -exit -no_init -threads $(L2_THREADS) flow_l2/connect.tcl > $(L2_FLOW)/connect/$$step.log 2>&1 \
+	    || { tail -20 $(L2_FLOW)/connect/$$step.log; rm -f $@; exit 1; }; \
+	done
+	test -f $@
+	grep -h '^connect:' $(L2_FLOW)/connect/find.log $(L2_FLOW)/connect/route.log
+
+l2-connect: $(L2_FLOW)/connect/bsf_chip.odb
+
+$(eval $(call l2_stage,routed,$(L2_FLOW)/connect/bsf_chip.odb))
 
 # Last repair on the sign-off's own extraction, in three rounds: $(1) round,
 # $(2) its folder, $(3) the folder it repairs, $(4) the earlier rounds'
