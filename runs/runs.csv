@@ -93,3 +93,4 @@ clock_corner_1,2026-12-28,120d6ef,own clock check on sign-off parasitics,1,7.518
 l2_rebuild_2,2026-12-28,120d6ef,closing round 2 (final round stopped),2,7.5188,-0.765,-1.244,0.045,0,,,,derivative flow with the r133c patch: 75718 synthesized cells; setup missed from detailed placement (-0.233) on the stored register's path through the pair select; final round stopped in repair_timing (RSZ-0074); stored bits 40 to 49 placed 500 to 1000 um west of the state column
 l2_place_2,2026-12-28,4b89520,place_detail (trial),2,7.5188,-0.371,-0.9,,,,,,trial recorded in runs/l2_rebuild_2.rst: an INCLUSIVE region held the stored and pair_pick registers where release 2.0 placed them; placed setup fell from -0.233 to -0.371 ns and the control unit moved south; region taken out
 r133c_1,2026-12-28,adbaaa4,ECO route (stopped),1,7.5188,,,,,,,,metal-only ECO of r133s with the r133m and r133c patches: 40 changed endpoints and 199 cone cells on 434 spares; route stopped first on tie nets left without a load (mended) and then on 2 nets over the antenna ratio (245 against 200 at Metal4) after three spare-diode rounds and a layer-jumper repair that found nothing on the global route
+l2_rebuild_3,2026-12-29,cb92a4e,final round (sign-off extraction),2,7.5188,0.065,0,0.052,0,,,,derivative flow with the pair select in each state channel's fence: placed +0.040 (was -0.233) cts +0.130 groute +0.166 routed -0.180 closing rounds +0.059 +0.052 +0.065; one open tie net rerouted by the connect stage; 65 of 97444 cells added or moved
