@@ -1188,15 +1188,24 @@ in metal and via layers alone, under the rules below.
 11.7 Metal-only ECO of r133c
 ----------------------------
 
-Revision r133c is made from the routed r133s database, as r133m is, under
-the rules of section 11.6. Its RTL is r133m's with one more patch, which has
-the next pair's A start values prepared again when ``start_width`` or
-``warm_enable`` differs from the value that they were prepared with, and
-holds the pair change until they match (section 2.3). The cone of both
-patches is derived against r133s's netlist and built from r133s's spares in
-one step, so r133c shares r133s's base layers with r133m and differs from it
-in metal and via layers only. Its sign-off configuration is
-signoff/bsf_chip_133c.toml, and its design file design_133c.json.
+Revision r133c is made from the routed r133m database under the rules of
+section 11.6, so it shares r133s's base layers with r133m and differs from
+r133s in metal and via layers only. Its RTL is r133m's with one more patch,
+which has the next pair's A start values prepared again when
+``start_width`` or ``warm_enable`` differs from the value that they were
+prepared with, and holds the pair change until they match (section 2.3).
+
+The patch only narrows the term ``a_ready`` to ``a_ready && !a_stale`` in
+the pair change, in the waiting flag and in a_ready's own next state, where
+``a_stale`` compares the prepared values with the configuration. The mend is
+therefore built on r133m's netlist as that comparison and one AND gate, and
+the gate inputs that read a_ready for those terms move to the new net.
+eco/r133c/mend.py
+picks those inputs as the one choice under which every register input and
+output port simulates equal to the synthesis of r133c's RTL, and
+the sign-off's equivalence check proves the final netlist against that RTL.
+Its sign-off configuration is signoff/bsf_chip_133c.toml, and its design
+file design_133c.json.
 
 
 12. Two-lane derivative

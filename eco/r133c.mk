@@ -1,5 +1,5 @@
 # ==============================================================================
-# r133c.mk    Metal-only ECO r133c on the routed r133s database
+# r133c.mk    Metal-only ECO r133c on the routed r133m database
 # ==============================================================================
 
 R133C       ?= build/r133c
@@ -50,33 +50,33 @@ r133c-synth: $(R133C)/synth/bsf_chip.v
 # Patch on spares
 # ------------------------------------------------------------------------------
 
-# The cone is derived against r133s's routed netlist, whose names its
-# database shares, and then mapped onto the spares' cell types
+# The mend is built on r133m's routed netlist, whose names its database
+# shares, checked against the synthesis of r133c's RTL at every endpoint,
+# and then mapped onto the spares' cell types
 R133C_ECO  := $(R133C)/eco
 R133C_LIBS := $(R133B_LIBS)
 
-$(R133C_ECO)/patch.sha: $(R133C)/synth/bsf_chip.v $(R133S)/bsf_chip.gds FORCE
+$(R133C_ECO)/patch.sha: $(R133C)/synth/bsf_chip.v $(R133M)/bsf_chip.gds FORCE
 	@mkdir -p $(R133C_ECO)
-	@$(HASH) $@ $(R133S)/bsf_chip.v $(R133C)/synth/bsf_chip.v eco/r133m/logic_netlist.py eco/r133m/remap.py \
-	  eco/r133b/derive.py eco/r133b/netlist.py
+	@$(HASH) $@ $(R133M)/bsf_chip.v $(R133M)/used.txt $(R133C)/synth/bsf_chip.v eco/r133c/mend.py \
+	  eco/r133c/rename.py eco/r133m/logic_netlist.py eco/r133m/remap.py eco/r133b/derive.py eco/r133b/netlist.py
 
 $(R133C_ECO)/patch.json: $(R133C_ECO)/patch.sha
-	python3 eco/r133m/logic_netlist.py $(R133S)/bsf_chip.v $(R133C_ECO)/r133s_logic.v --liberty $(R133C_LIBS) \
-	  --synth $(R133C)/synth/bsf_chip.v
-	python3 eco/r133b/derive.py --old $(R133C_ECO)/r133s_logic.v --new $(R133C)/synth/bsf_chip.v \
-	  --liberty $(R133C_LIBS) --out $(R133C_ECO)/cone.json --list $(R133C_ECO)/cone.txt --work $(R133C_ECO)/taps
+	python3 eco/r133c/mend.py --routed $(R133M)/bsf_chip.v --used $(R133M)/used.txt --new $(R133C)/synth/bsf_chip.v \
+	  --liberty $(R133C_LIBS) --out $(R133C_ECO)/cone.json --list $(R133C_ECO)/cone.txt --work $(R133C_ECO)/mend
 	python3 eco/r133m/remap.py --patch $(R133C_ECO)/cone.json --liberty $(firstword $(R133C_LIBS)) \
-	  --out $@ --work $(R133C_ECO)/remap
+	  --out $(R133C_ECO)/remapped.json --work $(R133C_ECO)/remap
+	python3 eco/r133c/rename.py $(R133C_ECO)/remapped.json $@
 
-# r133s's final database is the start, read for its content
-$(R133C_ECO)/start.sha: $(R133S)/so_parasitics/report.json $(R133C_ECO)/patch.json FORCE
-	@$(HASH) $@ $(R133S)/bsf_chip.odb $(R133C_ECO)/patch.json eco/r133c/apply.tcl eco/r133c/route.tcl \
+# r133m's final database is the start, read for its content
+$(R133C_ECO)/start.sha: $(R133M)/so_parasitics/report.json $(R133C_ECO)/patch.json FORCE
+	@$(HASH) $@ $(R133M)/bsf_chip.odb $(R133C_ECO)/patch.json eco/r133c/apply.tcl eco/r133c/route.tcl \
 	  eco/eco_lib.tcl flow/settings.tcl
 
 $(R133C_ECO)/patched.odb: $(R133C_ECO)/start.sha
 	rm -f $@
-	OUT_DIR=$(R133C_ECO) PATCH=$(R133C_ECO)/patch.json IN_DB=$(R133S)/bsf_chip.odb \
-	  SPEF_DIR=$(R133S)/so_parasitics/parasitics \
+	OUT_DIR=$(R133C_ECO) PATCH=$(R133C_ECO)/patch.json IN_DB=$(R133M)/bsf_chip.odb \
+	  SPEF_DIR=$(R133M)/so_parasitics/parasitics \
 	  $(ECO_OR) eco/r133c/apply.tcl > $(R133C_ECO)/apply.log 2>&1 || (tail -20 $(R133C_ECO)/apply.log; exit 1)
 	test -f $@
 	head -2 $(R133C_ECO)/apply.rpt
@@ -101,7 +101,10 @@ $(R133C_ECO)/bsf_chip.gds: $(R133C_ECO)/bsf_chip.odb flow/gds.py
 
 $(R133C)/bsf_chip.gds: $(R133C_ECO)/bsf_chip.gds
 	for file in $(ECO_FILES); do cp $(R133C_ECO)/$$file $(R133C)/$$file || exit 1; done
-	cp $(R133C_ECO)/used.txt $(R133C_ECO)/nets.txt $(R133C_ECO)/diodes.txt $(R133C_ECO)/scan_chains.rpt $(R133C)/
+	cp $(R133C_ECO)/scan_chains.rpt $(R133C)/
+	for list in used nets diodes; do \
+	  cat $(R133M)/$$list.txt $(R133C_ECO)/$$list.txt > $(R133C)/$$list.txt || exit 1; \
+	done
 
 $(R133C)/bsf_chip.odb: $(R133C)/bsf_chip.gds
 
@@ -110,11 +113,11 @@ $(R133C)/so_parasitics/report.json: $(R133C)/bsf_chip.gds
 	  > $(R133C)/so_parasitics.log 2>&1 || (tail -5 $(R133C)/so_parasitics.log; exit 1)
 	grep -q '^PASS  parasitics' $(R133C)/so_parasitics.log
 
-# Both modes at every corner, on r133s and then on r133c
+# Both modes at every corner, on r133m and then on r133c
 $(R133C)/end.rpt: $(R133C)/so_parasitics/report.json eco/report.tcl eco/eco_lib.tcl
 	for mode in func shift; do \
-	  ECO_MODE=$$mode ECO_PERIOD=$(ECO_PERIOD) IN_DB=$(R133S)/bsf_chip.odb SPEF_DIR=$(R133S)/so_parasitics/parasitics \
-	    OUT_RPT=$(R133C)/start_$$mode.rpt ECO_TITLE="r133c start, $(R133S)/bsf_chip.odb" \
+	  ECO_MODE=$$mode ECO_PERIOD=$(ECO_PERIOD) IN_DB=$(R133M)/bsf_chip.odb SPEF_DIR=$(R133M)/so_parasitics/parasitics \
+	    OUT_RPT=$(R133C)/start_$$mode.rpt ECO_TITLE="r133c start, $(R133M)/bsf_chip.odb" \
 	    $(ECO_OR) eco/report.tcl > $(R133C)/start_$$mode.log 2>&1 || { tail -20 $(R133C)/start_$$mode.log; exit 1; }; \
 	  ECO_MODE=$$mode ECO_PERIOD=$(ECO_PERIOD) IN_DB=$(R133C)/bsf_chip.odb SPEF_DIR=$(R133C)/so_parasitics/parasitics \
 	    OUT_RPT=$(R133C)/end_$$mode.rpt ECO_TITLE="r133c in metal, $(R133C)/bsf_chip.odb" \

@@ -95,3 +95,5 @@ l2_place_2,2026-12-28,4b89520,place_detail (trial),2,7.5188,-0.371,-0.9,,,,,,tri
 r133c_1,2026-12-28,adbaaa4,ECO route (stopped),1,7.5188,,,,,,,,metal-only ECO of r133s with the r133m and r133c patches: 40 changed endpoints and 199 cone cells on 434 spares; route stopped first on tie nets left without a load (mended) and then on 2 nets over the antenna ratio (245 against 200 at Metal4) after three spare-diode rounds and a layer-jumper repair that found nothing on the global route
 l2_rebuild_3,2026-12-29,cb92a4e,final round (sign-off extraction),2,7.5188,0.065,0,0.052,0,,,,derivative flow with the pair select in each state channel's fence: placed +0.040 (was -0.233) cts +0.130 groute +0.166 routed -0.180 closing rounds +0.059 +0.052 +0.065; one open tie net rerouted by the connect stage; 65 of 97444 cells added or moved
 r133c_2,2026-12-29,ffedab8,routed (ECO),1,7.5188,-36.424,-857.487,0.255,,0,,,metal-only ECO of r133s with the cone of both patches on 434 spares: antennas cleared by a gate-area round on spare xor2_1 inputs after three diode rounds (78 7 2 pins); setup missed at slow on 56 ends with slews to 7.6 ns on mm-long spare nets; layout not kept
+r133c_3,2026-12-29,1009000,routed (ECO),1,7.5188,-5.290,-201.840,0.256,,0,,,metal-only mend of r133m: comparison and one AND on 89 spares and 4 of a_ready's 5 gate loads moved (every endpoint simulates equal to the synthesis); setup missed at slow through the clamp and an OR tree spread over clusters from x 1020 to 2152 um
+r133c_4,2026-12-29,1009000,routed (ECO),1,7.5188,-1.935,-54.373,0.256,,0,,,mend with the clamp picked at the end of the comparison and spares kept in the cone's box with moves and swaps (79 spares); placement estimate -0.915; third attempt at r133c's setup so listed as bsf_chip_133c:slack

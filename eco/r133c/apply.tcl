@@ -1,5 +1,5 @@
 # ==============================================================================
-# apply.tcl    Netlist edits of the r133c patch on r133s's spares
+# apply.tcl    Netlist edits of the r133c patch on r133m's free spares
 # ==============================================================================
 
 source [file join [file dirname [info script]] .. eco_lib.tcl]
@@ -140,10 +140,22 @@ proc tree_root {net} {
 # Spares
 # ------------------------------------------------------------------------------
 
-# Unused spares by master. A used spare keeps its name, master and place.
+# Unused spares by master, those whose every signal pin is tied or open,
+# since r133m's change already carries some. A used spare keeps its name,
+# master and place.
+proc spare_free {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} { continue }
+        if {![string match spare_*_tie* [$net getName]]} { return 0 }
+    }
+    return 1
+}
 set free_spares [dict create]
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} { dict lappend free_spares [[$inst getMaster] getName] $inst }
+    if {[string match spare_* [$inst getName]] && [spare_free $inst]} {
+        dict lappend free_spares [[$inst getMaster] getName] $inst
+    }
 }
 
 proc mterm_type {master pin} {
@@ -271,11 +283,37 @@ set order [lsort -command [list apply {{a b} {
     if {$ra != $rb} { return [expr {$rb - $ra}] }
     return [expr {[llength [dict get $::anchors $b]] - [llength [dict get $::anchors $a]]}]
 }}] [dict keys $cell_master]]
+# Spares are taken inside the box of the cone's fixed points widened by one
+# cluster pitch, and outside it only where a master has run out there
+set spare_pitch [expr {200 * $dbu}]
+set fixed_x {}
+set fixed_y {}
+dict for {name points} $anchors {
+    foreach point $points { lappend fixed_x [lindex $point 0]; lappend fixed_y [lindex $point 1] }
+}
+set cone_box [list [expr {[tcl::mathfunc::min {*}$fixed_x] - $spare_pitch}] [expr {[tcl::mathfunc::min {*}$fixed_y] - $spare_pitch}] \
+                   [expr {[tcl::mathfunc::max {*}$fixed_x] + $spare_pitch}] [expr {[tcl::mathfunc::max {*}$fixed_y] + $spare_pitch}]]
+proc in_cone_box {spare} {
+    lassign [spare_xy $spare] x y
+    lassign $::cone_box x0 y0 x1 y1
+    return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+proc candidates {master} {
+    set all [expr {[dict exists $::free_spares $master] ? [dict get $::free_spares $master] : {}}]
+    set inside [lmap spare $all { expr {[in_cone_box $spare] ? $spare : [continue]} }]
+    return [expr {[llength $inside] > 0 ? $inside : $all}]
+}
+proc spare_xy {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+puts "r133c: cone box [lmap value $cone_box { expr {$value / $dbu} }] um"
+
 foreach name $order {
     set master [dict get $cell_master $name]
     set xy [dict get $place $name]
     set best ""
-    foreach spare [expr {[dict exists $free_spares $master] ? [dict get $free_spares $master] : {}}] {
+    foreach spare [candidates $master] {
         set box [$spare getBBox]
         set gap [distance [list [$box xMin] [$box yMin]] $xy]
         if {$best eq "" || $gap < $best_gap} { set best $spare; set best_gap $gap }
@@ -289,6 +327,60 @@ foreach name $order {
     dict set place $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     relax
 }
+
+# The greedy choice runs out of a master near the cone and sends the last
+# cells of a path to far clusters, which gave r133c_3 a path zigzagging
+# across seven clusters. Moves to free spares and swaps between cells of one
+# master then shorten the wire from each cell to its anchors and links.
+proc wire_cost {name xy} {
+    set cost 0
+    foreach point [dict get $::anchors $name] { incr cost [distance $xy $point] }
+    foreach other [dict get $::links $name] { incr cost [distance $xy [dict get $::place $other]] }
+    return $cost
+}
+set improved_moves 0
+for {set pass 0} {$pass < 20} {incr pass} {
+    set moved 0
+    foreach name $order {
+        set master [dict get $cell_master $name]
+        set here [dict get $place $name]
+        set best_cost [wire_cost $name $here]
+        set best ""
+        foreach spare [candidates $master] {
+            set cost [wire_cost $name [spare_xy $spare]]
+            if {$cost < $best_cost} { set best_cost $cost; set best $spare }
+        }
+        if {$best ne ""} {
+            dict set free_spares $master [concat [lsearch -all -inline -not -exact [dict get $free_spares $master] $best] \
+                [list [dict get $cell_name $name]]]
+            dict set cell_name $name $best
+            dict set place $name [spare_xy $best]
+            incr moved
+        }
+        foreach other $order {
+            if {$other eq $name || [dict get $cell_master $other] ne $master} { continue }
+            set there [dict get $place $other]
+            set here  [dict get $place $name]
+            set before [expr {[wire_cost $name $here] + [wire_cost $other $there]}]
+            dict set place $name $there
+            dict set place $other $here
+            set after [expr {[wire_cost $name $there] + [wire_cost $other $here]}]
+            if {$after < $before} {
+                set spare [dict get $cell_name $name]
+                dict set cell_name $name [dict get $cell_name $other]
+                dict set cell_name $other $spare
+                incr moved
+            } else {
+                dict set place $name $here
+                dict set place $other $there
+            }
+        }
+    }
+    incr improved_moves $moved
+    if {$moved == 0} { break }
+}
+set new_cells [dict values $cell_name]
+puts "r133c: $improved_moves moves and swaps in [expr {$pass + 1}] passes shortened the cone's wires"
 
 # The spares leave their ties. A tie net left without loads goes with its
 # wire, and the tie cell's output stays open as before.
@@ -744,7 +836,7 @@ foreach net $candidates {
 
 # Every used spare and every net that the change touched, by name
 set handle [open $out_dir/used.txt w]
-puts $handle "# generated by eco/r133c/apply.tcl: spares of r133s that r133c uses, with the patch cell each carries"
+puts $handle "# generated by eco/r133c/apply.tcl: spares of r133s that the mend of r133c uses, with the patch cell each carries"
 dict for {name inst} $cell_name {
     set box [$inst getBBox]
     puts $handle [format "%-20s %-22s %-44s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] $name \

@@ -1,0 +1,243 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# mend.py    Logic patch of r133c on r133m's netlist
+# ==============================================================================
+
+import argparse
+import itertools
+import json
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "r133b"))
+
+from derive import Design  # noqa: E402
+from netlist import Instance, read_liberty  # noqa: E402
+
+CONTROL = "u_core.u_control."
+CONFIG  = "u_core.u_ring.config_core[%d]"
+WIDTH_BITS = 16
+WIDTH_FIELD = 15
+CLAMP_BIT = 9
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--routed", required=True, help="r133m's routed netlist")
+parser.add_argument("--used", required=True, help="r133m's list of used spares")
+parser.add_argument("--new", required=True, help="synthesized netlist of r133c's RTL")
+parser.add_argument("--liberty", nargs="+", required=True)
+parser.add_argument("--out", required=True, help="patch file (JSON)")
+parser.add_argument("--list", required=True, help="list of the patch's cells and pins")
+parser.add_argument("--work", required=True, help="folder for the logic netlist")
+args = parser.parse_args()
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+
+# The logic netlist leaves every spare out, so r133m's used spares first take
+# the names of the cells that they carry, registers the RTL's names
+os.makedirs(args.work, exist_ok=True)
+carried = {}
+for line in open(args.used):
+    fields = line.split()
+    if len(fields) >= 3 and not line.startswith("#"):
+        carried[fields[0]] = fields[2]
+if not carried:
+    sys.exit("mend: no used spare in %s" % args.used)
+text = open(args.routed).read()
+count = 0
+for spare, name in carried.items():
+    text, found = re.subn(r"^(\s*sg13g2_\w+\s+)\\?%s(\s*\()" % re.escape(spare),
+                          lambda match: "%s\\%s %s" % (match.group(1), name, match.group(2)), text, flags=re.M)
+    count += found
+if count != len(carried):
+    sys.exit("mend: %d of %d used spares found in %s" % (count, len(carried), args.routed))
+renamed = os.path.join(args.work, "r133m_named.v")
+open(renamed, "w").write(text)
+logic = os.path.join(args.work, "r133m_logic.v")
+command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "r133m", "logic_netlist.py"),
+           renamed, logic, "--liberty"] + args.liberty + ["--synth", args.new]
+if subprocess.call(command) != 0:
+    sys.exit("mend: logic_netlist.py failed")
+
+cells = read_liberty(args.liberty)
+old = Design(logic, cells)
+new = Design(args.new, cells)
+
+# ------------------------------------------------------------------------------
+# Names
+# ------------------------------------------------------------------------------
+
+def register(prefix):
+    """Q net of the register whose name is the prefix and a flop suffix."""
+    found = [name for name in old.sequential if re.fullmatch(re.escape(prefix) + r"\$_DFF_PN[01]_", name)]
+    if len(found) != 1:
+        sys.exit("mend: %d registers named %s" % (len(found), prefix))
+    instance = old.netlist.instances[found[0]]
+    return found[0], instance.pins["Q"][0]
+
+
+ready_name, ready = register(CONTROL + "a_ready")
+sources = {"a_ready": register(CONTROL + "a_ready"),
+           "prep_warm": register(CONTROL + "prep_warm"),
+           "warm_enable": register(CONFIG % 0)}
+for bit in range(WIDTH_BITS):
+    sources["prep_width%d" % bit] = register(CONTROL + "prep_width[%d]" % bit)
+    sources["start_width%d" % bit] = register(CONFIG % (WIDTH_FIELD + bit))
+
+# ------------------------------------------------------------------------------
+# Cone
+# ------------------------------------------------------------------------------
+
+# stale = (prep_warm != warm_enable) || (prep_width != max(start_width, 512))
+# valid = a_ready && !stale
+#
+# The clamp to 512 touches bits 9:0 only. Those bits are compared both ways,
+# with start_width and with 512, and the clamp condition picks one at the
+# end, so that its OR of seven bits runs beside the comparison and not in
+# front of it. In run r133c_3 the clamp came first and led the slowest path.
+cone = []
+
+
+def net(name):
+    return "r133c_" + name
+
+
+def q(key):
+    return sources[key][1]
+
+
+def cell(kind, pins):
+    cone.append({"name": "r133c_mend_%d" % len(cone), "cell": kind, "pins": pins})
+    return pins["Y" if "Y" in pins else "X"]
+
+
+def tree(kind, nets, name):
+    level = 0
+    while len(nets) > 1:
+        paired = []
+        for index in range(0, len(nets) - 1, 2):
+            paired.append(cell(kind, {"A": nets[index], "B": nets[index + 1],
+                                      "X": net("%s_%d_%d" % (name, level, index // 2))}))
+        if len(nets) % 2:
+            paired.append(nets[-1])
+        nets = paired
+        level += 1
+    return nets[0]
+
+
+def differs(bit):
+    return cell("sg13g2_xor2_1", {"A": q("prep_width%d" % bit), "B": q("start_width%d" % bit),
+                                  "X": net("width_differs_%d" % bit)})
+
+
+upper = [cell("sg13g2_xor2_1", {"A": q("prep_warm"), "B": q("warm_enable"), "X": net("warm_differs")})]
+upper += [differs(bit) for bit in range(CLAMP_BIT + 1, WIDTH_BITS)]
+unclamped = [differs(bit) for bit in range(CLAMP_BIT + 1)]
+clamped = [q("prep_width%d" % bit) for bit in range(CLAMP_BIT)]
+clamped.append(cell("sg13g2_inv_1", {"A": q("prep_width%d" % CLAMP_BIT), "Y": net("prep_low_%d" % CLAMP_BIT)}))
+high = tree("sg13g2_or2_1", [q("start_width%d" % bit) for bit in range(CLAMP_BIT, WIDTH_BITS)], "high")
+lower = cell("sg13g2_mux2_1", {"S": high, "A0": tree("sg13g2_or2_1", clamped, "clamped"),
+                               "A1": tree("sg13g2_or2_1", unclamped, "unclamped"), "X": net("lower_differs")})
+differences = [tree("sg13g2_or2_1", upper, "upper"), lower]
+fresh = cell("sg13g2_inv_1", {"A": tree("sg13g2_or2_1", differences, "stale"), "Y": net("fresh")})
+valid = cell("sg13g2_and2_1", {"A": ready, "B": fresh, "X": net("a_valid")})
+
+# ------------------------------------------------------------------------------
+# Loads of a_ready that take a_valid
+# ------------------------------------------------------------------------------
+
+for item in cone:
+    instance = Instance(item["name"], item["cell"])
+    instance.pins = {pin: [value] for pin, value in item["pins"].items()}
+    old.netlist.instances[item["name"]] = instance
+    for pin, value in item["pins"].items():
+        if cells[item["cell"]].directions[pin] == "output":
+            old.driver[value] = (item["name"], pin, 0)
+        else:
+            old.loads.setdefault(value, []).append((item["name"], pin, 0))
+
+# Gate inputs only: the register's scan successor keeps a_ready
+candidates = sorted((load, pin) for load, pin, _ in old.loads[ready]
+                    if load not in old.sequential and not load.startswith("r133c_mend_"))
+
+# Nets after the candidates, up to the registers
+fanout = set()
+stack = [old.netlist.instances[load].pins[output][0] for load, _ in candidates
+         for output in old.netlist.instances[load].pins
+         if cells[old.netlist.instances[load].cell].directions[output] == "output"]
+while stack:
+    current = stack.pop()
+    if current in fanout:
+        continue
+    fanout.add(current)
+    for load, pin, _ in old.loads.get(current, []):
+        if load in old.sequential:
+            continue
+        instance = old.netlist.instances[load]
+        for output, bits in instance.pins.items():
+            if cells[instance.cell].directions[output] == "output":
+                stack.append(bits[0])
+old_ends = old.endpoints()
+new_ends = new.endpoints()
+# Scan inputs are no endpoints of the synthesis, which has no chains
+reached = sorted(key for key, value in old_ends.items() if (value in fanout or value == ready) and key in new_ends)
+
+
+def differing(keys):
+    out = []
+    for key in keys:
+        if key not in old_ends:
+            sys.exit("mend: endpoint %s of the synthesis is not in r133m's netlist" % key)
+        if old.evaluate(old_ends[key]) != new.evaluate(new_ends[key]):
+            out.append(key)
+    return out
+
+
+def connect(choice):
+    for (load, pin), take in zip(candidates, choice):
+        old.netlist.instances[load].pins[pin] = [valid if take else ready]
+    for key in fanout:
+        old.signature.pop(key, None)
+
+
+# The one choice of loads under which every endpoint equals the synthesis of
+# r133c's RTL; simulation of 4,096 random cycles per endpoint decides
+found = []
+for choice in itertools.product([0, 1], repeat=len(candidates)):
+    connect(choice)
+    if not differing(reached):
+        found.append(choice)
+if len(found) != 1:
+    sys.exit("mend: %d choices of a_ready's %d loads match the synthesis" % (len(found), len(candidates)))
+if not any(found[0]):
+    sys.exit("mend: no load of a_ready takes a_valid, so the synthesis has r133m's function")
+connect(found[0])
+missed = differing(sorted(new_ends))
+if missed:
+    sys.exit("mend: %d endpoints differ from the synthesis, first %s" % (len(missed), missed[0]))
+
+# ------------------------------------------------------------------------------
+# Patch
+# ------------------------------------------------------------------------------
+
+taps = {value: {"driver": [name, "Q"]} for name, value in sources.values()}
+reconnect = [{"instance": load, "pin": pin, "net": valid}
+             for (load, pin), take in zip(candidates, found[0]) if take]
+patch = {"instances": cone, "reconnect": reconnect, "taps": taps, "new_registers": [],
+         "missing_endpoints": [], "clock_siblings": {}}
+with open(args.out, "w") as handle:
+    json.dump(patch, handle, indent=1, sort_keys=True)
+
+with open(args.list, "w") as handle:
+    handle.write("# generated by eco/r133c/mend.py: the logic patch of r133c on r133m's netlist\n")
+    handle.write("# %d cells, %d reconnected pins of %d loads of a_ready, %d endpoints equal to the synthesis\n"
+                 % (len(cone), len(reconnect), len(candidates), len(new_ends)))
+    for item in cone:
+        handle.write("%-9s %-24s %s\n" % ("cell", item["cell"], item["name"]))
+    for (load, pin), take in zip(candidates, found[0]):
+        handle.write("%-9s %-24s %s/%s\n" % ("pin", valid if take else ready, load, pin))
+print("mend: %d cells, %d of a_ready's %d loads take a_valid, %d endpoints equal to the synthesis"
+      % (len(cone), len(reconnect), len(candidates), len(new_ends)))
