@@ -14,7 +14,9 @@ a_valid in place of a_ready. eco/r133c/mend.py therefore builds the
 comparison and one AND gate on r133m's netlist, and moves gate inputs that
 read a_ready to the new net. It tries each choice of a_ready's five gate
 loads and keeps the one under which every register input and output port
-simulates equal (4,096 random cycles) to the synthesis of r133c's RTL:
+simulates equal (4,096 random cycles) to the synthesis of r133c's RTL. Run
+r133c_5 found that check blind to the comparison and the mend wrong in the
+polarity of start_width bit 12:
 
 .. code-block:: text
 

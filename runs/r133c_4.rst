@@ -53,6 +53,9 @@ By the moved load it is -1.935 ns through the pair change (``_57622_``),
 -1.258 ns and -0.606 ns through two other gates of the change, and
 +0.154 ns into a_ready's own input.
 
+Its netlist carries run r133c_3's inverted start_width bit 12 and is not
+equivalent to r133c's RTL (run r133c_5).
+
 This is the third attempt at r133c's setup, after runs r133c_2 and r133c_3,
 so the miss stands in signoff/pending (bsf_chip_133c:slack) with this
 figure, and r133c goes on to sign-off and hand-off from this database.

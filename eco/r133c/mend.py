@@ -7,13 +7,14 @@ import argparse
 import itertools
 import json
 import os
+import random
 import re
 import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "r133b"))
 
-from derive import Design  # noqa: E402
+from derive import FULL, WIDTH, Design  # noqa: E402
 from netlist import Instance, read_liberty  # noqa: E402
 
 CONTROL = "u_core.u_control."
@@ -70,22 +71,51 @@ new = Design(args.new, cells)
 # Names
 # ------------------------------------------------------------------------------
 
+# A register that resets to 1 is a reset-to-0 flip-flop that stores the
+# inverted value, so its Q carries the complement of the RTL's bit
+# (config_core[27], start_width bit 12, resets to 1)
 def register(prefix):
-    """Q net of the register whose name is the prefix and a flop suffix."""
+    """Name, Q net and inversion of the register named by the prefix."""
     found = [name for name in old.sequential if re.fullmatch(re.escape(prefix) + r"\$_DFF_PN[01]_", name)]
     if len(found) != 1:
         sys.exit("mend: %d registers named %s" % (len(found), prefix))
     instance = old.netlist.instances[found[0]]
-    return found[0], instance.pins["Q"][0]
+    inverted = found[0].endswith("$_DFF_PN1_")
+    if inverted and not re.match(r"sg13g2_s?dfrbpq?_", instance.cell):
+        sys.exit("mend: %s resets to 1 on %s, which is not a reset-to-0 flip-flop" % (found[0], instance.cell))
+    return found[0], instance.pins["Q"][0], inverted
 
 
-ready_name, ready = register(CONTROL + "a_ready")
+ready_name, ready, _ = register(CONTROL + "a_ready")
 sources = {"a_ready": register(CONTROL + "a_ready"),
            "prep_warm": register(CONTROL + "prep_warm"),
            "warm_enable": register(CONFIG % 0)}
 for bit in range(WIDTH_BITS):
     sources["prep_width%d" % bit] = register(CONTROL + "prep_width[%d]" % bit)
     sources["start_width%d" % bit] = register(CONFIG % (WIDTH_FIELD + bit))
+
+# Random cycles almost never hold the prepared values equal to the loaded
+# configuration, so a_valid would read 0 in nearly all of them and hide a
+# wrong mend (run r133c_4's sign-off). In half of the cycles the
+# prepared registers are made equal to the configuration that they compare
+# with, in both netlists alike.
+equal = random.Random(1).getrandbits(WIDTH)
+for design in (old, new):
+    config = [design.evaluate(design.netlist.instances[name].pins["Q"][0]) ^ (FULL if inverted else 0)
+              for name, _, inverted in [sources["start_width%d" % bit] for bit in range(WIDTH_BITS)]]
+    high = 0
+    for bit in range(CLAMP_BIT, WIDTH_BITS):
+        high |= config[bit]
+    limit = [config[bit] & high if bit < CLAMP_BIT else config[bit] | (FULL ^ high) if bit == CLAMP_BIT
+             else config[bit] for bit in range(WIDTH_BITS)]
+    warm_name, _, warm_inverted = sources["warm_enable"]
+    warm = design.evaluate(design.netlist.instances[warm_name].pins["Q"][0]) ^ (FULL if warm_inverted else 0)
+    pairs = [(sources["prep_width%d" % bit], limit[bit]) for bit in range(WIDTH_BITS)]
+    pairs.append((sources["prep_warm"], warm))
+    for (register_name, _, inverted), value in pairs:
+        prepared = design.netlist.instances[register_name].pins["Q"][0]
+        stored = value ^ (FULL if inverted else 0)
+        design.signature[prepared] = (equal & stored) | ((FULL ^ equal) & design.evaluate(prepared))
 
 # ------------------------------------------------------------------------------
 # Cone
@@ -105,8 +135,18 @@ def net(name):
     return "r133c_" + name
 
 
+true_nets = {}
+
+
 def q(key):
-    return sources[key][1]
+    name, value, inverted = sources[key]
+    if not inverted:
+        return value
+    if key not in true_nets:
+        true_nets[key] = net("true_" + key)
+        cone.append({"name": "r133c_mend_%d" % len(cone), "cell": "sg13g2_inv_1",
+                     "pins": {"A": value, "Y": true_nets[key]}})
+    return true_nets[key]
 
 
 def cell(kind, pins):
@@ -223,7 +263,7 @@ if missed:
 # Patch
 # ------------------------------------------------------------------------------
 
-taps = {value: {"driver": [name, "Q"]} for name, value in sources.values()}
+taps = {value: {"driver": [name, "Q"]} for name, value, _ in sources.values()}
 reconnect = [{"instance": load, "pin": pin, "net": valid}
              for (load, pin), take in zip(candidates, found[0]) if take]
 patch = {"instances": cone, "reconnect": reconnect, "taps": taps, "new_registers": [],

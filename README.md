@@ -11,8 +11,8 @@ status image. r133s is r133b with 70 clusters of tied spare cells, the
 stepping whose base layers are made, and r133m is a change made on it in
 metal and via layers alone, from those spares, that adds a result
 backpressure bit and a revision mark to the status image. r133c is made on
-r133s in the same way with r133m's change and one more: every field of a
-pair's configuration is the one in force at its pair start. Up to r133m a
+r133m's routed database in the same way, with one more change: every field
+of a pair's configuration is the one in force at its pair start. Up to r133m a
 ring load between the next pair's start-value preparation and its pair
 start gave that pair the new pass limit, convergence shift and damping with
 the old start width or warm-start setting (specification 1.1). The specification is doc/plan.rst, doc/interface.rst gives
