@@ -98,3 +98,4 @@ r133c_2,2026-12-29,ffedab8,routed (ECO),1,7.5188,-36.424,-857.487,0.255,,0,,,met
 r133c_3,2026-12-29,1009000,routed (ECO),1,7.5188,-5.290,-201.840,0.256,,0,,,metal-only mend of r133m: comparison and one AND on 89 spares and 4 of a_ready's 5 gate loads moved (every endpoint simulates equal to the synthesis); setup missed at slow through the clamp and an OR tree spread over clusters from x 1020 to 2152 um
 r133c_4,2026-12-29,1009000,routed (ECO),1,7.5188,-1.935,-54.373,0.256,,0,,,mend with the clamp picked at the end of the comparison and spares kept in the cone's box with moves and swaps (79 spares); placement estimate -0.915; third attempt at r133c's setup so listed as bsf_chip_133c:slack
 r133c_5,2026-12-29,0f0cc2b,routed (ECO),1,7.5188,-1.643,-42.524,0.256,,0,,,mend with start_width bit 12 read at its true polarity (its reset-to-1 register stores the complement) and a check that makes prepared and loaded values equal in half of the cycles; r133c_4's netlist failed the sign-off's equivalence on 44 registers for that bit; 91 spares
+l2_signoff_5,2026-12-29,ef40a7d,sign-off (whole),2,7.5188,0.065,0,0.052,0,0,,1521450,SIGNOFF FAIL: 27 passed; clocks failed on one clock pin (pair_pick[0] at 192 ps typical against 150 ps); routing open on its tool row; 1 h 34 min at 12 threads and 26.0 GB peak
