@@ -217,8 +217,8 @@ corner, 1.84 ns at typical and 1.24 ns at the fast corner (mean arrival in
 the base sign-off of run closure_5). The latest register and SRAM clock pin
 sees the edges after the pad input at the slow corner as given below, from
 ``make final-clock-check`` on the sign-off's own extraction of each
-database, which carries 1.12 times the wire capacitance at slow (run
-clock_corner_1). The falling edge is over the 3.5 ns limit in every
+database, which carries 1.12 times the wire capacitance at slow (runs
+clock_corner_1 and, for r133c, r133c_5). The falling edge is over the 3.5 ns limit in every
 one-lane revision, by 31 to 41 ps. The rising edge, and the skew of at most
 0.508 ns at slow, 0.340 ns at typical and 0.247 ns at fast, meet their
 limits.
@@ -231,6 +231,7 @@ r133       2.851        3.535
 r133b      2.847        3.531
 r133s      2.847        3.532
 r133m      2.847        3.532
+r133c      2.847        3.532
 =========  ===========  ============
 
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock.
@@ -565,9 +566,9 @@ power figures of sections 3, 4, 9 and 10 and the views of section 11 are
 the one-lane part's and do not hold: the derivative's pads stand on a die
 212 um larger at wider gaps, given in section 14.2, with its pin margins,
 clocks, power, views and closing rounds in sections 14.3 to 14.7. Its
-figures come from the final database of run l2_close_2, made by three
-closing rounds on the routed database of run l2_route_4, unless a section
-names another run. The five one-lane revisions stay as released in 1.2.
+figures come from the final database of run l2_rebuild_3, made by three
+closing rounds on that run's routed database, unless a section names
+another run. The five one-lane revisions stay as released in 1.2.
 
 The outline is given in the table below, from run l2_floorplan_1.
 
@@ -712,44 +713,39 @@ ring_dout                         out   53.275      5.176      55.821     2.947 
 14.4 Clocks
 -----------
 
-The clk_core tree of the derivative of release 2.0, measured by the
-project's clock check on the final database of run l2_close_2 with the
-flow's own nominal extraction at every corner and without derates, is given
-below. The sinks are the register and SRAM clock pins. On that extraction
-every corner meets the 3.5 ns insertion and 0.6 ns skew of section 4 on
-both edges, with at least 0.2 ns of skew margin and 98 ps of insertion
-margin on the falling edge at slow. The check on the sign-off's per-corner
-parasitics, which raise the one-lane part's slow insertion by about 50 ps
-(section 4), has not been run on this layout.
+The clk_core tree of the derivative, measured by ``make
+final-clock-check`` on the final database of run l2_rebuild_3 with the
+sign-off's per-corner parasitics of its hand-off (1.12 times the wire
+capacitance at slow, 0.88 at fast) and without derates, is given below. The
+sinks are the register and SRAM clock pins. Insertion meets the 3.5 ns of
+section 4 on both edges at every corner, with 105 ps of margin on the
+falling edge at slow. Skew at slow is 0.602 ns on the rising edge against
+0.6 ns, which is listed in signoff/pending, and every other skew meets.
 
 ======  ====  ===============  ===============  =======
 Corner  Edge  Earliest sink    Latest sink      Skew
 ======  ====  ===============  ===============  =======
-slow    rise  2.397 ns         2.743 ns         0.346 ns
-slow    fall  3.002 ns         3.402 ns         0.399 ns
-typ     rise  1.614 ns         1.828 ns         0.213 ns
-typ     fall  2.016 ns         2.263 ns         0.247 ns
-fast    rise  1.137 ns         1.310 ns         0.173 ns
-fast    fall  1.391 ns         1.586 ns         0.195 ns
+slow    rise  1.831 ns         2.727 ns         0.602 ns
+slow    fall  2.504 ns         3.395 ns         0.600 ns
+typ     rise  1.185 ns         1.778 ns         0.380 ns
+typ     fall  1.637 ns         2.218 ns         0.371 ns
+fast    rise  0.819 ns         1.233 ns         0.255 ns
+fast    fall  1.107 ns         1.514 ns         0.250 ns
 ======  ====  ===============  ===============  =======
 
 The tree is built on global-route parasitics at the tree stage, trimmed on
 the routing stage's extraction, and trimmed again in each closing round on
-the sign-off's extraction (runs l2_clock_2 and l2_route_4). The clock
-gates' own clock pins, which the table leaves out, arrive from 1.779 ns
-rising at slow.
+the sign-off's extraction (runs l2_clock_2, l2_route_4 and l2_rebuild_3).
 
 14.5 Power and static drop
 --------------------------
 
 The project's own static check (``make ir`` with the derivative's
-variables, 7.5188 ns) gives 2.211% on VDD (26.53 mV) and 2.333% on VSS
-(28.00 mV) against the 3% limit on the final databases of runs l2_route_4
-and l2_close_2,
-through the same supply pads as the one-lane part. The sign-off's power
-and static-drop checks have not been run on that database. On the earlier
-final database of run l2_close_1 they passed, with 85.05 mW in the
-workload at the typical corner (run l2_signoff_2).
+variables, 7.5188 ns) gives 2.237% on VDD (26.84 mV) and 2.360% on VSS
+(28.32 mV) against the 3% limit, through the same supply pads as the
+one-lane part. The sign-off's power and static-drop checks pass on the same
+database, with 81.05 mW in the workload at the typical corner (run
+l2_signoff_5).
 
 14.6 Views
 ----------
@@ -759,13 +755,12 @@ from its final database: the GDS, DEF, abstract LEF and netlist, the
 sign-off's extraction at each corner, a Liberty timing view a corner (each
 in a session of its own at 7.5188 ns) and the SDC of each mode, with a
 manifest that gives each file's size, hash and origin. ``make l2-views``
-writes the flow's own Liberty views beside the final database. Written
-with ``L2_REV=build/l2/final_3`` on the final database of run l2_close_2,
-the GDS, DEF and netlist hashes in the manifest (a9bafb56, 0041bb1c,
-b5c7f5bb) are those of that run. The first rising entry of res_data[0]'s
-arc from clk_if reads 7.587 ns in the slow view, 4.725 ns in the typical
-and 3.257 ns in the fast one, so that the fast view does not carry the
-slow corner's clock-to-output.
+writes the flow's own Liberty views beside the final database. On the
+final database of run l2_rebuild_3 the GDS, DEF and netlist hashes in the
+manifest begin 674bf703, 7d51de63 and 5f36d91f. The first rising entry of
+res_data[0]'s arc from clk_if reads 7.494 ns in the slow view, 4.663 ns in
+the typical and 3.202 ns in the fast one, so that the fast view does not
+carry the slow corner's clock-to-output.
 
 14.7 Closing rounds
 -------------------
@@ -776,23 +771,20 @@ routed database, each on the sign-off's own extraction of the round before
 trim, and the last repairs timing alone. The instances that each round
 added, resized, moved or removed are listed in l2/close_1_touched.txt,
 l2/close_2_touched.txt and l2/close_3_touched.txt, written by
-l2/finish.tcl (runs l2_route_4 and l2_close_2). Their slack at slow in
-func, on each round's own timing before the reroute of the touched nets,
-is given below.
+l2/finish.tcl (run l2_rebuild_3). Their slack at slow in func, on each
+round's own timing before the reroute of the touched nets, is given below.
 
 =======  ===========================  ==========================  ======================================
 Round    Setup wns before, after      Hold wns before, after      Instances
 =======  ===========================  ==========================  ======================================
-close_1  -0.813, +0.052 ns            +0.003, +0.032 ns           77 added (50 clock trim buffers), 23
-                                                                  resized, 12 moved; 159 nets rerouted
-close_2  -0.450, +0.063 ns            +0.019, +0.032 ns           52 added (42 clock trim buffers), 7
-                                                                  resized, 2 moved; 107 nets rerouted
-close_3  -0.144, +0.042 ns            +0.014, +0.031 ns           2 added, 5 resized, 3 moved; 13 nets
-                                                                  rerouted
+close_1  -0.571, +0.059 ns            -0.105, +0.044 ns           46 added (39 clock trim buffers), 14
+                                                                  resized, 4 moved; 122 nets rerouted
+close_2  +0.028, +0.052 ns            -0.004, +0.046 ns           13 added (11 clock trim buffers), 3
+                                                                  resized, 2 moved; 33 nets rerouted
+close_3  +0.065, +0.065 ns            +0.052, +0.052 ns           none
 =======  ===========================  ==========================  ======================================
 
-The setup miss before the repair of the first two rounds is their own
-trim's, and close_3 starts from the sign-off's reading of close_2
-(``u_fma.s2_flush``, -0.144 ns). Shift mode kept +15.6 ns of setup and at
-least +0.031 ns of hold in every round. The three rounds added or moved
-147 of 97,788 cells (0.150%).
+The routed stage read -0.180 ns, so the first round's clock trim took setup
+to -0.571 ns before its repair.
+Shift mode kept +15.7 ns of setup and at least +0.052 ns of hold in every
+round. The three rounds added or moved 65 of 97,444 cells (0.067%).

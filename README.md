@@ -160,18 +160,19 @@ and sign-off figures.
 | Layers changed | r133m: none below Metal1 | all | Metal1 to Metal5 and vias (make r133m, masks.txt) |
 
 r133c (`make r133c`, eco/r133c.mk, sign-off configuration
-signoff/bsf_chip_133c.toml) is not released and not signed off yet. Its
-function checks pass: the chip bench, coverage and mutants of
-`make r133c-function`, the unit benches, 4 of 4 mutants of the changed
-lines, and the port runs that load the ring between a pair's start-value
-preparation and its start, which fail on r133m (`make extra-r133m-fault`).
-Its metal-only change is larger than r133m's: the changed pair-change term
-reaches 40 register inputs, so the cone of both patches takes 434 spares.
-Its routes stopped first on tie nets left without a load, which the route
-script now removes, and then on two nets whose gates stay over the antenna
-ratio (245 against 200 at Metal4) after three rounds of spare diodes and a
-layer-jumper repair, so r133c has no routed database yet and no sign-off
-(run r133c_1).
+signoff/bsf_chip_133c.toml) is not released and **not signed off**: setup
+at slow misses by 1.643 ns on 44 register inputs of the pair change, and
+that miss stands in signoff/pending after three attempts (runs r133c_2 to
+r133c_5). Typical and fast setup and every hold meet. Its function checks
+pass: the chip bench, coverage and mutants of `make r133c-function`, the
+unit benches, 4 of 4 mutants of the changed lines, and the port runs that
+load the ring between a pair's start-value preparation and its start, which
+fail on r133m (`make extra-r133m-fault`). It is made from r133m's routed
+database by eco/r133c/mend.py, which builds the comparison of the prepared
+and the loaded start width and warm-start setting and one AND gate on
+r133m's netlist, 91 spares in all, and routes 157 nets in metal and via
+layers alone (run r133c_5). The mend's 7 to 9 levels of unit-size spares in
+clusters 190 um apart are what misses setup.
 
 ## Two-lane derivative
 
@@ -185,60 +186,50 @@ revisions base to r133m stay as released in 1.2, and `make
 check-release-sources` holds every file that their release run reads to
 release 1.2 by hash.
 
-The derivative's sources now take the r133c patch, and its layout at the
-head of main is **not closed**: the flow with the patch missed setup at slow
-from detailed placement on, by 0.765 ns after the second closing round on
-the state-word register's path through the pair select, and its last
-closing round stopped in the resizer (run l2_rebuild_2). The table and the
-paragraphs below are those of release 2.0 (commit fc02c78), whose
-derivative takes a pair's start width and warm-start setting at its
-start-value preparation, as r133m does.
+The derivative's sources take the r133c patch, so every field of a pair's
+configuration is the one in force at its pair start. Its layout at the head
+of main (run l2_rebuild_3) holds each pair's bit of the pair select in its
+state channel's fence, and it meets setup and hold at sign-off.
 
-<img src="doc/images/l2_routed.png" width="360" alt="Final bsf_chip_l2 after its closing rounds (run l2_route_4): state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
+<img src="doc/images/l2_routed.png" width="360" alt="Final bsf_chip_l2 after its closing rounds (run l2_rebuild_3): state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
 
-The derivative is **not signed off**: its whole sign-off gives SIGNOFF
-OPEN, with 28 groups passed and routing open on its tool row alone (run
-l2_signoff_4, on the final database of run l2_close_2: three closing
-rounds on run l2_route_4's routed database). Every own check passes on the
-same database (run l2_close_2). Release 2.0's run of the derivative, `make
-signoff-l2` from a clean clone of commit fc02c78 beside the checkout (run
-l2_release_2), rebuilt that database byte for byte in 2 h 5 min, gave the
-same verdict and figures (but the bench's own time; lock passed), passed every
-own check, and gave SIGNOFF FAIL under the release bars with the routing
-tool row the only failed check; it took 3 h 49 min with a memory peak of
-27.3 GB and no swap. Run l2_release_1 did the same from aee379b in 3 h 41
-min (peak 27.7 GB). The one-lane
-revisions' release run of 2.0 has not been made yet. The earlier whole sign-off, run
-l2_signoff_2 on run l2_close_1's final database, failed drc on Metal4 fill
-coverage in two windows, which the GDS step now fixes (run l2_fill_1), and
-record, which a run with `--record` now writes. Its RTL is frozen at the
-commit given below. The figures in the table below come from the runs that
-the run column names.
+The derivative is **not signed off**: its whole sign-off gives SIGNOFF FAIL
+with 27 groups passed, routing open on its tool row, and clocks failed on
+one clock pin, the pair select register of channel 0 at 192 ps of slew at
+typical against 150 ps (run l2_signoff_5). That register sits 400 um from
+the buf_16 of its tree net, and the miss stands in signoff/pending. The own
+clock check on the hand-off's per-corner parasitics misses skew at slow by
+2 ps (0.602 ns rising), also listed, and every other own check passes on
+the same database. Release 2.0's derivative (commit fc02c78, runs
+l2_signoff_4 and l2_release_2) gave SIGNOFF OPEN with the routing tool row
+alone, and takes a pair's start width and warm-start setting at its
+start-value preparation, as r133m does. The figures below come from the
+runs that the run column names.
 
 | Target | Limit | bsf_chip_l2 | Run |
 |---|---|---|---|
-| Bench, locked testbench | 12 runs pass | 12 of 12, `FIGURE lanes 2`, 4,608 cycles per position, 70.96 ms a profile | l2-function, l2_signoff_4 |
-| Coverage, mutants | signoff bars | 99.68% lines, 99.37% branches; 27 of 30 and 18 of 20 caught, survivor 92 proved unseen | l2-function, extra-proof-lane |
-| Synthesis | at most 96,000 cells | 75,535 cells, 1.10 mm2, 10,695 flops, 61 clock gates | l2_synth_1 |
-| Outline | square core at 54% +/- 1, die at most 8,110,000 um2 | core 2,086.56 um, die 2,847 um (8,105,409 um2), planned 54.35% | l2_floorplan_1 |
-| Placed setup, slow, OCV and uncertainty | func >= -0.376 ns, shift met | +0.131 ns func, +17.18 ns shift, TNS 0 | l2_place_1 |
-| Global route | no overflow | 0, and no overflowing tile in the routed stage's reroute | l2_route_4 |
-| Detailed route | clean | 0 DRC violations and 0 antenna nets after the closing rounds | l2_close_2 |
-| clk_core insertion, slow, extracted | <= 3.5 ns both edges | 2.743 ns rising, 3.402 ns falling | l2_route_4, l2_close_2 |
-| clk_core skew, extracted | <= 0.6 ns every corner | 0.346 / 0.399 ns slow, 0.213 / 0.247 typical, 0.173 / 0.195 fast | l2_close_2 |
-| Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467, shift simulation passes | l2_close_2 |
+| Bench, locked testbench | 12 runs pass | 17 of 17 items pass, `FIGURE lanes 2`, 4,608 cycles per position, 70.96 ms a profile | l2_signoff_5 |
+| Coverage, mutants | signoff bars | pass (coverage 3 of 3, mutants 2 of 2 items) | l2_signoff_5 |
+| Synthesis | at most 96,000 cells | 75,692 cells | l2_signoff_5 |
+| Outline | square core at 54% +/- 1, die at most 8,110,000 um2 | core 2,086.56 um, die 2,847 um (8,105,409 um2) | l2_floorplan_1 |
+| Placed setup, slow, OCV and uncertainty | func >= -0.376 ns, shift met | +0.040 ns func | l2_rebuild_3 |
+| Global route | no overflow | 0 overflow, worst slack +0.166 ns | l2_rebuild_3 |
+| Detailed route | clean | one open tie net rerouted by the connect stage; 0 DRC violations at sign-off | l2_rebuild_3, l2_signoff_5 |
+| clk_core insertion, slow, sign-off parasitics | <= 3.5 ns both edges | 2.727 ns rising, 3.395 ns falling | l2-own-checks on l2_rebuild_3 |
+| clk_core skew, sign-off parasitics | <= 0.6 ns every corner | **0.602 ns, over** / 0.600 ns slow, 0.380 / 0.371 typical, 0.255 / 0.250 fast | l2-own-checks on l2_rebuild_3 |
+| Clock pin slew (sign-off) | <= 150 ps at typical | **192 ps at one pin, over** | l2_signoff_5 |
+| Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467, shift simulation passes | l2-own-checks on l2_rebuild_3 |
 | Spares | half a point of the core | 91 clusters, 1,729 cells, 20,309 um2 (0.466%) | l2_floorplan_1, spec 12.8 |
-| Core utilization, own check | 54% +/- 1 | 54.77% (55.19% before the fixes of run l2_area_1) | l2_close_2 |
-| Static IR drop, own check | <= 3% | 2.211% VDD, 2.333% VSS | l2_close_2 |
-| Pin margins | >= 0 | 2.622 ns least setup (result outputs, slow), 0.601 ns least hold (ring inputs, fast) | l2-pin-timing on l2_close_2 |
-| Setup, hold, sign-off | WNS >= 0, func and shift, all corners | +0.070 ns setup at slow (func), +0.031 ns hold at fast (func and shift), every corner and mode met | l2_signoff_4 |
-| DRC, LVS, antennas (sign-off) | clean | 0 markers counted on 863 rules and density (799 Pad.fR markers inside the kit's pad cells not counted), LVS and antennas clean | l2_signoff_4 |
-| Power (sign-off, workload, typical) | reported | 80.79 mW | l2_signoff_4 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, routing open on its tool row | l2_signoff_4 |
+| Core utilization, own check | 54% +/- 1 | 54.55% | l2-own-checks on l2_rebuild_3 |
+| Static IR drop, own check | <= 3% | 2.237% VDD, 2.360% VSS | l2-own-checks on l2_rebuild_3 |
+| Setup, hold, sign-off | WNS >= 0, func and shift, all corners | +0.065 ns setup at slow (func), +0.052 ns hold at fast, every corner and mode met | l2_signoff_5 |
+| DRC, LVS, antennas (sign-off) | clean | 0 markers counted (799 Pad.fR markers inside the kit's pad cells not counted), LVS and antennas clean | l2_signoff_5 |
+| Power (sign-off, workload, typical) | reported | 81.05 mW | l2_signoff_5 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, clocks failed on one pin, routing open on its tool row | l2_signoff_5 |
 
 The stage-by-stage area (``make l2-area``) and the fixes that took
-utilization from 55.19% to 54.77% are in runs l2_area_1 and l2_route_4. The
-aim of 54.7% is missed by 0.07 point. The clock was read from the pad in
+utilization from 55.19% to 54.77% are in runs l2_area_1 and l2_route_4, and
+run l2_rebuild_3 ends at 54.55%, under the aim of 54.7%. The clock was read from the pad in
 run l2_clock_2: the routed trim had balanced the tree against a routing
 detour that its own reroute took back, so the first two closing rounds now
 trim the residue on the sign-off's extraction, and a third round without a
