@@ -691,23 +691,21 @@ West   21     230.0   402.0   spec_data[0]        sg13g2_IOPadIn
 
 The worst setup and hold slack of each port group of the derivative
 against the budgets of section 9.1 is given below in ns. The figures come
-from ``l2/pin_timing.tcl`` on the final database of run l2_close_2
-(build/l2/final_3) with the sign-off's extraction of it (``make
-l2-pin-timing L2_REV=build/l2/final_3``). They equal those of run
-l2_route_4's final database, before the third closing round, to the
-picosecond but for the typical setup of the ring inputs (55.956 ns there). Every group keeps at
-least 0.6 ns at every corner, and the result outputs, whose data leave the
-state column's far end, have the least setup margin.
+from ``l2/pin_timing.tcl`` on the final database of run l2_rebuild_3 with
+the sign-off's extraction of it (``make l2-pin-timing``). Every group keeps
+at least 0.36 ns at every corner. The result outputs, whose data leave the
+state column's far end, have the least setup margin, and the ring inputs
+the least hold margin (0.369 ns at fast, 0.601 ns on release 2.0's layout).
 
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 Pins                              Dir   Slow setup  Slow hold  Typ setup  Typ hold  Fast setup  Fast hold
 ================================  ====  ==========  =========  =========  ========  ==========  =========
-spec_data, spec_valid, spec_last  in    4.807       2.133      7.221      1.206     8.520       0.714
-spec_ready                        out   5.179       5.599      7.725      3.228     8.993       2.105
-res_data, res_valid, res_last     out   2.622       5.463      5.860      3.183     7.625       2.103
-res_ready                         in    5.150       2.905      7.339      1.683     8.541       1.047
-ring_din, ring_load               in    53.441      1.544      55.955     0.935     57.295      0.601
-ring_dout                         out   53.275      5.176      55.821     2.947     57.108      1.907
+spec_data, spec_valid, spec_last  in    4.692       2.026      7.145      1.166     8.487       0.715
+spec_ready                        out   5.089       5.694      7.681      3.274     8.966       2.132
+res_data, res_valid, res_last     out   2.679       5.403      5.992      3.139     7.757       2.069
+res_ready                         in    5.149       2.603      7.370      1.545     8.586       0.984
+ring_din, ring_load               in    55.264      1.003      57.028     0.598     58.021      0.369
+ring_dout                         out   53.742      5.089      56.120     2.870     57.283      1.843
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 
 14.4 Clocks

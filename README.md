@@ -222,6 +222,7 @@ runs that the run column names.
 | Spares | half a point of the core | 91 clusters, 1,729 cells, 20,309 um2 (0.466%) | l2_floorplan_1, spec 12.8 |
 | Core utilization, own check | 54% +/- 1 | 54.55% | l2-own-checks on l2_rebuild_3 |
 | Static IR drop, own check | <= 3% | 2.237% VDD, 2.360% VSS | l2-own-checks on l2_rebuild_3 |
+| Pin margins | >= 0 | 2.679 ns least setup (result outputs, slow), 0.369 ns least hold (ring inputs, fast) | l2-pin-timing on l2_rebuild_3 |
 | Setup, hold, sign-off | WNS >= 0, func and shift, all corners | +0.065 ns setup at slow (func), +0.052 ns hold at fast, every corner and mode met | l2_signoff_5 |
 | DRC, LVS, antennas (sign-off) | clean | 0 markers counted (799 Pad.fR markers inside the kit's pad cells not counted), LVS and antennas clean | l2_signoff_5 |
 | Power (sign-off, workload, typical) | reported | 81.05 mW | l2_signoff_5 |
