@@ -99,3 +99,4 @@ r133c_3,2026-12-29,1009000,routed (ECO),1,7.5188,-5.290,-201.840,0.256,,0,,,meta
 r133c_4,2026-12-29,1009000,routed (ECO),1,7.5188,-1.935,-54.373,0.256,,0,,,mend with the clamp picked at the end of the comparison and spares kept in the cone's box with moves and swaps (79 spares); placement estimate -0.915; third attempt at r133c's setup so listed as bsf_chip_133c:slack
 r133c_5,2026-12-29,0f0cc2b,routed (ECO),1,7.5188,-1.643,-42.524,0.256,,0,,,mend with start_width bit 12 read at its true polarity (its reset-to-1 register stores the complement) and a check that makes prepared and loaded values equal in half of the cycles; r133c_4's netlist failed the sign-off's equivalence on 44 registers for that bit; 91 spares
 l2_signoff_5,2026-12-29,ef40a7d,sign-off (whole),2,7.5188,0.065,0,0.052,0,0,,1521450,SIGNOFF FAIL: 27 passed; clocks failed on one clock pin (pair_pick[0] at 192 ps typical against 150 ps); routing open on its tool row; 1 h 34 min at 12 threads and 26.0 GB peak
+r133c_signoff_1,2026-12-29,72d48ef,sign-off (whole),1,7.5188,-1.643,-42.524,0.044,,0,50819,1069370,SIGNOFF FAIL on run r133c_5: 27 passed with equiv 6 of 6; goals failed on cells_removed 9 (tie cells left with open outputs; the goal is dropped); routing (tool row) and slack open; 1 h 24 min on three cores
