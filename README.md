@@ -241,20 +241,12 @@ run's memory schedule is in runs memory_1 and closure_8; that run of release 2.0
 been made, and its estimate of about 4.9 hours (signoff/pending,
 release_wall_time) stands unmeasured.
 
-CI (`.ci/run`) passed in 1,012 s (16 min 52 s) with an empty HOME from a
-clean clone of commit 61d6f95, with build/ linked to an empty folder, on
-this machine while idle (load 0.6 at its start), under the aim of 20
-minutes and with every check in it; the CI run of commit 1bc19e5 reported
-978 s. Commit fc02c78 added the release schedule's checks to `make ci`
-(`make release-job-check` and `make release-schedule` with their bad
-targets). With them, CI passed in 1,015 s (16 min 55 s) from a clean clone
-of commit e9d8c74 with an empty HOME and build/ linked to an empty folder,
-on this machine while idle (load 0.2 at its start). r133c's function
-checks, unit benches, mutants and port runs joined `make ci` at commit
-120d6ef. With them CI passed in 1,501 s (25 min 1 s) from a clean clone of
-commit cbea34f with an empty HOME and build/ linked to an empty folder, on
-this machine while idle (load 0.6 at its start), over the aim of 20
-minutes; signoff/pending lists it as `ci_time`.
+CI (`.ci/run`) passed in 1,285 s (21 min 25 s) from a clean clone of
+commit 72d48ef with an empty HOME and build/ linked to an empty folder, on
+this machine while a sign-off used three of its cores, over the aim of 20
+minutes. r133c's function checks, unit benches, mutants and port runs are
+part of `make ci`, and no check has been taken out to win the time back;
+signoff/pending lists it as `ci_time`.
 
 ## Tools
 
