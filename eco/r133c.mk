@@ -70,8 +70,8 @@ $(R133C_ECO)/patch.json: $(R133C_ECO)/patch.sha
 
 # r133m's final database is the start, read for its content
 $(R133C_ECO)/start.sha: $(R133M)/so_parasitics/report.json $(R133C_ECO)/patch.json FORCE
-	@$(HASH) $@ $(R133M)/bsf_chip.odb $(R133C_ECO)/patch.json eco/r133c/apply.tcl eco/r133c/route.tcl \
-	  eco/eco_lib.tcl flow/settings.tcl
+	@$(HASH) $@ $(R133M)/bsf_chip.odb $(R133C_ECO)/patch.json eco/r133c/apply.tcl eco/r133c/place.py \
+	  eco/r133c/route.tcl eco/eco_lib.tcl flow/settings.tcl
 
 $(R133C_ECO)/patched.odb: $(R133C_ECO)/start.sha
 	rm -f $@

@@ -382,6 +382,88 @@ for {set pass 0} {$pass < 20} {incr pass} {
 set new_cells [dict values $cell_name]
 puts "r133c: $improved_moves moves and swaps in [expr {$pass + 1}] passes shortened the cone's wires"
 
+# ------------------------------------------------------------------------------
+# Timing-driven choice
+# ------------------------------------------------------------------------------
+
+# The wire-length choice leaves long wires on spare nand2_1 and nor2_1
+# outputs. In run r133c_5 four wires of 35 to 123 fF took 4.7 ns of the
+# slowest path's 5.5 ns in the cone. place.py estimates each path from the
+# registers' arrival at the slow corner to the required time at each pin
+# that the patch reconnects, and anneals the choice of spares.
+proc timer_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { error "r133c: no timer pin $name" }
+    return $pin
+}
+
+proc latest_arrival {name} {
+    set worst 0.0
+    foreach vertex [[timer_pin $name] vertices] {
+        foreach edge {rise fall} {
+            set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+            if {$path ne "NULL" && [$path arrival] > $worst} { set worst [$path arrival] }
+        }
+    }
+    return [expr {$worst * 1e9}]
+}
+
+sta::find_requireds
+set cone_file $out_dir/place_cone.txt
+set handle [open $cone_file w]
+puts $handle "dbu $dbu"
+puts $handle "box $cone_box"
+dict for {name master} $cell_master {
+    puts $handle "cell $name $master [[dict get $cell_name $name] getName]"
+    dict for {pin net} [dict get $cell_pins $name] {
+        puts $handle "pin $name $pin $net [mterm_type $master $pin]"
+    }
+}
+dict for {net tap} [dict get $patch taps] {
+    if {![dict exists $tap driver]} { continue }
+    lassign [dict get $tap driver] inst_name pin
+    puts $handle "tap $net [latest_arrival $inst_name/$pin]"
+    puts $handle "fixed $net [driver_xy [dict get $tap_net $net]]"
+}
+foreach item [dict get $patch reconnect] {
+    set pin_name "[dict get $item instance]/[dict get $item pin]"
+    set slack [get_property [get_pins $pin_name] slack_max]
+    set xy [iterm_xy [[find_inst [dict get $item instance]] findITerm [dict get $item pin]]]
+    puts $handle "fixed [dict get $item net] $xy"
+    puts $handle "end [dict get $item net] [expr {[latest_arrival $pin_name] + $slack}] $pin_name"
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [spare_free $inst]} {
+        puts $handle "free [$inst getName] [[$inst getMaster] getName] [spare_xy $inst]"
+    }
+}
+close $handle
+
+set chosen_file $out_dir/place_chosen.txt
+puts [exec python3 [file join [file dirname [info script]] place.py] $cone_file $chosen_file]
+set handle [open $chosen_file]
+set chosen [split [string trim [read $handle]] \n]
+close $handle
+if {[llength $chosen] != [dict size $cell_master]} { error "r133c: place.py chose [llength $chosen] spares" }
+dict for {master spares} $free_spares {
+    dict set free_spares $master [concat $spares [lmap name [dict keys $cell_master] {
+        expr {[dict get $cell_master $name] eq $master ? [dict get $cell_name $name] : [continue]}
+    }]]
+}
+foreach line $chosen {
+    lassign $line name spare_name
+    set spare [$block findInst $spare_name]
+    set master [dict get $cell_master $name]
+    if {$spare eq "NULL" || [[$spare getMaster] getName] ne $master} { error "r133c: $spare_name is no spare $master" }
+    dict set cell_name $name $spare
+    dict set place $name [spare_xy $spare]
+}
+dict for {name spare} $cell_name {
+    set master [dict get $cell_master $name]
+    dict set free_spares $master [lsearch -all -inline -not -exact [dict get $free_spares $master] $spare]
+}
+set new_cells [dict values $cell_name]
+
 # The spares leave their ties. A tie net left without loads goes with its
 # wire, and the tie cell's output stays open as before.
 set released_ties {}
@@ -448,6 +530,8 @@ dict for {name pins} $cell_pins {
         if {$pin eq "CLK"} { continue }
         if {[dict exists $new_net $net]} {
             set target [dict get $new_net $net]
+        } elseif {[dict exists $tap_net $net] && [dict exists [dict get $patch taps $net] direct]} {
+            set target [dict get $tap_net $net]
         } elseif {[dict exists $tap_net $net]} {
             set target [nearest_net [buffer_tree [tree_root [dict get $tap_net $net]]] $xy]
         } elseif {$net in {0 1}} {

@@ -182,7 +182,8 @@ high = tree("sg13g2_or2_1", [q("start_width%d" % bit) for bit in range(CLAMP_BIT
 lower = cell("sg13g2_mux2_1", {"S": high, "A0": tree("sg13g2_or2_1", clamped, "clamped"),
                                "A1": tree("sg13g2_or2_1", unclamped, "unclamped"), "X": net("lower_differs")})
 differences = [tree("sg13g2_or2_1", upper, "upper"), lower]
-fresh = cell("sg13g2_inv_1", {"A": tree("sg13g2_or2_1", differences, "stale"), "Y": net("fresh")})
+stale = tree("sg13g2_or2_1", differences, "stale")
+fresh = cell("sg13g2_inv_1", {"A": stale, "Y": net("fresh")})
 valid = cell("sg13g2_and2_1", {"A": ready, "B": fresh, "X": net("a_valid")})
 
 # ------------------------------------------------------------------------------
@@ -255,6 +256,90 @@ if len(found) != 1:
 if not any(found[0]):
     sys.exit("mend: no load of a_ready takes a_valid, so the synthesis has r133m's function")
 connect(found[0])
+
+# ------------------------------------------------------------------------------
+# Gating past the pair change's own gates
+# ------------------------------------------------------------------------------
+
+# In run r133c_5 the slowest path ran from a_valid through _57622_ and
+# _57665_, and the next ones through _57703_. Such a load stays on a_ready,
+# and the output at the end of its chain is gated with fresh instead, so
+# that the comparison runs beside the chain's gates. That output takes its
+# value at a_ready = 0 whenever the start values are stale. Other loads of
+# an inverter at a chain's head take a_valid_n, and the check below
+# compares every endpoint with the synthesis again. Gating after _57666_ or
+# _57744_ gave later arrivals in place.py's estimate, since their other
+# inputs arrive late.
+CHAINS = [("_57622_", ["_57665_"]), ("_57703_", [])]
+
+
+def output_of(name):
+    instance = old.netlist.instances[name]
+    return [bits[0] for pin, bits in instance.pins.items() if cells[instance.cell].directions[pin] == "output"][0]
+
+
+def add_cell(kind, pins):
+    result = cell(kind, pins)
+    item = cone[-1]
+    added = Instance(item["name"], item["cell"])
+    added.pins = {name: [value] for name, value in item["pins"].items()}
+    old.netlist.instances[item["name"]] = added
+    for name, value in item["pins"].items():
+        if cells[kind].directions[name] == "output":
+            old.driver[value] = (item["name"], name, 0)
+            late_nets.append(value)
+        else:
+            old.loads.setdefault(value, []).append((item["name"], name, 0))
+    return result
+
+
+def refresh():
+    for key in list(fanout) + late_nets:
+        old.signature.pop(key, None)
+
+
+chosen = {load: pin for (load, pin), take in zip(candidates, found[0]) if take}
+moved = []
+valid_low = None
+late_nets = [valid]
+for first, chain in CHAINS:
+    if first not in chosen:
+        sys.exit("mend: %s takes no a_valid" % first)
+    old.netlist.instances[first].pins[chosen[first]] = [ready]
+    del chosen[first]
+    steps = [first] + chain
+    for here, after in zip(steps, chain):
+        for other, other_pin, _ in list(old.loads.get(output_of(here), [])):
+            if other == after:
+                continue
+            if here != first or not old.netlist.instances[first].cell.startswith("sg13g2_inv_"):
+                sys.exit("mend: %s has a load %s off the chain" % (output_of(here), other))
+            if valid_low is None:
+                valid_low = add_cell("sg13g2_nand2_1", {"A": ready, "B": fresh, "Y": net("a_valid_n")})
+            old.netlist.instances[other].pins[other_pin] = [valid_low]
+            moved.append((other, other_pin, valid_low))
+    gated = output_of(steps[-1])
+
+    # The chain's output at a_ready = 0 decides the gate
+    saved = old.evaluate(ready)
+    refresh()
+    old.signature[ready] = 0
+    idle = old.evaluate(gated)
+    old.signature[ready] = saved
+    refresh()
+    if idle not in (0, FULL):
+        sys.exit("mend: %s is not constant at a_ready = 0" % gated)
+    inverse = add_cell("sg13g2_inv_1", {"A": gated, "Y": net("chain_low_%d" % len(moved))})
+    if idle == FULL:
+        output = add_cell("sg13g2_nand2_1", {"A": inverse, "B": fresh, "Y": net("chain_gated_%d" % len(moved))})
+    else:
+        output = add_cell("sg13g2_nor2_1", {"A": inverse, "B": stale, "Y": net("chain_gated_%d" % len(moved))})
+    for other, other_pin, _ in list(old.loads.get(gated, [])):
+        if other.startswith("r133c_mend_"):
+            continue
+        old.netlist.instances[other].pins[other_pin] = [output]
+        moved.append((other, other_pin, output))
+refresh()
 missed = differing(sorted(new_ends))
 if missed:
     sys.exit("mend: %d endpoints differ from the synthesis, first %s" % (len(missed), missed[0]))
@@ -264,8 +349,15 @@ if missed:
 # ------------------------------------------------------------------------------
 
 taps = {value: {"driver": [name, "Q"]} for name, value, _ in sources.values()}
-reconnect = [{"instance": load, "pin": pin, "net": valid}
-             for (load, pin), take in zip(candidates, found[0]) if take]
+
+# A gated chain's output is taken as it is, never from a buffer after it,
+# since those buffers move to the gated net
+for first, chain in CHAINS:
+    last = ([first] + chain)[-1]
+    taps[output_of(last)] = {"driver": [last, "Y"], "direct": 1}
+database_name = {name: spare for spare, name in carried.items()}
+reconnect = [{"instance": load, "pin": pin, "net": valid} for load, pin in sorted(chosen.items())]
+reconnect += [{"instance": database_name.get(load, load), "pin": pin, "net": target} for load, pin, target in moved]
 patch = {"instances": cone, "reconnect": reconnect, "taps": taps, "new_registers": [],
          "missing_endpoints": [], "clock_siblings": {}}
 with open(args.out, "w") as handle:
@@ -273,11 +365,16 @@ with open(args.out, "w") as handle:
 
 with open(args.list, "w") as handle:
     handle.write("# generated by eco/r133c/mend.py: the logic patch of r133c on r133m's netlist\n")
-    handle.write("# %d cells, %d reconnected pins of %d loads of a_ready, %d endpoints equal to the synthesis\n"
-                 % (len(cone), len(reconnect), len(candidates), len(new_ends)))
+    handle.write("# %d cells, %d reconnected pins (%d of a_ready's %d loads), %d endpoints equal to the synthesis\n"
+                 % (len(cone), len(reconnect), sum(item["net"] == valid for item in reconnect), len(candidates),
+                    len(new_ends)))
     for item in cone:
         handle.write("%-9s %-24s %s\n" % ("cell", item["cell"], item["name"]))
     for (load, pin), take in zip(candidates, found[0]):
-        handle.write("%-9s %-24s %s/%s\n" % ("pin", valid if take else ready, load, pin))
-print("mend: %d cells, %d of a_ready's %d loads take a_valid, %d endpoints equal to the synthesis"
-      % (len(cone), len(reconnect), len(candidates), len(new_ends)))
+        handle.write("%-9s %-24s %s/%s\n" % ("pin", valid if load in chosen else ready, load, pin))
+    for item in reconnect:
+        if item["net"] != valid:
+            handle.write("%-9s %-24s %s/%s\n" % ("pin", item["net"], item["instance"], item["pin"]))
+print("mend: %d cells, %d of a_ready's %d loads take a_valid, %d pins past them move to gated nets, "
+      "%d endpoints equal to the synthesis"
+      % (len(cone), len(chosen), len(candidates), len(moved), len(new_ends)))

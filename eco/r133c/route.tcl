@@ -123,7 +123,7 @@ for {set round 1} {$round <= 3} {incr round} {
     route_changed [expr {$round + 1}]
 }
 # A gate that stays over the ratio once the diodes near it are taken gets
-# both inputs of a free spare xor2_1 of its own group on its net. Their gate
+# both inputs of the nearest free spare xor2_1, within 40 um, on its net. Their gate
 # area (0.89 um2, against 0.24 um2 for an inv_1 or nor2_1 input) lowers the
 # ratio that the gate sees, and the spare's output stays open as before.
 # Layer jumpers were tried here and the global route's estimate, which sees
