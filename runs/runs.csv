@@ -100,3 +100,4 @@ r133c_4,2026-12-29,1009000,routed (ECO),1,7.5188,-1.935,-54.373,0.256,,0,,,mend 
 r133c_5,2026-12-29,0f0cc2b,routed (ECO),1,7.5188,-1.643,-42.524,0.256,,0,,,mend with start_width bit 12 read at its true polarity (its reset-to-1 register stores the complement) and a check that makes prepared and loaded values equal in half of the cycles; r133c_4's netlist failed the sign-off's equivalence on 44 registers for that bit; 91 spares
 l2_signoff_5,2026-12-29,ef40a7d,sign-off (whole),2,7.5188,0.065,0,0.052,0,0,,1521450,SIGNOFF FAIL: 27 passed; clocks failed on one clock pin (pair_pick[0] at 192 ps typical against 150 ps); routing open on its tool row; 1 h 34 min at 12 threads and 26.0 GB peak
 r133c_signoff_1,2026-12-29,72d48ef,sign-off (whole),1,7.5188,-1.643,-42.524,0.044,,0,50819,1069370,SIGNOFF FAIL on run r133c_5: 27 passed with equiv 6 of 6; goals failed on cells_removed 9 (tie cells left with open outputs; the goal is dropped); routing (tool row) and slack open; 1 h 24 min on three cores
+r133c_6,2026-12-29,7aa4437,routed (ECO),1,7.5188,-0.475,-3.055,0.044,,0,,,mend gated past _57665_ and _57703_ (58 cells, 68 spares after remap) on spares annealed by place.py for slow-corner timing (estimate 1.571 to 0.270 ns late); 77 spares and 2 spare diodes; fourth attempt at r133c setup
