@@ -38,10 +38,11 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilizat
 # which runs above these placement estimates. At a margin of 30% three pins
 # stayed 2 to 4.5% over (route_3), so the margin is 40%. Clock pins are
 # sharpened again on the final netlist, since hold buffers and reroutes
-# moved their slews.
+# moved their slews. A pin far from a buf_16 gets a buffer of its own.
 repair_design -slew_margin $slew_margin -cap_margin 40
 source $root/flow_l2/clock_slew.tcl
 sharpen_clock_pins 0.22
+puts "far clock pins buffered: [buffer_far_clock_pins 0.22 300]"
 set handle [open $stage_dir/slack.rpt a]
 puts $handle "shift repaired, placement parasitics"
 foreach corner $corner_names {
