@@ -64,7 +64,8 @@ Setup at slow, func         -1.643 ns           -0.475 ns
 Setup TNS at slow           -42.524 ns          -3.055 ns
 Endpoints that miss         44                  11
 Setup at typical, fast      +2.125, +4.177 ns   +2.808, +4.474 ns
-Hold at slow, typ, fast     0.256, 0.141, 0.044 0.256, 0.141, 0.044
+Hold at slow, typ, fast     +0.256, +0.141,     +0.256, +0.141,
+                            +0.044 ns           +0.044 ns
 Spares used                 91                  77
 ==========================  ==================  ==================
 
