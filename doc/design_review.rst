@@ -240,13 +240,14 @@ P50   high      The derivative's whole sign-off gave SIGNOFF FAIL with 27   Meta
 P51   high      A ring load that reaches the core after the next pair's A   The A start values are prepared again when the clamped start    Port runs load_width_mid_pair and
                 start values are prepared and before its pair start gives   width or warm_enable differs from the one they were prepared    load_warm_mid_pair: fail on r133m, pass on r133c
                 that pair the new pass limit, convergence shift and         with, and the pair change waits until they match (plan 1.1,     and the derivative's RTL (verification 7.4).
-                damping with the old start width or warm-start setting,     2.3, 11.7); revision r133c and the derivative's sources         r133c's layout proved equivalent (run r133c_5).
-                for A and B (base to r133m and the derivative of release                                                                    Open: r133c's setup at slow (-1.643 ns) and one
-                2.0)                                                                                                                        derivative clock pin (run l2_signoff_5)
-P52   medium    The clock check read the flow's single nominal extraction   make final-clock-check reads the sign-off's per-corner          Run clock_corner_1. Open: the limit is missed on
-                at slow, typical and fast, so the slow insertion on which   parasitics of each revision; the one-lane revisions' falling    the released trees, and the derivative's check on
-                the 3.5 ns limit rests was read with 1.0 times the          insertion at slow (3.531 to 3.541 ns) is listed in              its sign-off extraction is not run
-                capacitance                                                 signoff/pending
+                damping with the old start width or warm-start setting,     2.3, 11.7); revision r133c and the derivative's sources         r133c's layout proved equivalent (run
+                for A and B (base to r133m and the derivative of release                                                                    r133c_signoff_2). Open: r133c's setup at slow
+                2.0)                                                                                                                        (-0.475 ns, run r133c_6) and the derivative's
+                                                                                                                                            whole sign-off (run l2_signoff_6 stopped)
+P52   medium    The clock check read the flow's single nominal extraction   make final-clock-check reads the sign-off's per-corner          Run clock_corner_1, and l2-own-checks on run
+                at slow, typical and fast, so the slow insertion on which   parasitics of each revision; the one-lane revisions' falling    l2_rebuild_4 for the derivative, which meets
+                the 3.5 ns limit rests was read with 1.0 times the          insertion at slow (3.531 to 3.541 ns) is listed in              every corner. Open: the one-lane trees' falling
+                capacitance                                                 signoff/pending                                                 edge at slow (3.531 to 3.541 ns)
 P53   low       Interface guide 7.1 gave a hold bound as safe after a       Each sentence corrected or added where a reader looks           Chip-level RTL simulation of r133m's sources at
                 second result with the first waiting, the guide and the     (interface guide 4, 5 and 7.1, integration notes 5 and 8, plan  one and two lanes and both periods for the
                 integration notes called every load closer than four ring   2.3, 2.4, 6.2 and 7)                                            latencies, load spacing, reset release and first

@@ -218,7 +218,7 @@ the base sign-off of run closure_5). The latest register and SRAM clock pin
 sees the edges after the pad input at the slow corner as given below, from
 ``make final-clock-check`` on the sign-off's own extraction of each
 database, which carries 1.12 times the wire capacitance at slow (runs
-clock_corner_1 and, for r133c, r133c_5). The falling edge is over the 3.5 ns limit in every
+clock_corner_1 and, for r133c, r133c_6). The falling edge is over the 3.5 ns limit in every
 one-lane revision, by 31 to 41 ps. The rising edge, and the skew of at most
 0.508 ns at slow, 0.340 ns at typical and 0.247 ns at fast, meet their
 limits.
@@ -566,7 +566,7 @@ power figures of sections 3, 4, 9 and 10 and the views of section 11 are
 the one-lane part's and do not hold: the derivative's pads stand on a die
 212 um larger at wider gaps, given in section 14.2, with its pin margins,
 clocks, power, views and closing rounds in sections 14.3 to 14.7. Its
-figures come from the final database of run l2_rebuild_3, made by three
+figures come from the final database of run l2_rebuild_4, made by three
 closing rounds on that run's routed database, unless a section names
 another run. The five one-lane revisions stay as released in 1.2.
 
@@ -691,7 +691,7 @@ West   21     230.0   402.0   spec_data[0]        sg13g2_IOPadIn
 
 The worst setup and hold slack of each port group of the derivative
 against the budgets of section 9.1 is given below in ns. The figures come
-from ``l2/pin_timing.tcl`` on the final database of run l2_rebuild_3 with
+from ``l2/pin_timing.tcl`` on the final database of run l2_rebuild_4 with
 the sign-off's extraction of it (``make l2-pin-timing``). Every group keeps
 at least 0.36 ns at every corner. The result outputs, whose data leave the
 state column's far end, have the least setup margin, and the ring inputs
@@ -700,11 +700,11 @@ the least hold margin (0.369 ns at fast, 0.601 ns on release 2.0's layout).
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 Pins                              Dir   Slow setup  Slow hold  Typ setup  Typ hold  Fast setup  Fast hold
 ================================  ====  ==========  =========  =========  ========  ==========  =========
-spec_data, spec_valid, spec_last  in    4.692       2.026      7.145      1.166     8.487       0.715
-spec_ready                        out   5.089       5.694      7.681      3.274     8.966       2.132
-res_data, res_valid, res_last     out   2.679       5.403      5.992      3.139     7.757       2.069
-res_ready                         in    5.149       2.603      7.370      1.545     8.586       0.984
-ring_din, ring_load               in    55.264      1.003      57.028     0.598     58.021      0.369
+spec_data, spec_valid, spec_last  in    4.683       2.038      7.140      1.174     8.483       0.720
+spec_ready                        out   5.101       5.683      7.689      3.267     8.972       2.127
+res_data, res_valid, res_last     out   2.643       5.388      5.965      3.130     7.739       2.063
+res_ready                         in    5.134       2.620      7.361      1.555     8.579       0.992
+ring_din, ring_load               in    55.243      1.003      57.028     0.598     58.004      0.369
 ring_dout                         out   53.742      5.089      56.120     2.870     57.283      1.843
 ================================  ====  ==========  =========  =========  ========  ==========  =========
 
@@ -712,28 +712,31 @@ ring_dout                         out   53.742      5.089      56.120     2.870 
 -----------
 
 The clk_core tree of the derivative, measured by ``make
-final-clock-check`` on the final database of run l2_rebuild_3 with the
+final-clock-check`` on the final database of run l2_rebuild_4 with the
 sign-off's per-corner parasitics of its hand-off (1.12 times the wire
 capacitance at slow, 0.88 at fast) and without derates, is given below. The
-sinks are the register and SRAM clock pins. Insertion meets the 3.5 ns of
-section 4 on both edges at every corner, with 105 ps of margin on the
-falling edge at slow. Skew at slow is 0.602 ns on the rising edge against
-0.6 ns, which is listed in signoff/pending, and every other skew meets.
+sinks are the register and SRAM clock pins, and the clock gates' own pins
+inside the tree are left out. Insertion meets the 3.5 ns of section 4 on both
+edges at every corner, with 78 ps of margin on the falling edge at slow,
+and every skew meets the 0.6 ns limit.
 
 ======  ====  ===============  ===============  =======
 Corner  Edge  Earliest sink    Latest sink      Skew
 ======  ====  ===============  ===============  =======
-slow    rise  1.831 ns         2.727 ns         0.602 ns
-slow    fall  2.504 ns         3.395 ns         0.600 ns
-typ     rise  1.185 ns         1.778 ns         0.380 ns
-typ     fall  1.637 ns         2.218 ns         0.371 ns
-fast    rise  0.819 ns         1.233 ns         0.255 ns
-fast    fall  1.107 ns         1.514 ns         0.250 ns
+slow    rise  2.417 ns         2.746 ns         0.329 ns
+slow    fall  3.032 ns         3.422 ns         0.390 ns
+typ     rise  1.565 ns         1.788 ns         0.223 ns
+typ     fall  1.972 ns         2.244 ns         0.272 ns
+fast    rise  1.072 ns         1.238 ns         0.167 ns
+fast    fall  1.331 ns         1.529 ns         0.197 ns
 ======  ====  ===============  ===============  =======
 
 The tree is built on global-route parasitics at the tree stage, trimmed on
 the routing stage's extraction, and trimmed again in each closing round on
 the sign-off's extraction (runs l2_clock_2, l2_route_4 and l2_rebuild_3).
+At the ECO stage a flip-flop more than 300 um from the buf_16 that clocks
+it gets a buf_8 of its own, which the three pair select registers in their
+channels' fences take (run l2_rebuild_4).
 
 14.5 Power and static drop
 --------------------------
@@ -742,8 +745,9 @@ The project's own static check (``make ir`` with the derivative's
 variables, 7.5188 ns) gives 2.237% on VDD (26.84 mV) and 2.360% on VSS
 (28.32 mV) against the 3% limit, through the same supply pads as the
 one-lane part. The sign-off's power and static-drop checks pass on the same
-database, with 81.05 mW in the workload at the typical corner (run
-l2_signoff_5).
+database (run l2_signoff_6, which was stopped before it wrote its figures).
+The workload took 81.05 mW at the typical corner on run l2_rebuild_3's
+layout (run l2_signoff_5).
 
 14.6 Views
 ----------
@@ -754,10 +758,10 @@ sign-off's extraction at each corner, a Liberty timing view a corner (each
 in a session of its own at 7.5188 ns) and the SDC of each mode, with a
 manifest that gives each file's size, hash and origin. ``make l2-views``
 writes the flow's own Liberty views beside the final database. On the
-final database of run l2_rebuild_3 the GDS, DEF and netlist hashes in the
-manifest begin 674bf703, 7d51de63 and 5f36d91f. The first rising entry of
-res_data[0]'s arc from clk_if reads 7.494 ns in the slow view, 4.663 ns in
-the typical and 3.202 ns in the fast one, so that the fast view does not
+final database of run l2_rebuild_4 the GDS, DEF and netlist hashes in the
+manifest begin e9261ac2, 9c1228b6 and 0db8c96d. The first rising entry of
+res_data[0]'s arc from clk_if reads 7.247 ns in the slow view, 4.521 ns in
+the typical and 3.120 ns in the fast one, so that the fast view does not
 carry the slow corner's clock-to-output.
 
 14.7 Closing rounds
@@ -769,20 +773,20 @@ routed database, each on the sign-off's own extraction of the round before
 trim, and the last repairs timing alone. The instances that each round
 added, resized, moved or removed are listed in l2/close_1_touched.txt,
 l2/close_2_touched.txt and l2/close_3_touched.txt, written by
-l2/finish.tcl (run l2_rebuild_3). Their slack at slow in func, on each
+l2/finish.tcl (run l2_rebuild_4). Their slack at slow in func, on each
 round's own timing before the reroute of the touched nets, is given below.
 
 =======  ===========================  ==========================  ======================================
 Round    Setup wns before, after      Hold wns before, after      Instances
 =======  ===========================  ==========================  ======================================
-close_1  -0.571, +0.059 ns            -0.105, +0.044 ns           46 added (39 clock trim buffers), 14
-                                                                  resized, 4 moved; 122 nets rerouted
-close_2  +0.028, +0.052 ns            -0.004, +0.046 ns           13 added (11 clock trim buffers), 3
-                                                                  resized, 2 moved; 33 nets rerouted
-close_3  +0.065, +0.065 ns            +0.052, +0.052 ns           none
+close_1  -0.270, +0.052 ns            -0.119, +0.049 ns           60 added (37 clock trim buffers), 19
+                                                                  resized, 7 moved; 133 nets rerouted
+close_2  +0.046, +0.085 ns            +0.039, +0.039 ns           12 added (12 clock trim buffers), 1
+                                                                  resized, 1 moved; 26 nets rerouted
+close_3  +0.051, +0.051 ns            +0.031, +0.031 ns           none
 =======  ===========================  ==========================  ======================================
 
-The routed stage read -0.180 ns, so the first round's clock trim took setup
-to -0.571 ns before its repair.
-Shift mode kept +15.7 ns of setup and at least +0.052 ns of hold in every
-round. The three rounds added or moved 65 of 97,444 cells (0.067%).
+The routed database read -0.322 ns at slow on the sign-off's extraction,
+and the first round's clock trim took setup to -0.270 ns before its repair.
+Shift mode kept +15.7 ns of setup and at least +0.031 ns of hold in every
+round. The three rounds added or moved 80 of 97,440 cells (0.082%).

@@ -913,6 +913,17 @@ Command                        Verdict
                                on the r133c copy
 =============================  ===========================================================
 
+The layout's netlist is judged by r133c's whole sign-off (run
+r133c_signoff_2): equivalence with the synthesis of the RTL copy, the
+bench's gate-level runs and the mutants, with the results given in that
+record. eco/r133c/mend.py has a check of its own before any layout: it
+simulates 4,096 cycles at every endpoint of r133m's netlist with the patch
+against the synthesis, with the prepared registers made equal to the loaded
+configuration in half of the cycles. That check is a simulation and no
+proof. Before the bias was added it passed a mend that compared one bit at
+the wrong polarity (run r133c_5), and the sign-off's equivalence check is
+the proof that the patch implements the RTL.
+
 
 8. Two-lane derivative
 ======================

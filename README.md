@@ -161,18 +161,25 @@ and sign-off figures.
 
 r133c (`make r133c`, eco/r133c.mk, sign-off configuration
 signoff/bsf_chip_133c.toml) is not released and **not signed off**: setup
-at slow misses by 1.643 ns on 44 register inputs of the pair change, and
-that miss stands in signoff/pending after three attempts (runs r133c_2 to
-r133c_5). Typical and fast setup and every hold meet. Its function checks
+at slow misses by 0.475 ns on 11 register inputs of the pair change, and
+that miss stands in signoff/pending after four attempts (runs r133c_2 to
+r133c_6). Typical and fast setup and every hold meet. Its whole sign-off
+(run r133c_signoff_2) gives SIGNOFF OPEN with 28 groups passed, equivalence,
+gate-level simulation, LVS and DRC among them, and routing (tool row) and
+slack open. Its function checks
 pass: the chip bench, coverage and mutants of `make r133c-function`, the
 unit benches, 4 of 4 mutants of the changed lines, and the port runs that
 load the ring between a pair's start-value preparation and its start, which
 fail on r133m (`make extra-r133m-fault`). It is made from r133m's routed
 database by eco/r133c/mend.py, which builds the comparison of the prepared
-and the loaded start width and warm-start setting and one AND gate on
-r133m's netlist, 91 spares in all, and routes 157 nets in metal and via
-layers alone (run r133c_5). The mend's 7 to 9 levels of unit-size spares in
-clusters 190 um apart are what misses setup.
+and the loaded start width and warm-start setting on r133m's netlist and
+gates a_ready where it enters the pair change, past that logic's first
+gates, and by eco/r133c/place.py, which chooses the 77 spares for timing at
+slow. 148 nets are routed in metal and via layers alone (run r133c_6). The
+comparison's gate levels of unit-size spares in clusters 190 um apart, over
+the 470 um from the compared registers to the pair change, are what misses
+setup. Its own checks pass except the clock check, whose falling-edge
+insertion at slow is 3.532 ns, as on r133s, whose tree it keeps.
 
 ## Two-lane derivative
 
@@ -188,19 +195,21 @@ release 1.2 by hash.
 
 The derivative's sources take the r133c patch, so every field of a pair's
 configuration is the one in force at its pair start. Its layout at the head
-of main (run l2_rebuild_3) holds each pair's bit of the pair select in its
-state channel's fence, and it meets setup and hold at sign-off.
+of main (run l2_rebuild_4) holds each pair's bit of the pair select in its
+state channel's fence, with a clock buffer of its own, and it meets setup
+and hold at sign-off.
 
-<img src="doc/images/l2_routed.png" width="360" alt="Final bsf_chip_l2 after its closing rounds (run l2_rebuild_3): state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
+<img src="doc/images/l2_routed.png" width="360" alt="Final bsf_chip_l2 after its closing rounds (run l2_rebuild_4): state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
 
-The derivative is **not signed off**: its whole sign-off gives SIGNOFF FAIL
-with 27 groups passed, routing open on its tool row, and clocks failed on
-one clock pin, the pair select register of channel 0 at 192 ps of slew at
-typical against 150 ps (run l2_signoff_5). That register sits 400 um from
-the buf_16 of its tree net, and the miss stands in signoff/pending. The own
-clock check on the hand-off's per-corner parasitics misses skew at slow by
-2 ps (0.602 ns rising), also listed, and every other own check passes on
-the same database. Release 2.0's derivative (commit fc02c78, runs
+The derivative is **not signed off**. Its whole sign-off on run
+l2_rebuild_4 (run l2_signoff_6) was stopped by the kernel's out-of-memory
+killer after 1,551 s, while other jobs shared the machine, with no verdict
+line. Every group that had finished passed, clocks and slack included,
+but routing, which is open on its tool row, and LVS and DRC had not
+finished; the whole run has to be made again. The clock slew miss of run
+l2_signoff_5 is mended by a clock buffer of its own for each pair select
+register (run l2_rebuild_4), and every own check passes on the same
+database, the clock check at every corner included. Release 2.0's derivative (commit fc02c78, runs
 l2_signoff_4 and l2_release_2) gave SIGNOFF OPEN with the routing tool row
 alone, and takes a pair's start width and warm-start setting at its
 start-value preparation, as r133m does. The figures below come from the
@@ -212,25 +221,25 @@ runs that the run column names.
 | Coverage, mutants | signoff bars | pass (coverage 3 of 3, mutants 2 of 2 items) | l2_signoff_5 |
 | Synthesis | at most 96,000 cells | 75,692 cells | l2_signoff_5 |
 | Outline | square core at 54% +/- 1, die at most 8,110,000 um2 | core 2,086.56 um, die 2,847 um (8,105,409 um2) | l2_floorplan_1 |
-| Placed setup, slow, OCV and uncertainty | func >= -0.376 ns, shift met | +0.040 ns func | l2_rebuild_3 |
-| Global route | no overflow | 0 overflow, worst slack +0.166 ns | l2_rebuild_3 |
-| Detailed route | clean | one open tie net rerouted by the connect stage; 0 DRC violations at sign-off | l2_rebuild_3, l2_signoff_5 |
-| clk_core insertion, slow, sign-off parasitics | <= 3.5 ns both edges | 2.727 ns rising, 3.395 ns falling | l2-own-checks on l2_rebuild_3 |
-| clk_core skew, sign-off parasitics | <= 0.6 ns every corner | **0.602 ns, over** / 0.600 ns slow, 0.380 / 0.371 typical, 0.255 / 0.250 fast | l2-own-checks on l2_rebuild_3 |
-| Clock pin slew (sign-off) | <= 150 ps at typical | **192 ps at one pin, over** | l2_signoff_5 |
-| Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467, shift simulation passes | l2-own-checks on l2_rebuild_3 |
+| Placed setup, slow, OCV and uncertainty | func >= -0.376 ns, shift met | +0.040 ns func | l2_rebuild_3 (placement kept by l2_rebuild_4) |
+| Global route | no overflow | 0 overflow, worst slack +0.166 ns | l2_rebuild_3 (kept by l2_rebuild_4) |
+| Detailed route | clean | one open tie net rerouted by the connect stage | l2_rebuild_4 |
+| clk_core insertion, slow, sign-off parasitics | <= 3.5 ns both edges | 2.746 ns rising, 3.422 ns falling | l2-own-checks on l2_rebuild_4 |
+| clk_core skew, sign-off parasitics | <= 0.6 ns every corner | 0.329 / 0.390 ns slow, 0.223 / 0.272 typical, 0.167 / 0.197 fast | l2-own-checks on l2_rebuild_4 |
+| Clock pin slew (sign-off) | <= 150 ps at typical | met (clocks 19 of 19 items) | l2_signoff_6 (stopped) |
+| Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467, shift simulation passes | l2-own-checks on l2_rebuild_4 |
 | Spares | half a point of the core | 91 clusters, 1,729 cells, 20,309 um2 (0.466%) | l2_floorplan_1, spec 12.8 |
-| Core utilization, own check | 54% +/- 1 | 54.55% | l2-own-checks on l2_rebuild_3 |
-| Static IR drop, own check | <= 3% | 2.237% VDD, 2.360% VSS | l2-own-checks on l2_rebuild_3 |
-| Pin margins | >= 0 | 2.679 ns least setup (result outputs, slow), 0.369 ns least hold (ring inputs, fast) | l2-pin-timing on l2_rebuild_3 |
-| Setup, hold, sign-off | WNS >= 0, func and shift, all corners | +0.065 ns setup at slow (func), +0.052 ns hold at fast, every corner and mode met | l2_signoff_5 |
-| DRC, LVS, antennas (sign-off) | clean | 0 markers counted (799 Pad.fR markers inside the kit's pad cells not counted), LVS and antennas clean | l2_signoff_5 |
-| Power (sign-off, workload, typical) | reported | 81.05 mW | l2_signoff_5 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, clocks failed on one pin, routing open on its tool row | l2_signoff_5 |
+| Core utilization, own check | 54% +/- 1 | 54.56% | l2-own-checks on l2_rebuild_4 |
+| Static IR drop, own check | <= 3% | 2.237% VDD, 2.360% VSS | l2-own-checks on l2_rebuild_4 |
+| Pin margins | >= 0 | 2.643 ns least setup (result outputs, slow), 0.369 ns least hold (ring inputs, fast) | l2-pin-timing on l2_rebuild_4 |
+| Setup, hold, sign-off | WNS >= 0, func and shift, all corners | +0.051 ns setup at slow (func), +0.031 ns hold at fast, every corner and mode met (slack 39 of 39 items) | l2_signoff_6 (stopped) |
+| DRC, LVS, antennas (sign-off) | clean | antennas clean; LVS and DRC not finished in the whole run (clean on l2_rebuild_3's layout, run l2_signoff_5) | l2_signoff_6 (stopped) |
+| Power (sign-off, workload, typical) | reported | check passed, figure not written by the stopped run; 81.05 mW on l2_rebuild_3's layout | l2_signoff_6, l2_signoff_5 |
+| Whole sign-off | SIGNOFF PASS | **no verdict**: stopped by the out-of-memory killer; every finished group passed but routing (tool row), LVS and DRC not finished | l2_signoff_6 |
 
 The stage-by-stage area (``make l2-area``) and the fixes that took
 utilization from 55.19% to 54.77% are in runs l2_area_1 and l2_route_4, and
-run l2_rebuild_3 ends at 54.55%, under the aim of 54.7%. The clock was read from the pad in
+run l2_rebuild_4 ends at 54.56%, under the aim of 54.7%. The clock was read from the pad in
 run l2_clock_2: the routed trim had balanced the tree against a routing
 detour that its own reroute took back, so the first two closing rounds now
 trim the residue on the sign-off's extraction, and a third round without a
