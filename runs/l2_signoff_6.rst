@@ -30,7 +30,9 @@ l2_signoff_5 is gone. LVS and DRC had not finished, no verdict line was
 written, and runs/signoff.csv keeps run l2_signoff_5's figures.
 
 LVS and DRC were then run alone on the same database (``signoff run
-signoff/bsf_chip_l2.toml --only lvs,drc``, build/l2/signoff_decks); its
-result is given in the README. The whole sign-off with ``--record`` must be
+signoff/bsf_chip_l2.toml --only lvs,drc -j 12``, build/l2/signoff_decks).
+LVS passed, 24 of 24 items, in 2,638 s. DRC had not finished after 70
+minutes and was stopped so that the session's work could land, so DRC is
+not judged on this layout. The whole sign-off with ``--record`` must be
 run again, with nothing else on the machine, before the derivative's
 verdict can be stated.

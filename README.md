@@ -206,7 +206,8 @@ l2_rebuild_4 (run l2_signoff_6) was stopped by the kernel's out-of-memory
 killer after 1,551 s, while other jobs shared the machine, with no verdict
 line. Every group that had finished passed, clocks and slack included,
 but routing, which is open on its tool row, and LVS and DRC had not
-finished; the whole run has to be made again. The clock slew miss of run
+finished. LVS then passed in a run of its own, and DRC was stopped
+unfinished; the whole run has to be made again. The clock slew miss of run
 l2_signoff_5 is mended by a clock buffer of its own for each pair select
 register (run l2_rebuild_4), and every own check passes on the same
 database, the clock check at every corner included. Release 2.0's derivative (commit fc02c78, runs
@@ -233,7 +234,7 @@ runs that the run column names.
 | Static IR drop, own check | <= 3% | 2.237% VDD, 2.360% VSS | l2-own-checks on l2_rebuild_4 |
 | Pin margins | >= 0 | 2.643 ns least setup (result outputs, slow), 0.369 ns least hold (ring inputs, fast) | l2-pin-timing on l2_rebuild_4 |
 | Setup, hold, sign-off | WNS >= 0, func and shift, all corners | +0.051 ns setup at slow (func), +0.031 ns hold at fast, every corner and mode met (slack 39 of 39 items) | l2_signoff_6 (stopped) |
-| DRC, LVS, antennas (sign-off) | clean | antennas clean; LVS and DRC not finished in the whole run (clean on l2_rebuild_3's layout, run l2_signoff_5) | l2_signoff_6 (stopped) |
+| DRC, LVS, antennas (sign-off) | clean | antennas clean; LVS clean in a run of its own (24 of 24 items); DRC not judged on this layout, stopped unfinished (clean on l2_rebuild_3's layout, run l2_signoff_5) | l2_signoff_6 |
 | Power (sign-off, workload, typical) | reported | check passed, figure not written by the stopped run; 81.05 mW on l2_rebuild_3's layout | l2_signoff_6, l2_signoff_5 |
 | Whole sign-off | SIGNOFF PASS | **no verdict**: stopped by the out-of-memory killer; every finished group passed but routing (tool row), LVS and DRC not finished | l2_signoff_6 |
 
