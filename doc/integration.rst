@@ -745,9 +745,8 @@ The project's own static check (``make ir`` with the derivative's
 variables, 7.5188 ns) gives 2.237% on VDD (26.84 mV) and 2.360% on VSS
 (28.32 mV) against the 3% limit, through the same supply pads as the
 one-lane part. The sign-off's power and static-drop checks pass on the same
-database (run l2_signoff_6, which was stopped before it wrote its figures).
-The workload took 81.05 mW at the typical corner on run l2_rebuild_3's
-layout (run l2_signoff_5).
+database, and the workload takes 81.09 mW at the typical corner (run
+l2_signoff_7).
 
 14.6 Views
 ----------

@@ -116,17 +116,17 @@ bsf_chip_l2,bench_cycles_per_position,4608
 bsf_chip_l2,bench_lanes,2
 bsf_chip_l2,bench_steady_end_ns,572623
 bsf_chip_l2,bench_steady_start_ns,156863
-bsf_chip_l2,cell_area_um2,1.52145e+06
+bsf_chip_l2,cell_area_um2,1.52158e+06
 bsf_chip_l2,core_area_um2,4.35373e+06
 bsf_chip_l2,die_area_um2,8.10541e+06
 bsf_chip_l2,excepted_endpoints,3282
 bsf_chip_l2,exceptions,26
-bsf_chip_l2,hold_slack_ns,0.051974
+bsf_chip_l2,hold_slack_ns,0.03058
 bsf_chip_l2,max_delays_ns,47.5188
 bsf_chip_l2,period_ns,7.5188
-bsf_chip_l2,power_mw,81.053
+bsf_chip_l2,power_mw,81.0896
 bsf_chip_l2,profile_ms,70.9563
-bsf_chip_l2,setup_slack_ns,0.065194
+bsf_chip_l2,setup_slack_ns,0.050722
 bsf_chip_l2,synth_cells,75692
 bsf_chip_l2,timed_endpoints,46732
-bsf_chip_l2,wire_length_um,6.51793e+06
+bsf_chip_l2,wire_length_um,6.51782e+06

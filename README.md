@@ -201,16 +201,14 @@ and hold at sign-off.
 
 <img src="doc/images/l2_routed.png" width="360" alt="Final bsf_chip_l2 after its closing rounds (run l2_rebuild_4): state column on the east, the two lanes' spectrum pairs at the ends of the west edge">
 
-The derivative is **not signed off**. Its whole sign-off on run
-l2_rebuild_4 (run l2_signoff_6) was stopped by the kernel's out-of-memory
-killer after 1,551 s, while other jobs shared the machine, with no verdict
-line. Every group that had finished passed, clocks and slack included,
-but routing, which is open on its tool row, and LVS and DRC had not
-finished. LVS then passed in a run of its own, and DRC was stopped
-unfinished; the whole run has to be made again. The clock slew miss of run
-l2_signoff_5 is mended by a clock buffer of its own for each pair select
-register (run l2_rebuild_4), and every own check passes on the same
-database, the clock check at every corner included. Release 2.0's derivative (commit fc02c78, runs
+The derivative's whole sign-off on run l2_rebuild_4 (run l2_signoff_7)
+gives **SIGNOFF OPEN**, not SIGNOFF PASS: 28 groups pass, equivalence,
+gate-level simulation, clocks, slack, LVS and DRC among them, and routing
+is open on its tool row alone (the bond pads' TopMetal2 terminals, listed
+in signoff/pending). The clock slew miss of run l2_signoff_5 is mended by a
+clock buffer of its own for each pair select register (run l2_rebuild_4),
+and every own check passes on the same database, the clock check at every
+corner included. Release 2.0's derivative (commit fc02c78, runs
 l2_signoff_4 and l2_release_2) gave SIGNOFF OPEN with the routing tool row
 alone, and takes a pair's start width and warm-start setting at its
 start-value preparation, as r133m does. The figures below come from the
@@ -227,16 +225,16 @@ runs that the run column names.
 | Detailed route | clean | one open tie net rerouted by the connect stage | l2_rebuild_4 |
 | clk_core insertion, slow, sign-off parasitics | <= 3.5 ns both edges | 2.746 ns rising, 3.422 ns falling | l2-own-checks on l2_rebuild_4 |
 | clk_core skew, sign-off parasitics | <= 0.6 ns every corner | 0.329 / 0.390 ns slow, 0.223 / 0.272 typical, 0.167 / 0.197 fast | l2-own-checks on l2_rebuild_4 |
-| Clock pin slew (sign-off) | <= 150 ps at typical | met (clocks 19 of 19 items) | l2_signoff_6 (stopped) |
+| Clock pin slew (sign-off) | <= 150 ps at typical | met (clocks 19 of 19 items) | l2_signoff_7 |
 | Scan chains | three of about 3,400 and one of about 470 | 3,410 / 3,410 / 3,408 / 467, shift simulation passes | l2-own-checks on l2_rebuild_4 |
 | Spares | half a point of the core | 91 clusters, 1,729 cells, 20,309 um2 (0.466%) | l2_floorplan_1, spec 12.8 |
 | Core utilization, own check | 54% +/- 1 | 54.56% | l2-own-checks on l2_rebuild_4 |
 | Static IR drop, own check | <= 3% | 2.237% VDD, 2.360% VSS | l2-own-checks on l2_rebuild_4 |
 | Pin margins | >= 0 | 2.643 ns least setup (result outputs, slow), 0.369 ns least hold (ring inputs, fast) | l2-pin-timing on l2_rebuild_4 |
-| Setup, hold, sign-off | WNS >= 0, func and shift, all corners | +0.051 ns setup at slow (func), +0.031 ns hold at fast, every corner and mode met (slack 39 of 39 items) | l2_signoff_6 (stopped) |
-| DRC, LVS, antennas (sign-off) | clean | antennas clean; LVS clean in a run of its own (24 of 24 items); DRC not judged on this layout, stopped unfinished (clean on l2_rebuild_3's layout, run l2_signoff_5) | l2_signoff_6 |
-| Power (sign-off, workload, typical) | reported | check passed, figure not written by the stopped run; 81.05 mW on l2_rebuild_3's layout | l2_signoff_6, l2_signoff_5 |
-| Whole sign-off | SIGNOFF PASS | **no verdict**: stopped by the out-of-memory killer; every finished group passed but routing (tool row), LVS and DRC not finished | l2_signoff_6 |
+| Setup, hold, sign-off | WNS >= 0, func and shift, all corners | +0.051 ns setup at slow (func), +0.031 ns hold at fast, every corner and mode met (slack 39 of 39 items) | l2_signoff_7 |
+| DRC, LVS, antennas (sign-off) | clean | 0 markers counted (799 Pad.fR markers inside the kit pad cells are not counted by the sign-off), LVS (24 of 24 items) and antennas clean | l2_signoff_7 |
+| Power (sign-off, workload, typical) | reported | 81.09 mW (power 5 of 5 items) | l2_signoff_7 |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 groups passed, routing open on its tool row alone | l2_signoff_7 |
 
 The stage-by-stage area (``make l2-area``) and the fixes that took
 utilization from 55.19% to 54.77% are in runs l2_area_1 and l2_route_4, and
