@@ -390,7 +390,11 @@ puts "r133c: $improved_moves moves and swaps in [expr {$pass + 1}] passes shorte
 # outputs. In run r133c_5 four wires of 35 to 123 fF took 4.7 ns of the
 # slowest path's 5.5 ns in the cone. place.py estimates each path from the
 # registers' arrival at the slow corner to the required time at each pin
-# that the patch reconnects, and anneals the choice of spares.
+# that the patch reconnects, with the input slew of each stage, and anneals
+# the choice of spares together with the spare buf_4 that drives each cone
+# net, if any. In run r133c_6 the buffers were given out afterwards, first
+# come, to nets that place.py had each reckoned with the same one, and an
+# a21oi_1 was left driving 104 fF on the slowest path.
 proc timer_pin {name} {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} { error "r133c: no timer pin $name" }
@@ -442,7 +446,15 @@ close $handle
 set chosen_file $out_dir/place_chosen.txt
 puts [exec python3 [file join [file dirname [info script]] place.py] $cone_file $chosen_file]
 set handle [open $chosen_file]
-set chosen [split [string trim [read $handle]] \n]
+set chosen {}
+set chosen_buffers {}
+foreach line [split [string trim [read $handle]] \n] {
+    switch [lindex $line 0] {
+        cell    { lappend chosen [lrange $line 1 2] }
+        buffer  { lappend chosen_buffers [lrange $line 1 2] }
+        default { error "r133c: place.py wrote an unknown line: $line" }
+    }
+}
 close $handle
 if {[llength $chosen] != [dict size $cell_master]} { error "r133c: place.py chose [llength $chosen] spares" }
 dict for {master spares} $free_spares {
@@ -815,12 +827,13 @@ close $handle
 # Fanout and long wires
 # ------------------------------------------------------------------------------
 
-# A net of the start that takes new loads keeps them off its own wire when
-# it was full before the patch or when they lie far from its driver, and a
-# spare's own net that runs far gets a driver of its own. Either takes a
-# spare buf_4 only where one lies near the driver, since a buffer a cluster
-# away adds a wire of its own. The other nets stay as they are, are listed,
-# and are judged by the slew, capacitance and timing checks.
+# A spare's own net gets the spare buf_4 that place.py chose for it, which
+# then drives all of its loads, or none. A net of the start that takes new
+# loads keeps them off its own wire when it was full before the patch or
+# when they lie far from its driver, and takes a spare buf_4 only where one
+# lies near the driver, since a buffer a cluster away adds a wire of its
+# own. The other nets stay as they are, are listed, and are judged by the
+# slew, capacitance and timing checks.
 set long_wire    [expr {150 * $dbu}]
 set buffer_reach [expr {40 * $dbu}]
 
@@ -842,7 +855,7 @@ proc is_load {iterm} {
 set drive_buffers {}
 set unbuffered {}
 proc add_buffer {net loads xy reason} {
-    global block new_cells cell_name place drive_buffers free_spares buffer_reach unbuffered
+    global free_spares buffer_reach unbuffered
     set buffer ""
     foreach spare [dict get $free_spares sg13g2_buf_4] {
         set box [$spare getBBox]
@@ -852,6 +865,14 @@ proc add_buffer {net loads xy reason} {
     if {$buffer eq "" || $buffer_gap > $buffer_reach} {
         lappend unbuffered [list [$net getName] [llength $loads] $reason]
         return
+    }
+    connect_buffer $net $loads $buffer $buffer_gap $reason
+}
+
+proc connect_buffer {net loads buffer buffer_gap reason} {
+    global block new_cells cell_name place drive_buffers free_spares
+    if {[lsearch -exact [dict get $free_spares sg13g2_buf_4] $buffer] < 0} {
+        error "r133c: [$buffer getName] is no free spare buf_4"
     }
     dict set free_spares sg13g2_buf_4 [lsearch -all -inline -not -exact [dict get $free_spares sg13g2_buf_4] $buffer]
     set tie [[$buffer findITerm A] getNet]
@@ -876,6 +897,21 @@ proc add_buffer {net loads xy reason} {
         [format "%.0f um from the driver" [expr {double($buffer_gap) / [$block getDbUnitsPerMicron]}]] $reason]
 }
 
+foreach item $chosen_buffers {
+    lassign $item net_name buffer_name
+    if {![dict exists $new_net $net_name]} { error "r133c: place.py buffers $net_name, which no cone cell drives" }
+    set net [dict get $new_net $net_name]
+    set buffer [$block findInst $buffer_name]
+    if {$buffer eq "NULL"} { error "r133c: no spare $buffer_name" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[is_load $iterm] ? $iterm : [continue]} }]
+    set box [$buffer getBBox]
+    connect_buffer $net $loads $buffer [distance [list [$box xMin] [$box yMin]] [iterm_xy $driver]] "chosen by place.py"
+}
+
 set candidates {}
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
@@ -892,10 +928,7 @@ foreach net $candidates {
     if {[string match clknet* [$net getName]] || [string match *clk* [$net getName]]} { continue }
     set xy [iterm_xy $driver]
     set loads [lmap iterm [$net getITerms] { expr {[is_load $iterm] ? $iterm : [continue]} }]
-    if {[is_new [$driver getInst]]} {
-        if {[net_span $loads $xy] > $long_wire} { add_buffer $net $loads $xy "long wire of a spare" }
-        continue
-    }
+    if {[is_new [$driver getInst]]} { continue }
     set new_loads [lmap iterm $loads { expr {[is_new [$iterm getInst]] ? $iterm : [continue]} }]
     if {[llength $new_loads] == 0} { continue }
     set full [expr {[llength $loads] > $max_fanout}]

@@ -6,38 +6,48 @@
 import argparse
 import collections
 import math
+import multiprocessing
 import random
 import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("cone", help="cone, taps, ends and free spares from apply.tcl")
-parser.add_argument("out", help="spare for each cone cell")
+parser.add_argument("out", help="spare for each cone cell, and the spare buf_4 of each buffered cone net")
 parser.add_argument("--seeds", type=int, default=8)
-parser.add_argument("--steps", type=int, default=200000)
+parser.add_argument("--steps", type=int, default=300000)
+parser.add_argument("--jobs", type=int, default=4, help="seeds annealed side by side")
+parser.add_argument("--evaluate", help="a choice to estimate instead of annealing (lines as in out)")
 args = parser.parse_args()
 
 # ------------------------------------------------------------------------------
 # Delay figures at the slow corner
 # ------------------------------------------------------------------------------
 
-# Intrinsic delay (ns) and drive resistance (ns per fF) of each spare type,
-# from the slowest path of run r133c_5. A net's capacitance is taken from
-# the box of its pins. A spare net longer than 150 um gets a buf_4 where
-# one lies within 40 um of its driver, as apply.tcl does after this choice.
-DRIVE = {
-    "sg13g2_inv_1":   (0.10, 0.006),
-    "sg13g2_nand2_1": (0.25, 0.008),
-    "sg13g2_nor2_1":  (0.30, 0.011),
-    "sg13g2_xor2_1":  (0.35, 0.009),
-    "sg13g2_mux2_1":  (0.40, 0.007),
-    "sg13g2_a21oi_1": (0.30, 0.012),
-    "sg13g2_buf_4":   (0.17, 0.0025),
+# Fitted to the stages of every path through the spares of run r133c_6 on
+# the sign-off's slow extraction: a stage's delay (ns), its input wire
+# included, is INTRINSIC + LOAD x C (fF) + SLEW x the input slew (ns), and
+# its output slew SLEW_0 + SLEW_C x C. A gate takes the input whose arrival
+# plus SLEW x its slew is latest. A net's capacitance is WIRE_FF_PER_UM times
+# the half perimeter of its pins' box plus PIN_FF for each load; run
+# r133c_6's spare nets read 0.215 fF/um of half perimeter (median) and
+# 2.85 fF a load. The mend maps onto no mux2_1, so that its figures are a
+# rough allowance that no run has measured. Run r133c_6's own choice reads
+# a worst lateness of 0.473 ns here, against 0.475 ns at sign-off.
+STAGE = {
+    #                  INTRINSIC LOAD    SLEW   SLEW_0 SLEW_C
+    "sg13g2_inv_1":   (0.012,  0.0048, 0.465, 0.059, 0.0054),
+    "sg13g2_nand2_1": (0.089,  0.0086, 0.199, 0.108, 0.0083),
+    "sg13g2_nor2_1":  (0.054,  0.0099, 0.258, 0.104, 0.0116),
+    "sg13g2_xor2_1":  (0.070,  0.0086, 0.309, 0.163, 0.0083),
+    "sg13g2_a21oi_1": (0.050,  0.0100, 0.450, 0.050, 0.0125),
+    "sg13g2_mux2_1":  (0.200,  0.0070, 0.250, 0.080, 0.0080),
+    "sg13g2_buf_4":   (0.065,  0.0013, 0.570, 0.011, 0.0016),
 }
-WIRE_FF_PER_UM = 0.19
-PIN_FF         = 3.0
-REGISTER_DRIVE = 0.008
-LONG_WIRE_UM   = 150.0
-BUFFER_REACH   = 40.0
+REGISTER_LOAD  = 0.0045
+REGISTER_SLEW  = 0.0062
+REGISTER_OWN   = 10.0
+WIRE_FF_PER_UM = 0.215
+PIN_FF         = 2.85
 
 # ------------------------------------------------------------------------------
 # Cone
@@ -88,7 +98,7 @@ for line in open(args.cone):
 if dbu is None or box is None or not master or not required:
     sys.exit("place: %s lacks the units, the box, the cells or the ends" % args.cone)
 for name, kind in master.items():
-    if kind not in DRIVE:
+    if kind not in STAGE:
         sys.exit("place: no delay figures for %s (%s)" % (kind, name))
     if start[name] not in free:
         sys.exit("place: %s starts on %s, which is no free spare" % (name, start[name]))
@@ -109,119 +119,187 @@ pool = collections.defaultdict(list)
 for spare, (kind, xy) in sorted(free.items()):
     if inside(xy) or spare in start.values():
         pool[kind].append(spare)
-taken = set(start.values())
-buffers = [xy for spare, (kind, xy) in free.items() if kind == "sg13g2_buf_4" and spare not in taken]
+BUFFER = "sg13g2_buf_4"
+buffer_pool = [spare for spare in pool[BUFFER] if spare not in start.values()]
+buffered_nets = sorted(net for net in driver)
 
 # ------------------------------------------------------------------------------
 # Estimate
 # ------------------------------------------------------------------------------
 
 
-def capacitance(net, place):
-    points = [place[driver[net]]] if net in driver else []
-    points += [place[name] for name in loads[net]] + fixed[net]
+def span(points):
     xs = [point[0] for point in points]
     ys = [point[1] for point in points]
-    span = (max(xs) - min(xs) + max(ys) - min(ys)) / dbu
-    return WIRE_FF_PER_UM * span + PIN_FF * (len(loads[net]) + len(fixed[net]))
+    return (max(xs) - min(xs) + max(ys) - min(ys)) / dbu
 
 
-near_buffer = {}
+def net_load(net, place, source):
+    """Capacitance (fF) that the source point drives on the net's loads."""
+    points = [source] + [place[name] for name in loads[net]] + fixed[net]
+    return WIRE_FF_PER_UM * span(points) + PIN_FF * (len(loads[net]) + len(fixed[net]))
 
 
-def output_delay(name, place):
-    intrinsic, resistance = DRIVE[master[name]]
-    net = out_net[name]
-    load = capacitance(net, place)
-    here = place[name]
-    reach = max(abs(point[0] - here[0]) + abs(point[1] - here[1])
-                for point in [place[other] for other in loads[net]] + fixed[net]) / dbu
-    if reach > LONG_WIRE_UM:
-        if here not in near_buffer:
-            near_buffer[here] = any(abs(xy[0] - here[0]) + abs(xy[1] - here[1]) <= BUFFER_REACH * dbu
-                                    for xy in buffers)
-        if near_buffer[here]:
-            buffer_intrinsic, buffer_resistance = DRIVE["sg13g2_buf_4"]
-            local = PIN_FF + WIRE_FF_PER_UM * BUFFER_REACH
-            return intrinsic + resistance * local + buffer_intrinsic + buffer_resistance * load
-    return intrinsic + resistance * load
+def stage(kind, load, slew_in):
+    intrinsic, per_ff, per_slew, slew_0, slew_c = STAGE[kind]
+    return intrinsic + per_ff * load + per_slew * slew_in, slew_0 + slew_c * load
 
 
-def estimate(place):
+def estimate(place, buffers):
     """Worst lateness at the ends (ns) and the sum of all arrivals."""
     arrival = {}
+    slew = {}
     total = 0.0
     for name in order:
-        latest = 0.0
+        kind = master[name]
+        per_slew = STAGE[kind][2]
+        latest, latest_slew = 0.0, 0.0
         for net in inputs[name]:
             if net in driver:
-                at = arrival[driver[net]]
+                at, net_slew = arrival[driver[net]], slew[driver[net]]
             elif net in tap:
-                at = tap[net] + REGISTER_DRIVE * capacitance(net, place)
+                load = net_load(net, place, fixed[net][0]) if fixed[net] else 0.0
+                at = tap[net] + REGISTER_LOAD * load
+                net_slew = REGISTER_SLEW * (load + REGISTER_OWN)
             else:
-                at = 0.0
-            latest = max(latest, at)
-        arrival[name] = latest + output_delay(name, place)
+                at, net_slew = 0.0, 0.0
+            if at + per_slew * net_slew >= latest + per_slew * latest_slew:
+                latest, latest_slew = at, net_slew
+        net = out_net[name]
+        here = place[name]
+        buffer = buffers.get(net)
+        if buffer:
+            where = free[buffer][1]
+            first = WIRE_FF_PER_UM * span([here, where]) + PIN_FF
+            delay, out_slew = stage(kind, first, latest_slew)
+            buffer_delay, out_slew = stage(BUFFER, net_load(net, place, where), out_slew)
+            delay += buffer_delay
+        else:
+            delay, out_slew = stage(kind, net_load(net, place, here), latest_slew)
+        arrival[name] = latest + delay
+        slew[name] = out_slew
         total += arrival[name]
     worst = max(arrival[driver[net]] - limit for net, limit in required)
     return worst, total
 
 
-def cost(place):
-    worst, total = estimate(place)
+def cost(place, buffers):
+    worst, total = estimate(place, buffers)
     return worst + 0.002 * total
 
+
+def write(path, assign, buffers):
+    with open(path, "w") as handle:
+        for name in sorted(assign):
+            handle.write("cell %s %s\n" % (name, assign[name]))
+        for net in sorted(buffers):
+            handle.write("buffer %s %s\n" % (net, buffers[net]))
+
+
+if args.evaluate:
+    assign, buffers = {}, {}
+    for line in open(args.evaluate):
+        fields = line.split()
+        if fields and fields[0] == "cell":
+            assign[fields[1]] = fields[2]
+        elif fields and fields[0] == "buffer":
+            buffers[fields[1]] = fields[2]
+    place = {name: free[spare][1] for name, spare in assign.items()}
+    worst, total = estimate(place, buffers)
+    print("place: %s, estimated worst lateness %.3f ns" % (args.evaluate, worst))
+    sys.exit(0)
 
 # ------------------------------------------------------------------------------
 # Annealing
 # ------------------------------------------------------------------------------
 
 # A move puts a cell on another spare of its type in the box, swapping with
-# the cone cell that holds it. Each seed cools from 50 ps to 0.5 ps.
+# the cone cell that holds it, or gives a cone net a spare buf_4 in the box
+# (taking it from the net that holds it) or takes its buffer away. Each
+# seed cools from 50 ps to 0.5 ps.
 names = sorted(master)
-best_cost = None
-best = None
-for seed in range(1, args.seeds + 1):
+
+
+def anneal(seed):
     rng = random.Random(seed)
     assign = dict(start)
     holder = {spare: name for name, spare in assign.items()}
     place = {name: free[spare][1] for name, spare in assign.items()}
-    current = cost(place)
-    seed_best, seed_assign = current, dict(assign)
+    buffers = {}
+    owner = {}
+    current = cost(place, buffers)
+    seed_best, seed_choice = current, (dict(assign), dict(buffers))
     temperature = 0.05
     for step in range(args.steps):
-        name = rng.choice(names)
-        target = rng.choice(pool[master[name]])
-        source = assign[name]
-        if target == source:
-            continue
-        other = holder.get(target)
-        assign[name], place[name] = target, free[target][1]
-        if other:
-            assign[other], place[other] = source, free[source][1]
-        trial = cost(place)
-        if trial < current or rng.random() < math.exp((current - trial) / temperature):
-            current = trial
-            holder.pop(source, None)
-            holder[target] = name
+        if buffer_pool and rng.random() < 0.25:
+            net = rng.choice(buffered_nets)
+            before = buffers.get(net)
+            target = None if rng.random() < 0.3 else rng.choice(buffer_pool)
+            if target == before:
+                continue
+            other = owner.get(target) if target else None
+            saved = (dict(buffers), dict(owner))
+            if before:
+                del buffers[net]
+                del owner[before]
             if other:
-                holder[source] = other
-            if current < seed_best:
-                seed_best, seed_assign = current, dict(assign)
+                del buffers[other]
+                if before:
+                    buffers[other] = before
+                    owner[before] = other
+            if target:
+                buffers[net] = target
+                owner[target] = net
+            trial = cost(place, buffers)
+            if trial < current or rng.random() < math.exp((current - trial) / temperature):
+                current = trial
+                if current < seed_best:
+                    seed_best, seed_choice = current, (dict(assign), dict(buffers))
+            else:
+                buffers, owner = saved
         else:
-            assign[name], place[name] = source, free[source][1]
+            name = rng.choice(names)
+            target = rng.choice(pool[master[name]])
+            source = assign[name]
+            if target == source:
+                continue
+            other = holder.get(target)
+            assign[name], place[name] = target, free[target][1]
             if other:
-                assign[other], place[other] = target, free[target][1]
+                assign[other], place[other] = source, free[source][1]
+            trial = cost(place, buffers)
+            if trial < current or rng.random() < math.exp((current - trial) / temperature):
+                current = trial
+                holder.pop(source, None)
+                holder[target] = name
+                if other:
+                    holder[source] = other
+                if current < seed_best:
+                    seed_best, seed_choice = current, (dict(assign), dict(buffers))
+            else:
+                assign[name], place[name] = source, free[source][1]
+                if other:
+                    assign[other], place[other] = target, free[target][1]
         temperature = max(0.0005, temperature * (1.0 - 6.0 / args.steps))
-    worst, total = estimate({name: free[spare][1] for name, spare in seed_assign.items()})
-    print("place: seed %d, estimated worst lateness %.3f ns, arrivals %.1f ns" % (seed, worst, total))
-    if best_cost is None or seed_best < best_cost:
-        best_cost, best = seed_best, seed_assign
+    return seed_best, seed_choice
 
-worst, total = estimate({name: free[spare][1] for name, spare in start.items()})
+
+# Seeds run side by side and the best is taken in seed order, so that the
+# choice does not depend on --jobs
+with multiprocessing.Pool(args.jobs) as workers:
+    results = workers.map(anneal, range(1, args.seeds + 1))
+best_cost = None
+best = None
+for seed, (seed_best, seed_choice) in enumerate(results, 1):
+    chosen_assign, chosen_buffers = seed_choice
+    worst, total = estimate({name: free[spare][1] for name, spare in chosen_assign.items()}, chosen_buffers)
+    print("place: seed %d, estimated worst lateness %.3f ns, %d buffers, arrivals %.1f ns"
+          % (seed, worst, len(chosen_buffers), total))
+    if best_cost is None or seed_best < best_cost:
+        best_cost, best = seed_best, seed_choice
+
+worst, total = estimate({name: free[spare][1] for name, spare in start.items()}, {})
 print("place: start, estimated worst lateness %.3f ns" % worst)
-worst, total = estimate({name: free[spare][1] for name, spare in best.items()})
-print("place: chosen, estimated worst lateness %.3f ns" % worst)
-with open(args.out, "w") as handle:
-    for name in names:
-        handle.write("%s %s\n" % (name, best[name]))
+worst, total = estimate({name: free[spare][1] for name, spare in best[0].items()}, best[1])
+print("place: chosen, estimated worst lateness %.3f ns, %d buffers" % (worst, len(best[1])))
+write(args.out, *best)
