@@ -240,10 +240,10 @@ P50   high      The derivative's whole sign-off gave SIGNOFF FAIL with 27   Meta
 P51   high      A ring load that reaches the core after the next pair's A   The A start values are prepared again when the clamped start    Port runs load_width_mid_pair and
                 start values are prepared and before its pair start gives   width or warm_enable differs from the one they were prepared    load_warm_mid_pair: fail on r133m, pass on r133c
                 that pair the new pass limit, convergence shift and         with, and the pair change waits until they match (plan 1.1,     and the derivative's RTL (verification 7.4).
-                damping with the old start width or warm-start setting,     2.3, 11.7); revision r133c and the derivative's sources         r133c's layout proved equivalent (run
-                for A and B (base to r133m and the derivative of release                                                                    r133c_signoff_2). Open: r133c's setup at slow
-                2.0)                                                                                                                        (-0.475 ns, run r133c_6) and the derivative's
-                                                                                                                                            whole sign-off (run l2_signoff_6 stopped)
+                damping with the old start width or warm-start setting,     2.3, 11.7); revision r133c and the derivative's sources         r133c's layout proved equivalent and meets
+                for A and B (base to r133m and the derivative of release                                                                    setup (+0.037 ns) and hold (runs r133c_7 and
+                2.0)                                                                                                                        r133c_signoff_3); the derivative signs off OPEN
+                                                                                                                                            on its routing tool row alone (run l2_signoff_7)
 P52   medium    The clock check read the flow's single nominal extraction   make final-clock-check reads the sign-off's per-corner          Run clock_corner_1, and l2-own-checks on run
                 at slow, typical and fast, so the slow insertion on which   parasitics of each revision; the one-lane revisions' falling    l2_rebuild_4 for the derivative, which meets
                 the 3.5 ns limit rests was read with 1.0 times the          insertion at slow (3.531 to 3.541 ns) is listed in              every corner. Open: the one-lane trees' falling

@@ -218,7 +218,7 @@ the base sign-off of run closure_5). The latest register and SRAM clock pin
 sees the edges after the pad input at the slow corner as given below, from
 ``make final-clock-check`` on the sign-off's own extraction of each
 database, which carries 1.12 times the wire capacitance at slow (runs
-clock_corner_1 and, for r133c, r133c_6). The falling edge is over the 3.5 ns limit in every
+clock_corner_1 and, for r133c, r133c_7). The falling edge is over the 3.5 ns limit in every
 one-lane revision, by 31 to 41 ps. The rising edge, and the skew of at most
 0.508 ns at slow, 0.340 ns at typical and 0.247 ns at fast, meet their
 limits.

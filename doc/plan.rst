@@ -1202,8 +1202,13 @@ therefore built on r133m's netlist as that comparison and one AND gate, and
 the gate inputs that read a_ready for those terms move to the new net.
 eco/r133c/mend.py
 picks those inputs as the one choice under which every register input and
-output port simulates equal to the synthesis of r133c's RTL, and
-the sign-off's equivalence check proves the final netlist against that RTL.
+output port simulates equal to the synthesis of r133c's RTL. Two of them,
+the heads of the pair change's gate chains _57622_ to _57665_ and _57703_,
+keep a_ready, and the chains' outputs are gated with the comparison
+instead, so that the comparison runs beside those gates. The sign-off's
+equivalence check proves the final netlist against that RTL, and
+eco/r133c/place.py chooses the spares and the spare buffers of the long
+nets for timing at the slow corner.
 Its sign-off configuration is signoff/bsf_chip_133c.toml, and its design
 file design_133c.json.
 

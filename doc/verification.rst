@@ -914,7 +914,7 @@ Command                        Verdict
 =============================  ===========================================================
 
 The layout's netlist is judged by r133c's whole sign-off (run
-r133c_signoff_2): equivalence with the synthesis of the RTL copy, the
+r133c_signoff_3): equivalence with the synthesis of the RTL copy, the
 bench's gate-level runs and the mutants, with the results given in that
 record. eco/r133c/mend.py has a check of its own before any layout: it
 simulates 4,096 cycles at every endpoint of r133m's netlist with the patch

@@ -106,3 +106,4 @@ l2_rebuild_4,2026-12-29,1a1dd9b,final round (sign-off extraction),2,7.5188,0.051
 l2_signoff_6,2026-12-29,1a1dd9b,sign-off (whole; stopped),2,7.5188,,,,,,,,first start failed only the stale pending row of clocks; second start stopped at 1551 s by the out-of-memory killer (23.6 GB with other jobs on the machine) with every finished group passed but routing (tool row) and lvs and drc not finished; lvs then passed alone (24 of 24) and drc was stopped unfinished
 l2_signoff_7,2026-12-30,e7e135b,sign-off (whole),2,7.5188,0.051,0,0.031,,0,,1521580,SIGNOFF OPEN on run l2_rebuild_4: 28 passed (equiv gatesim lvs drc clocks slack among them); open: routing (tool row); 81.09 mW; peak 26.8 GB; 1 h 35 min at twelve threads
 r133c_7,2026-12-30,ce007cf,routed (ECO),1,7.5188,0.037,0,0.044,,0,,,place.py estimate fitted to r133c_6 stages with input slew (0.473 ns late on r133c_6 against 0.475 measured) and spare buf_4 per cone net chosen in the annealing (estimate 2.005 to -0.964 ns late); 77 spares (9 buf_4) and 3 spare diodes; cone worst +0.834 ns; worst path r133m own pair_pick to stored; fifth attempt at r133c setup
+r133c_signoff_3,2026-12-30,59a9e10,sign-off (whole),1,7.5188,0.037,0,0.044,,0,50819,1069400,SIGNOFF OPEN on run r133c_7: 29 passed (slack equiv frozen gatesim lvs drc goals among them); open: routing (tool row); 62 min at ten threads

@@ -65,14 +65,14 @@ bsf_chip_133c,cycles_per_position_two_lanes,4608
 bsf_chip_133c,die_area_um2,6.94322e+06
 bsf_chip_133c,excepted_endpoints,3164
 bsf_chip_133c,exceptions,26
-bsf_chip_133c,hold_slack_ns,0.043985
+bsf_chip_133c,hold_slack_ns,0.043607
 bsf_chip_133c,max_delays_ns,47.5188
 bsf_chip_133c,period_ns,7.5188
-bsf_chip_133c,power_mw,49.4789
-bsf_chip_133c,setup_slack_ns,-0.474678
+bsf_chip_133c,power_mw,49.479
+bsf_chip_133c,setup_slack_ns,0.03694
 bsf_chip_133c,synth_cells,50819
 bsf_chip_133c,timed_endpoints,35117
-bsf_chip_133c,wire_length_um,4.54097e+06
+bsf_chip_133c,wire_length_um,4.54424e+06
 bsf_chip_133m,bench_cycles_per_position,9216
 bsf_chip_133m,bench_lanes,1
 bsf_chip_133m,bench_steady_end_ns,1.12696e+06

@@ -160,13 +160,14 @@ and sign-off figures.
 | Layers changed | r133m: none below Metal1 | all | Metal1 to Metal5 and vias (make r133m, masks.txt) |
 
 r133c (`make r133c`, eco/r133c.mk, sign-off configuration
-signoff/bsf_chip_133c.toml) is not released and **not signed off**: setup
-at slow misses by 0.475 ns on 11 register inputs of the pair change, and
-that miss stands in signoff/pending after four attempts (runs r133c_2 to
-r133c_6). Typical and fast setup and every hold meet. Its whole sign-off
-(run r133c_signoff_2) gives SIGNOFF OPEN with 28 groups passed, equivalence,
-gate-level simulation, LVS and DRC among them, and routing (tool row) and
-slack open. Its function checks
+signoff/bsf_chip_133c.toml) is not released. It meets setup and hold at
+every corner and mode on the sign-off's extraction: +0.037 ns setup at slow
+(func), on r133m's own path from pair_pick[0] to stored[58], and +0.044 ns
+hold at fast (run r133c_7, the fifth attempt; runs r133c_2 to r133c_6
+missed). The worst path through the mend's spares has +0.834 ns. Its whole
+sign-off (run r133c_signoff_3) gives SIGNOFF OPEN with 29 groups passed,
+slack, equivalence, gate-level simulation, LVS and DRC among them, and
+routing open on its tool row alone, as on every released revision. Its function checks
 pass: the chip bench, coverage and mutants of `make r133c-function`, the
 unit benches, 4 of 4 mutants of the changed lines, and the port runs that
 load the ring between a pair's start-value preparation and its start, which
@@ -174,11 +175,10 @@ fail on r133m (`make extra-r133m-fault`). It is made from r133m's routed
 database by eco/r133c/mend.py, which builds the comparison of the prepared
 and the loaded start width and warm-start setting on r133m's netlist and
 gates a_ready where it enters the pair change, past that logic's first
-gates, and by eco/r133c/place.py, which chooses the 77 spares for timing at
-slow. 148 nets are routed in metal and via layers alone (run r133c_6). The
-comparison's gate levels of unit-size spares in clusters 190 um apart, over
-the 470 um from the compared registers to the pair change, are what misses
-setup. Its own checks pass except the clock check, whose falling-edge
+gates, and by eco/r133c/place.py, which chooses the 68 spares of the cone
+and the 9 spare buf_4 that drive its long nets on a slow-corner estimate
+with each stage's input slew. 146 nets are routed in metal and via layers
+alone. Its own checks pass except the clock check, whose falling-edge
 insertion at slow is 3.532 ns, as on r133s, whose tree it keeps.
 
 ## Two-lane derivative
@@ -306,7 +306,7 @@ Other targets:
 | `make r133s` | revision r133s on r133b's final database (eco/r133s.mk): the spare clusters, the tie routing, the timing before and after |
 | `make r133m` | revision r133m on r133s's final database (eco/r133m.mk): the changed RTL's synthesis, the cone derived against r133s's netlist and mapped onto spare types, the edits on spares, the routing of the changed nets and the mask list |
 | `make r133m-bench`, `r133m-unit`, `r133m-mutants` | r133m's chip bench, unit benches and mutants of the changed lines |
-| `make r133c` | revision r133c on r133s's final database (eco/r133c.mk): r133m's and r133c's patches in one cone, derived against r133s's netlist, mapped onto spare types and routed in metal, with the timing before and after and the mask list |
+| `make r133c` | revision r133c on r133m's routed database (eco/r133c.mk): the mend derived on r133m's netlist and checked at every endpoint against the synthesis of r133c's RTL, mapped onto spare types, its spares and buffers chosen by eco/r133c/place.py, and routed in metal, with the timing before and after and the mask list |
 | `make r133c-function`, `r133c-unit`, `r133c-mutants` | r133c's function checks in the sign-off, its unit benches, and the mutants of its changed lines, caught by the port runs |
 | `make check-release-1-1`, `check-r133s-hashes` | the earlier revisions' netlists and DEFs against release 1.1's hashes, and r133s's against its committed ones |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of the three revisions, with a manifest, in build/handoff |
