@@ -22,8 +22,9 @@ bits 34 and 35. Every pin, pad position and configuration field below, and
 the spectrum, result and ring protocols, hold for every revision. The
 clock tree, scan chain, pin margin, power and view figures of sections 4 to
 11 are given for the base, r133 and r133b, r133b's from the release run
-closure_6 and the run r133b_3 whose files it repeats. Those of r133s and
-r133m, with the spare list and the masks of r133m, are given in section 13.
+closure_6 and the run r133b_3 whose files it repeats. Those of r133s,
+r133m and r133c, with the spare lists and the masks of r133m and r133c, are
+given in section 13.
 
 The result and status formats of each revision are given below.
 
@@ -484,8 +485,8 @@ R133=build/r133b``, r133b's to r133's).
   above Metal5, so none of them has the verdict SIGNOFF PASS. No signal or
   clock wire or via lies above Metal5 (``make top-layer``).
 
-13. Revisions r133s and r133m
-=============================
+13. Revisions r133s, r133m and r133c
+====================================
 
 13.1 Status image by revision
 -----------------------------
@@ -553,6 +554,57 @@ res_ready                         in    5.909       2.427      7.843      1.443 
 ring_din, ring_load               in    55.810      0.646      57.366     0.359     58.247      0.186
 ring_dout                         out   53.985      4.880      56.258     2.751     57.361      1.773
 ================================  ====  ==========  =========  =========  ========  ==========  =========
+
+13.4 The metal-only change r133c
+--------------------------------
+
+r133c is not released. It is made on r133m's routed database in metal and
+via layers alone, and takes every field of a pair's configuration at its
+pair start (specification 11.7). Beyond r133m's, it uses 77 spares (68
+logic cells of the comparison and 9 buf_4 on its long nets) and 3 spare
+diodes, and routes 146 nets, 4 tie nets removed (run r133c_7). Its masks
+are Metal1 to Metal5 with their vias, and no layer below Metal1 differs
+from r133s (build/r133c/masks.txt: 14 of 377 layers differ, no base layer).
+Its figures are given below, from the sign-off's extraction (runs r133c_7
+and r133c_signoff_3).
+
+==============================  =========================================
+Figure                          r133c
+==============================  =========================================
+Setup, slow, func               +0.037 ns (r133m's path pair_pick[0] to
+                                stored[58]; the mend's worst +0.834 ns)
+Setup, typical and fast, func   +2.915 ns, +4.475 ns
+Hold, fast, func and shift      +0.044 ns
+clk_core insertion, slow        2.847 ns rising, 3.532 ns falling (over
+                                3.5 ns, section 4)
+Scan chains                     2,493 / 2,492 / 2,491 / 467 (section 7)
+Whole sign-off                  SIGNOFF OPEN, routing tool row alone
+==============================  =========================================
+
+The pin margins of r133c are given below in ns, from ``make
+pin-timing-r133c`` on the database of run r133c_7. They are within 3 ps of
+r133m's, but for the result outputs' setup, 8 ps less at slow and 5 ps less
+at typical.
+
+================================  ====  ==========  =========  =========  ========  ==========  =========
+Pins                              Dir   Slow setup  Slow hold  Typ setup  Typ hold  Fast setup  Fast hold
+================================  ====  ==========  =========  =========  ========  ==========  =========
+spec_data, spec_valid, spec_last  in    5.329       1.854      7.481      1.061     8.663       0.643
+spec_ready                        out   5.712       5.187      8.044      2.983     9.188       1.953
+res_data, res_valid, res_last     out   3.309       5.114      6.408      2.962     8.046       1.951
+res_ready                         in    5.909       2.427      7.843      1.443     8.884       0.922
+ring_din, ring_load               in    55.807      0.644      57.365     0.358     58.246      0.186
+ring_dout                         out   53.985      4.880      56.257     2.751     57.361      1.774
+================================  ====  ==========  =========  =========  ========  ==========  =========
+
+``make handoff-r133c`` writes r133c's views to build/handoff/r133c as
+section 11 gives them for the other revisions, with the mask and spare
+lists beside them. On the database of run r133c_7 the GDS's sha256 begins
+e7b7c059 and the netlist's 0c5c511b (build/handoff/r133c/manifest.txt).
+
+.. image:: images/r133c_spares.png
+   :width: 360
+   :alt: r133s's spare clusters with the spares that r133m and r133c use (make r133c-picture, run r133c_7)
 
 14. Two-lane derivative
 =======================

@@ -7,7 +7,7 @@ R133C_SRC   := $(R133C)/src
 R133C_RTL   := $(subst rtl/,$(R133C_SRC)/rtl/,$(RTL))
 R133C_PATCH := $(R133M_PATCH) eco/r133c/rtl.patch
 
-.PHONY: r133c-source r133c-synth r133c signoff-r133c own-checks-r133c handoff-r133c pin-timing-r133c \
+.PHONY: r133c-source r133c-synth r133c r133c-picture signoff-r133c own-checks-r133c handoff-r133c pin-timing-r133c \
         r133c-function-release
 
 # ------------------------------------------------------------------------------
@@ -189,3 +189,10 @@ r133c-function-release: r133c-synth
 	  $(CHECK_NICE) $(MAKE) --no-print-directory $$check || { echo "function check failed: r133c $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# Picture of the spare clusters with those that r133m and r133c use
+# (doc/images/r133c_spares.png)
+r133c-picture: $(R133C)/bsf_chip.gds
+	cat $(R133C)/used.txt $(R133C)/diodes.txt > $(R133C)/picture_used.txt
+	openroad -python -exit scripts/spare_picture.py $(R133C)/bsf_chip.odb doc/images/r133c_spares.png --label r133c \
+	  --used $(R133C)/picture_used.txt > $(R133C)/spare_picture.log 2>&1 || (tail -5 $(R133C)/spare_picture.log; exit 1)

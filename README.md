@@ -181,6 +181,8 @@ with each stage's input slew. 146 nets are routed in metal and via layers
 alone. Its own checks pass except the clock check, whose falling-edge
 insertion at slow is 3.532 ns, as on r133s, whose tree it keeps.
 
+<img src="doc/images/r133c_spares.png" width="360" alt="r133s's spare clusters with the spares that r133m and r133c use (make r133c-picture, run r133c_7)">
+
 ## Two-lane derivative
 
 `bsf_chip_l2` is the fitter with both evaluation lanes, at 7.5188 ns from
@@ -306,7 +308,7 @@ Other targets:
 | `make r133s` | revision r133s on r133b's final database (eco/r133s.mk): the spare clusters, the tie routing, the timing before and after |
 | `make r133m` | revision r133m on r133s's final database (eco/r133m.mk): the changed RTL's synthesis, the cone derived against r133s's netlist and mapped onto spare types, the edits on spares, the routing of the changed nets and the mask list |
 | `make r133m-bench`, `r133m-unit`, `r133m-mutants` | r133m's chip bench, unit benches and mutants of the changed lines |
-| `make r133c` | revision r133c on r133m's routed database (eco/r133c.mk): the mend derived on r133m's netlist and checked at every endpoint against the synthesis of r133c's RTL, mapped onto spare types, its spares and buffers chosen by eco/r133c/place.py, and routed in metal, with the timing before and after and the mask list |
+| `make r133c` | revision r133c on r133m's routed database (eco/r133c.mk): the mend derived on r133m's netlist and checked at every endpoint against the synthesis of r133c's RTL, mapped onto spare types, its spares and buffers chosen by eco/r133c/place.py, and routed in metal, with the timing before and after and the mask list; `make r133c-picture` draws doc/images/r133c_spares.png |
 | `make r133c-function`, `r133c-unit`, `r133c-mutants` | r133c's function checks in the sign-off, its unit benches, and the mutants of its changed lines, caught by the port runs |
 | `make check-release-1-1`, `check-r133s-hashes` | the earlier revisions' netlists and DEFs against release 1.1's hashes, and r133s's against its committed ones |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of the three revisions, with a manifest, in build/handoff |
