@@ -251,10 +251,11 @@ run's memory schedule is in runs memory_1 and closure_8; that run of release 2.0
 been made, and its estimate of about 4.9 hours (signoff/pending,
 release_wall_time) stands unmeasured.
 
-CI (`.ci/run`) passed in 1,285 s (21 min 25 s) from a clean clone of
-commit 72d48ef with an empty HOME and build/ linked to an empty folder, on
-this machine while a sign-off used three of its cores, over the aim of 20
-minutes. r133c's function checks, unit benches, mutants and port runs are
+CI (`.ci/run`) passed in 1,696 s (28 min 16 s) from a clean clone of
+commit 65e6486 with an empty HOME and build/ linked to an empty folder, with
+nothing else running on this machine, over the aim of 20 minutes (an
+earlier run, from 72d48ef while a sign-off used three cores, took 1,285 s;
+the cause of the difference was not traced). r133c's function checks, unit benches, mutants and port runs are
 part of `make ci`, and no check has been taken out to win the time back;
 signoff/pending lists it as `ci_time`.
 
